@@ -132,8 +132,11 @@ Link rules:
   whole.
 * Credits are counted separately for reads and writes. The ROP starts with no
   credit. After ``l2_link_up`` rises, the L2 returns its full pool of each kind
-  (1 to 15 credits) as pulses, at most one a cycle on each credit input. Each
-  pulse returns one slot.
+  (1 to 15 credits) as pulses, at most one a cycle on each credit input, the
+  first within 32 cycles of the rise and each next within 32 cycles of the
+  one before. Each pulse returns one slot. The ROP starts no write line until
+  32 cycles have passed without a write credit, so it can tell the initial
+  pool from the credits of written lines.
 * A read request takes one read credit. No two outstanding reads carry the
   same tag. The L2 returns the four beats of a line in order, not interleaved
   with another line's beats, with any gaps; lines may return in any order. The
@@ -293,7 +296,8 @@ bits ``[2j+1:2j]`` with ``j = t & 511``; depth status likewise from
 ``DEPTH_STATUS_BASE``. Each unit has its own status surfaces, indexed only by
 its own tiles, so no two units share a status line.
 
-An eviction writes only dirty tiles. A dirty color tile writes its 8 base
+A tile becomes dirty when the pipeline writes any word or pointer of it,
+whether or not the value changed. An eviction writes only dirty tiles. A dirty color tile writes its 8 base
 lines, then its 8 expansion lines if any pixel's flag is set, then its
 metadata line, and its status becomes ``EXPANDED`` if any flag is set, else
 ``COMPRESSED``. Expansion words of pixels whose flag is clear are undefined.

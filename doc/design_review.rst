@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it: ordinary operation, limits with errors and
+mode changes, and budgets. A second pass worked further cases through the plan
+and the requirements. Each fault below was shown with its failing case, and
+the specification carries its fix. The last column names the test or run that
+covers it; an entry marked open is not covered yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A pixel with color A on samples 0 and 1 and B on 2 and 3 gets a fragment
+       on samples 0 and 2, so recompression finds four colors. Every write slot
+       of its bank belongs to an earlier read, the loop cannot stall, and a new
+       line needs an evict, which needs an empty pipeline. Replaying the quad
+       would apply a stencil increment twice.
+     - serious
+     - Expansion is decided at color issue, after the depth result, from the
+       pointers, flags and final coverage. Issue stalls, the color loop
+       drains, the tile's expansion slot is allocated, then the pixel issues.
+       Depth is never replayed.
+     - Pipeline model; bench run ``test=expand``
+   * - 2
+     - Eight 128-bit pixel words fill one 128-byte line, so 32 pointer bits
+       more make 4.125 beats, and without a byte mask packed pointers of
+       several tiles overwrite each other.
+     - serious
+     - Each color tile has its own metadata line in L2, moved with the tile.
+     - Bench run ``test=evict``
+   * - 3
+     - Triangles of about 16 pixels put two vertices in most tiles. Expanding
+       a whole tile for one pixel made all 64 pixels take two words, and the
+       blend rate fell to about 0.5.
+     - serious
+     - An expanded flag for each pixel. Only flagged pixels take two words,
+       and a pixel returns to one color when it is fully overwritten by a
+       destination-independent blend.
+     - Bench runs ``test=expand`` and ``test=workload``
+   * - 4
+     - A 3840x2160 surface gives about 10,800 tiles a unit, so with a direct
+       table tile 8,200 aliased tile 8 and a fast-cleared tile fetched stale
+       data. The banks were also unknown after power-up.
+     - minor
+     - A real cache of 16 lines a bank, tags in flip-flops, all invalid after
+       reset, misses and dirty victims through the L2 channels.
+     - Bench run ``test=status``
+   * - 5
+     - With three reads and half a write line outstanding when the core reset
+       falls, late credits leave the unit short or over, stale beats fill a
+       reused tag, and the next write line is misframed.
+     - serious
+     - ``l2_link_up`` is low during the core reset. The L2 then drops pending
+       responses and unfinished lines and returns the full pools after it
+       rises.
+     - Bench run ``test=core_reset``
+   * - 6
+     - A dirty tile resident during a fast clear is evicted later and writes
+       the old color back, and a status read-modify-write straddling the
+       clear restores 31 other tiles.
+     - serious
+     - Fast clear and flush hold ``quad_ready`` low, wait until every slice is
+       idle and nothing is in flight, drop the surface's lines, write the
+       status, and then acknowledge.
+     - Bench run ``test=clear``
+   * - 7
+     - A mode write in mid-traffic mixes two blend modes in one pixel: factors
+       chosen under the old mode and the add under the new one.
+     - serious
+     - Mode writes apply only with every slice idle and ``quad_ready`` held
+       low meanwhile.
+     - Bench run ``test=mode``
+   * - 8
+     - The scan cell has no reset pin, so tracker entries behind a clock gate
+       that stays shut during reset stay valid, and a later quad on their
+       position waits forever.
+     - serious
+     - The clock gate's enable includes the domain's synchronous reset.
+     - Four-state reset simulation; bench run ``test=core_reset``
+   * - 9
+     - 1,222 wires cross the line between S0 and S2 against about 1,193 usable
+       tracks of a 32 um spine with the tile-status banks on that line.
+     - serious
+     - A spine of about 36 um, one evict bus merged from S0 and S1, the
+       tile-status banks at the north end, pins on M3, M5 and M7.
+     - First top floorplan and global route: overflow and pin fit
+   * - 10
+     - The slice area left out the pointer array: 2,048 pointer bits and their
+       multiplexers add about 4,500 cells and 1,050 um2.
+     - serious
+     - Slice estimate raised to about 11,000 um2 placed, and the die derived
+       again from measured areas before RTL freeze.
+     - First synthesis cell count and placed utilization of the slice
+   * - 11
+     - Tile T is evicted and refilled at once. The read passes the queued
+       write in the crossbar and returns the old tile, and a flush is
+       acknowledged before its data is visible.
+     - serious
+     - A write credit returns in order once the line is visible to reads. No
+       read of a line with an outstanding write is issued, and commands are
+       acknowledged after every write credit is back.
+     - Bench run ``test=refill``; protocol model
+   * - 12
+     - After a flush, surface B is drawn on tile 5 that surface A left
+       resident, and the tag hits A's pixels.
+     - serious
+     - Flush drops every line after writing back, and any write of a surface
+       base or the pitch flushes first with the old values.
+     - Bench run ``test=clear``
+   * - 13
+     - Two units fetch one status line that covers tiles of both, and the
+       second write-back restores the first unit's old state.
+     - serious
+     - Each unit has its own tile-status surfaces, indexed only by its own
+       tiles, so no two units share a status line.
+     - None: a bench with one unit cannot show it. Settled in the
+       specification.
+   * - 14
+     - A flush starts while a quad accepted a cycle earlier is still in the
+       distributor, every slice reports idle, and the quad's pixels miss the
+       flushed image.
+     - serious
+     - The condition adds an empty distributor, and ``slice_idle`` is sampled
+       at least four cycles after the last send to a slice.
+     - Bench run ``test=mode``
+   * - 15
+     - Quads in tile order give one slice 16 quads in 16 cycles. With a
+       four-entry FIFO a tile takes about 48 cycles and the unit runs at a
+       third of its rate.
+     - serious
+     - The slice FIFO holds the 12 quads of backlog plus four in flight, and
+       the workload runs in tile order.
+     - Bench run ``test=workload``; slice cell count
+   * - 16
+     - A ``clk_reg`` reset during a flush lets a new access see the old
+       command's acknowledge, and the new write is lost.
+     - serious
+     - A busy level of the core side is synchronized into ``clk_reg``, and
+       after its reset the register side accepts no request until busy and
+       acknowledge are low.
+     - Bench run ``test=reg_reset``

@@ -1,0 +1,207 @@
+Verification
+============
+
+The top-level testbench drives ``jasper_rop`` through its ports only and
+compares what it leaves in L2 with a reference model. The model
+(``model/rop_model.py``) applies the rules of the interface specification to a
+sequence of register writes and quads and gives the L2 image after a flush.
+``model/make_cases.py`` uses it to write one case file for each run into
+``tests/cases``. A case file holds the L2 image to load, the register accesses,
+the quads, the reset steps and, after each flush, the expected tile states and
+the decoded samples of every tile that the run touched.
+
+You regenerate the cases and run the bench from the repository root:
+
+.. code-block:: sh
+
+   make -f tb/bench.mk cases
+   make -f tb/bench.mk bench
+   make -f tb/bench.mk bench BENCH_PERIOD=1.2
+
+Each run is one call of the bench with ``+test=NAME``. It ends with
+``BENCH PASS`` or ``BENCH FAIL`` and prints its progress (phases, quads
+accepted, image checks, resets) as it goes. Logs are written to
+``build/bench/run.NAME.log``.
+
+Reference model
+---------------
+
+The model computes every FP16 multiply, add and one-minus exactly with Python
+fractions and rounds the result once, so the rounding rules hold by
+construction. It keeps the L2 image as lines and writes every change through,
+which gives the image that a flush would leave. For each tile it also records
+whether its stored bits changed. A tile that was touched but not changed may
+or may not be written back, so the bench accepts both its old state and the
+state that a write-back would give. Its decoded samples are the same either
+way.
+
+The model refuses a step whose outcome the specification leaves open, and the
+generator then alters or drops that quad or reorders the commands. These are
+the open cases:
+
+* A fast clear that would drop a dirty tile outside its cleared range.
+* A change of a clear value while a tile that was filled from the old value
+  may still be resident or written back.
+* An expanded pixel that receives a full blend mask under a factor or
+  equation code that only acts as another code (factors 10 to 15, equations
+  5 to 7).
+* Quads outside the surface pitch or whose tile index wraps.
+
+Bench
+-----
+
+==================  ==========================================================
+File                Content
+==================  ==========================================================
+``jasper_rop_tb``   Clocks, resets, quad source, register host, reset checks,
+                    image check, workload figures and the case interpreter
+``rop_l2_model``    L2 memory, link timing and the checks of the ROP's link use
+``bench.mk``        Targets ``cases``, ``bench`` and ``bench-build``
+==================  ==========================================================
+
+``clk_core`` takes its period from ``+period_ns`` (1.25 ns by default).
+``clk_reg`` runs at 20 ns with its first edge at 7.3 ns, so the two clocks do
+not share edges. A watchdog stops a run after 300 us of simulated time, and a
+second one fails a run in which no quad, L2 line, register access or link-up
+moves for 20,000 cycles.
+
+The L2 model returns a random pool of 1 to 15 credits of each kind after every
+rise of ``l2_link_up``, unless the case fixes it. It answers reads after a
+random latency, in random order across lines, with the four beats of a line in
+order and with random gaps. A written line becomes visible after a random
+delay, and the write credits return in line order once each line is visible.
+While ``l2_link_up`` is low it drops pending read data and any unfinished
+write line.
+
+Checks in every run
+-------------------
+
+=================================  ==============================================
+Check                              Fails when
+=================================  ==============================================
+Read request                       No read credit, a tag already outstanding, the
+                                   line has a write outstanding, or the link is
+                                   down
+Write beat                         No write credit at the first beat, another
+                                   address within the line, ``l2_wr_last`` not on
+                                   the fourth beat exactly, or the link is down
+Core reset                         ``quad_ready``, ``l2_rd_req_valid``,
+                                   ``l2_wr_valid`` or ``l2_link_up`` is high from
+                                   the third ``clk_core`` edge after the pin falls
+                                   until the first edge after it rises, or
+                                   ``l2_link_up`` does not rise within 2,000
+                                   cycles
+Register reset                     ``reg_ack`` is high from the third ``clk_reg``
+                                   edge after the pin falls
+Register handshake                 ``reg_ack`` rises with no request pending, or
+                                   rises after four ``clk_reg`` edges of a core
+                                   reset
+Register read                      The value differs from the model's
+Image after a flush                A tile state is not allowed, a decoded sample
+                                   or expanded flag differs, an expanded pixel has
+                                   pointers, a flag is set in a tile that is not
+                                   expanded, or metadata bits above the flags are
+                                   set
+=================================  ==============================================
+
+Runs
+----
+
+==================  ==========================================================
+Run                 What it adds
+==================  ==========================================================
+``random_modes``    Random blend, depth and stencil modes over eight segments,
+                    overlapping quads, commands right after the last accepted
+                    quad, fast clears with new clear values, L2 rewritten
+                    after a flush, surfaces moved, read-back of every
+                    register, writes to read-only and unlisted addresses, and
+                    ``PERF_QUADS`` against the quads sent while counting
+``stencil_alpha``   The same with alpha-to-coverage and the stencil test in
+                    most segments
+``expand``          Pixels that expand to three and four colors from a small
+                    palette, blends in place, returns to one color, and
+                    evictions and refills of compressed and expanded tiles
+                    beyond the cache size
+``status``          24 tiles in 24 tile-status lines of a 1,022-tile pitch, a
+                    fast clear of the whole color status surface and a fast
+                    clear of part of the depth status surface
+``clear``           Fast clears and flushes issued right after the last
+                    quad while fills are in flight (60 to 160 cycles of read
+                    latency), with dirty tiles, clean resident tiles and tiles
+                    beyond ``TILE_COUNT``
+``refill``          Tiles of one slice cycled with 400 to 600 cycles of write
+                    visibility, so that a tile is read again right after its
+                    eviction. The run fails unless some read comes within 100
+                    cycles of its line's write credit
+``core_reset``      A core reset while reads and a write line are
+                    outstanding, a quad and a register read in the first cycle
+                    after it, a core reset while a mode write waits for a
+                    drain (the write must be acknowledged after the reset and
+                    read back), and a rebuilt image checked after each
+``reg_reset``       A register reset while a flush waits for its only write
+                    credit. The first access after it must read the ID and be
+                    acknowledged with no write outstanding, and no write may
+                    follow
+``reset_sweep``     Minimum-length resets from a random start: the core reset
+                    alone, the register reset alone, then both. Then a mode
+                    write is hit in every ``clk_reg`` cycle of its transfer by
+                    a register reset, and at three ``clk_core`` offsets within
+                    each of those cycles by a core reset alone and by both
+                    resets. Each reset is followed by a quad and a register
+                    read in the first cycle after it, and the register must
+                    hold its old value, its new value or, after a core reset,
+                    zero
+``workload``        28 passes of 8 resident tiles in tile order, 16 quads a
+                    tile and one quad offered every cycle, counted from the
+                    third to the twenty-fifth pass
+==================  ==========================================================
+
+The workload run prints ``FIGURE quad_rate``, ``FIGURE fragment_rate`` (the
+least slice) and ``FIGURE depth_rate`` (the least slice, in samples) from
+``PERF_CYCLES``, ``PERF_QUADS``, ``PERF_FRAGMENTS_k`` and ``PERF_DEPTH_k``,
+truncated to four decimals. It fails if ``PERF_CYCLES`` or ``PERF_QUADS``
+falls outside the window that the bench measured between its two
+``PERF_CTRL`` writes. The same run gives the activity for power.
+
+Case files
+----------
+
+Every line starts with one letter. The bench reads the file with ``$fgets``.
+
+======  ===============================================================
+Letter  Meaning
+======  ===============================================================
+``P``   Progress message, printed once the queued quads are accepted
+``L``   L2 pools, read latency, visibility delay and gap percentage
+``D``   Percentage of cycles in which a waiting quad is offered
+``K``   Reset step: initial resets, ``core_traffic``, ``core_access``,
+        ``reg_flush`` or ``sweep``
+``I``   L2 line to load
+``W``   Register write after every queued quad is accepted
+``A``   Register write that leaves the quads running
+``R``   Register read with the expected value and mask
+``Q``   Quad to queue
+``S``   Wait until every queued quad is accepted
+``N``   Wait until this many quads are accepted
+``C``   Tile to check, followed by 64 ``E`` lines, one a pixel
+``Y``   End of an image check
+``M``   Minimum of a bench counter
+``F``   Print the workload figures
+``X``   End of the run
+======  ===============================================================
+
+Not checked
+-----------
+
+* Throughput outside the workload run, and the stall cycles of misses,
+  expansions and commands.
+* ``PERF_FRAGMENTS_k`` and ``PERF_DEPTH_k`` outside the workload, and their
+  exact values within it. The specification does not say whether a pixel with
+  an empty blend mask passes the color loop.
+* ``STATUS`` while traffic runs, and ``COMMAND`` read back.
+* Which tiles stay resident, which lines are read or in which order, beyond
+  the link rules. Expansion words of pixels whose flag is clear.
+* The L2 image of tiles that were dirty when a core reset hit.
+* ``scan_out`` and the scan mode. ``scan_en`` and ``test_mode`` stay low.
+* The partition ports of ``rop_slice``, which the bench cannot reach.
+* Quads whose tile index wraps or whose column lies beyond the pitch.

@@ -1,0 +1,30 @@
+include = "signoff/rop_slice.limits.toml"
+design = "designs/rop_slice.json"
+patience = 4
+
+[files]
+synth = "build/rop_slice/1_synth.v"
+odb = "build/rop_slice/6_final.odb"
+gds = "build/rop_slice/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rop_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rop_slice.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
