@@ -3,19 +3,49 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
--include flow/common.mk
--include flow/slice.mk
--include flow/top.mk
+SLICE_MAKE = $(MAKE) --no-print-directory -f flow/slice.mk
+TOP_MAKE = $(MAKE) --no-print-directory -f flow/top.mk
+
 -include tb/bench.mk
 -include model/murphi/model.mk
 -include signoff/signoff.mk
 
-.PHONY: help
+.PHONY: help synth-slice floorplan-slice global-place-slice place-slice views-slice check-slice
+.PHONY: synth-top place-top check-top
+
 help:
-	@echo "make bench        build the testbench and run every run"
-	@echo "make cases        regenerate tests/cases from the reference model"
-	@echo "make model        run the Murphi models"
-	@echo "make place-slice  rop_slice through placement"
-	@echo "make place-top    jasper_rop through placement"
-	@echo "make ci           the checks that CI runs"
-	@echo "make signoff      every level to GDS and sign-off"
+	@echo "make bench               build the testbench and run every run"
+	@echo "make cases               regenerate tests/cases from the reference model"
+	@echo "make model               run the Murphi models"
+	@echo "make place-slice         rop_slice through placement"
+	@echo "make place-top           jasper_rop through placement"
+	@echo "make ci                  the checks that CI runs"
+
+# Slice partition
+synth-slice:
+	$(SLICE_MAKE) synth
+
+floorplan-slice:
+	$(SLICE_MAKE) floorplan
+
+global-place-slice:
+	$(SLICE_MAKE) build/rop_slice/3_1_global.odb
+
+place-slice:
+	$(SLICE_MAKE) place
+
+views-slice:
+	$(SLICE_MAKE) views
+
+check-slice:
+	$(SLICE_MAKE) check
+
+# Top level
+synth-top:
+	$(SLICE_MAKE) synth-top
+
+place-top:
+	$(TOP_MAKE) place-top
+
+check-top:
+	$(TOP_MAKE) check-top

@@ -35,7 +35,7 @@ covers it; an entry marked open is not covered yet.
        several tiles overwrite each other.
      - serious
      - Each color tile has its own metadata line in L2, moved with the tile.
-     - Bench run ``test=evict``
+     - Bench run ``test=expand``
    * - 3
      - Triangles of about 16 pixels put two vertices in most tiles. Expanding
        a whole tile for one pixel made all 64 pixels take two words, and the
@@ -70,14 +70,14 @@ covers it; an entry marked open is not covered yet.
      - Fast clear and flush hold ``quad_ready`` low, wait until every slice is
        idle and nothing is in flight, drop the surface's lines, write the
        status, and then acknowledge.
-     - Bench run ``test=clear``
+     - Bench runs ``test=clear`` and ``test=random_modes``
    * - 7
      - A mode write in mid-traffic mixes two blend modes in one pixel: factors
        chosen under the old mode and the add under the new one.
      - serious
      - Mode writes apply only with every slice idle and ``quad_ready`` held
        low meanwhile.
-     - Bench run ``test=mode``
+     - Bench run ``test=random_modes``
    * - 8
      - The scan cell has no reset pin, so tracker entries behind a clock gate
        that stays shut during reset stay valid, and a later quad on their
@@ -114,7 +114,7 @@ covers it; an entry marked open is not covered yet.
      - serious
      - Flush drops every line after writing back, and any write of a surface
        base or the pitch flushes first with the old values.
-     - Bench run ``test=clear``
+     - Bench runs ``test=clear`` and ``test=random_modes``
    * - 13
      - Two units fetch one status line that covers tiles of both, and the
        second write-back restores the first unit's old state.
@@ -130,7 +130,7 @@ covers it; an entry marked open is not covered yet.
      - serious
      - The condition adds an empty distributor, and ``slice_idle`` is sampled
        at least four cycles after the last send to a slice.
-     - Bench run ``test=mode``
+     - Bench run ``test=random_modes``
    * - 15
      - Quads in tile order give one slice 16 quads in 16 cycles. With a
        four-entry FIFO a tile takes about 48 cycles and the unit runs at a

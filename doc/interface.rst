@@ -144,13 +144,17 @@ Link rules:
 * A write line takes one write credit at its first beat. Its beats may have
   gaps, and lines do not interleave. The L2 returns write credits in the order
   of the lines, each once its line is visible to later reads.
+* Writes of one line become visible in the order in which they were sent.
 * The ROP issues no read of a line while a write of that line is outstanding
   (written and not yet credited back), so a refill always returns the data of
   an earlier eviction.
 * ``l2_link_up`` is low while the core logic is in reset and rises after the
   reset ends. While it is low the L2 drops this unit's pending read responses
   and any unfinished write line, and it returns the full credit pools only
-  after it rises.
+  after it rises and after every whole line that it received before is
+  visible. The ROP acknowledges no command before its initial write pool has
+  arrived, so a command run again after a core reset is acknowledged only
+  once every line written before the reset is visible.
 
 Register port (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

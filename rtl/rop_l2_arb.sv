@@ -573,6 +573,8 @@ module rop_l2_arb (
   // Report to the register side
   assign idle = (fill_state == FILL_IDLE) & (pending == 4'b0) & (req_valid_q == 4'b0) & queue_empty
               & ~line_active & ~wr_valid_q & ~update_pending & ~candidate_valid & status_idle;
-  assign writes_done = track_empty & ~track_push & ~line_active & ~wr_valid_q;
+  // Hold command completion until the initial pool has settled, so that lines
+  // written before a core reset are visible before an acknowledge.
+  assign writes_done = track_empty & ~track_push & ~line_active & ~wr_valid_q & settled;
 
 endmodule
