@@ -180,18 +180,8 @@ module slice_color (
   for (genvar i = 0; i < 8; i++) begin : gen_select
     assign pick_destination[i] = collapse ? pick_zero[i % 4] : pick[i];
 
-    always_comb begin
-      if (extreme) begin
-        source_select[i] = {8'd0, !pick_destination[i], 1'b0};
-        destination_select[i] = {8'd0, pick_destination[i] && !collapse, 1'b0};
-      end else if (collapse) begin
-        source_select[i] = collapse_factor;
-        destination_select[i] = 10'd0;
-      end else begin
-        source_select[i] = source_factor;
-        destination_select[i] = destination_factor;
-      end
-    end
+    assign source_select[i] = extreme ? {8'd0, !pick_destination[i], 1'b0} : collapse ? collapse_factor : source_factor;
+    assign destination_select[i] = extreme ? {8'd0, pick_destination[i] && !collapse, 1'b0} : collapse ? 10'd0 : destination_factor;
   end
 
   // Stage 2 registers. The equation signs are held here for all later stages,

@@ -23,12 +23,10 @@ module slice_color_recompress (
   logic [1:0]  second;
 
   // Expand the pairs into a matrix
-  always_comb begin
-    same[0] = {pair_equal[2], pair_equal[1], pair_equal[0], 1'b1};
-    same[1] = {pair_equal[4], pair_equal[3], 1'b1, pair_equal[0]};
-    same[2] = {pair_equal[5], 1'b1, pair_equal[3], pair_equal[1]};
-    same[3] = {1'b1, pair_equal[5], pair_equal[4], pair_equal[2]};
-  end
+  assign same[0] = {pair_equal[2], pair_equal[1], pair_equal[0], 1'b1};
+  assign same[1] = {pair_equal[4], pair_equal[3], 1'b1, pair_equal[0]};
+  assign same[2] = {pair_equal[5], 1'b1, pair_equal[3], pair_equal[1]};
+  assign same[3] = {1'b1, pair_equal[5], pair_equal[4], pair_equal[2]};
 
   // Compare the samples of a compressed pixel
   always_comb begin

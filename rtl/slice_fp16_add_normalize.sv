@@ -25,7 +25,7 @@ module slice_fp16_add_normalize (
   assign leading_zeros[0] = !shift2[14];
   assign normal_magnitude = leading_zeros[0] ? {shift2[13:0], 1'b0} : shift2;
 
-  // The sum carries one place above the larger operand
+  // Adjust the exponent, counted from one place above the larger operand
   assign normal_exponent = {2'd0, sum_exponent} + 7'd1 - {3'd0, leading_zeros};
   assign normal_zero = sum_magnitude == 15'd0;
   assign normal_sign = sum_sign;

@@ -16,6 +16,7 @@ module slice_fp16_add_round (
   logic        saturate;
   logic        saturate_on_carry;
   logic [4:0]  exponent;
+  logic [9:0]  mantissa;
 
   // Round to nearest, ties to even
   assign round_up = normal_magnitude[3] && (normal_magnitude[2:0] != 3'd0 || normal_magnitude[4]);
@@ -36,14 +37,7 @@ module slice_fp16_add_round (
   assign exponent = carry ? normal_exponent[4:0] + 5'd1 : normal_exponent[4:0];
 
   // Flush, saturate or pack
-  always_comb begin
-    if (flush) begin
-      result = 16'h0000;
-    end else if (saturate) begin
-      result = {normal_sign, 15'h7BFF};
-    end else begin
-      result = {normal_sign, exponent, rounded[9:0]};
-    end
-  end
+  assign mantissa = rounded[9:0];
+  assign result = flush ? 16'h0000 : saturate ? {normal_sign, 15'h7BFF} : {normal_sign, exponent, mantissa};
 
 endmodule

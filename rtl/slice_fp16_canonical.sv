@@ -14,13 +14,6 @@ module slice_fp16_canonical (
   assign nonzero_mantissa = operand[9:0] != 10'd0;
 
   // Flush zero, subnormal and NaN, clamp infinity
-  always_comb begin
-    result = operand;
-    if (zero_exponent || (full_exponent && nonzero_mantissa)) begin
-      result = 16'h0000;
-    end else if (full_exponent) begin
-      result = {operand[15], 15'h7BFF};
-    end
-  end
+  assign result = (zero_exponent || (full_exponent && nonzero_mantissa)) ? 16'h0000 : full_exponent ? {operand[15], 15'h7BFF} : operand;
 
 endmodule

@@ -28,7 +28,7 @@ module slice_fp16_mul_product (
     return {bit_carry, bit_sum};
   endfunction
 
-  // Sign, exponent and zero
+  // Combine sign, exponent and zero
   assign product_zero = (operand_a[14:10] == 5'd0) || (operand_b[14:10] == 5'd0);
   assign product_sign = operand_a[15] ^ operand_b[15];
   assign product_exponent = {1'b0, operand_a[14:10]} + {1'b0, operand_b[14:10]};

@@ -22,6 +22,7 @@ module slice_fp16_mul_round (
   logic        high;
   logic [10:0] kept;
   logic        tie;
+  logic [9:0]  rounded;
   logic [6:0]  biased;
   logic        flush;
   logic        saturate;
@@ -54,21 +55,14 @@ module slice_fp16_mul_round (
   assign kept = high ? high_total[21:11] : low_total[20:10];
   assign tie = high ? high_total[10:0] == 11'd0 : low_total[9:0] == 10'd0;
 
-  // The exponent sum holds the bias twice
+  // Remove the bias that the exponent sum holds twice
   assign biased = {1'b0, product_exponent} + {6'd0, high};
   assign flush = product_zero || biased <= 7'd15;
   assign saturate = biased >= 7'd46;
   assign exponent = 5'(biased - 7'd15);
 
   // Flush, saturate or pack
-  always_comb begin
-    if (flush) begin
-      result = 16'h0000;
-    end else if (saturate) begin
-      result = {product_sign, 15'h7BFF};
-    end else begin
-      result = {product_sign, exponent, kept[9:1], kept[0] && !tie};
-    end
-  end
+  assign rounded = {kept[9:1], kept[0] && !tie};
+  assign result = flush ? 16'h0000 : saturate ? {product_sign, 15'h7BFF} : {product_sign, exponent, rounded};
 
 endmodule

@@ -21,6 +21,8 @@ module slice_fp16_one_minus (
   logic [10:0] below_operand;
   logic [10:0] below_sum;
   logic        below_carry;
+  logic [15:0] below_negative;
+  logic [15:0] below_positive;
   logic [15:0] below_result;
 
   logic        near_half;
@@ -54,7 +56,7 @@ module slice_fp16_one_minus (
   assign mantissa = operand[9:0];
   assign significand = {1'b1, mantissa};
 
-  // Special operands
+  // Detect the special operands
   assign flushed = exponent == 5'd0 || (exponent == 5'd31 && mantissa != 10'd0);
   assign infinite = exponent == 5'd31 && mantissa == 10'd0;
 
@@ -76,13 +78,9 @@ module slice_fp16_one_minus (
     .carry_out (below_carry)
   );
 
-  always_comb begin
-    if (sign) begin
-      below_result = below_sum[10] ? 16'h4000 : {6'b001111, below_sum[9:0]};
-    end else begin
-      below_result = below_carry ? 16'h3C00 : {6'b001110, below_sum[9:0]};
-    end
-  end
+  assign below_negative = below_sum[10] ? 16'h4000 : {6'b001111, below_sum[9:0]};
+  assign below_positive = below_carry ? 16'h3C00 : {6'b001110, below_sum[9:0]};
+  assign below_result = sign ? below_negative : below_positive;
 
   // Positive operand in [0.5, 2): the difference is exact
   assign near_half = exponent == 5'd14;
@@ -128,19 +126,10 @@ module slice_fp16_one_minus (
   );
 
   // Negative operand: normalize the sum and round
-  always_comb begin
-    if (above_sum[12]) begin
-      above_kept = above_sum[12:2];
-      above_guard = above_sum[1];
-      above_sticky = above_sum[0];
-      above_exponent = exponent + 5'd1;
-    end else begin
-      above_kept = above_sum[11:1];
-      above_guard = above_sum[0];
-      above_sticky = 1'b0;
-      above_exponent = exponent;
-    end
-  end
+  assign above_kept = above_sum[12] ? above_sum[12:2] : above_sum[11:1];
+  assign above_guard = above_sum[12] ? above_sum[1] : above_sum[0];
+  assign above_sticky = above_sum[12] && above_sum[0];
+  assign above_exponent = above_sum[12] ? exponent + 5'd1 : exponent;
 
   slice_fp16_prefix_add #(.WIDTH(11)) u_above_round (
     .operand_a (above_kept),
