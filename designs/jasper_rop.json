@@ -82,7 +82,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=reset_sweep",
-      "+test=workload"
+      "+test=workload",
+      "+test=resident"
     ]
   },
   "macros": [

@@ -154,6 +154,11 @@ Run                 What it adds
 ``workload``        28 passes of 8 resident tiles in tile order, 16 quads a
                     tile and one quad offered every cycle, counted from the
                     third to the twenty-fifth pass
+``resident``        7 passes of 24 tiles in tile order, six a slice, counted
+                    from the third to the sixth pass, then 400 quads of
+                    slice 0 at full rate on 12 positions under a blend that
+                    reads the destination, so that the distributor backs up
+                    behind the slice
 ==================  ==========================================================
 
 The workload run prints ``FIGURE quad_rate``, ``FIGURE fragment_rate`` (the
@@ -162,6 +167,13 @@ least slice) and ``FIGURE depth_rate`` (the least slice, in samples) from
 truncated to four decimals. It fails if ``PERF_CYCLES`` or ``PERF_QUADS``
 falls outside the window that the bench measured between its two
 ``PERF_CTRL`` writes. The same run gives the activity for power.
+
+The workload and resident runs also fail if ``PERF_QUADS`` is more than two
+below ``PERF_CYCLES``, since the interface specification requires one quad a
+cycle with every tile resident, in tile order too. The two quads of slack
+cover the edges of the counted window. The resident run keeps six tiles a
+slice resident, fewer than the seven compressed color tiles that eight slots
+with one kept for expansions hold (specification, section Memories).
 
 Case files
 ----------
@@ -187,14 +199,16 @@ Letter  Meaning
 ``Y``   End of an image check
 ``M``   Minimum of a bench counter
 ``F``   Print the workload figures
+``T``   Require at least one quad a cycle, less the given slack, over the
+        counted window
 ``X``   End of the run
 ======  ===============================================================
 
 Not checked
 -----------
 
-* Throughput outside the workload run, and the stall cycles of misses,
-  expansions and commands.
+* Throughput outside the workload and resident runs, and the stall cycles of
+  misses, expansions and commands.
 * ``PERF_FRAGMENTS_k`` and ``PERF_DEPTH_k`` outside the workload, and their
   exact values within it. The specification does not say whether a pixel with
   an empty blend mask passes the color loop.
@@ -205,3 +219,57 @@ Not checked
 * ``scan_out`` and the scan mode. ``scan_en`` and ``test_mode`` stay low.
 * The partition ports of ``rop_slice``, which the bench cannot reach.
 * Quads whose tile index wraps or whose column lies beyond the pitch.
+
+Known survivors
+---------------
+
+The mutation check of the sign-off tool leaves these mutants alive. None of
+them changes a result, an order or a port value that the specifications
+define at the top-level ports, so no bench check can catch them.
+
+======  ====================================  ===============================================
+Number  Change                                Why no port behaviour changes
+======  ====================================  ===============================================
+5       ``u_slice1.u_hazard.empty`` stuck     The tracker holds a quad from the cycle after
+        at 1                                  its issue to the cycle after its retire. In
+                                              each of those cycles the issue register, the
+                                              depth loop, the pixel queue or the color loop
+                                              holds it, so ``slice_idle`` is the same
+                                              without the term.
+29      ``entry_valid[2]`` inverted in the    When an expansion starts, the loops are
+        ``locked`` mask of ``u_slice1``'s     drained, so the queue holds at most three
+        queue                                 pixels behind the stalled one. Pixels of
+                                              another tile there belong to the quad still in
+                                              issue, whose slot is locked anyway. A stale
+                                              entry that locks one more slot only moves the
+                                              victim choice, and at least two candidates
+                                              remain. Which tiles stay resident is open.
+33      ``pending_line[3]`` inverted in       The only changed case is a pending metadata
+        ``pending_line != 16``                beat that waits for ``evict_ready``. The bank
+                                              is then read again, but the beat takes its
+                                              data from the pointer array. This costs power
+                                              only.
+92      ``REQUEST`` case match stuck at 1     ``fill_req_tile`` is loaded in other states too,
+        for ``fill_req_tile``                 but only with the tile of the current fill.
+                                              The arbiter takes the tile only with
+                                              ``fill_req_valid``, so the change stays in a
+                                              don't-care value.
+94      ``~capture_valid`` stuck at 1 in      ``slice_idle`` of slice 2 falls one cycle
+        ``u_slice2.u_input.empty``            later, in the third cycle after
+                                              ``quad_valid`` at the slice port instead of
+                                              the second. The top waits eight quiet cycles
+                                              before it trusts ``slice_idle``, and commands
+                                              come only then, so only a bench of the
+                                              partition ports can see it.
+98      ``u_evict_queue.closed`` stuck at 1   A fill no longer waits for the grant to close.
+                                              It still waits until the evict queue is empty
+                                              and the last status update has started, which
+                                              keeps a slice's eviction ahead of its own
+                                              refill. Fills only start sooner. Catching it
+                                              would need a rule that orders a fill after the
+                                              evictions of other slices, which the
+                                              specification leaves free.
+101     ``command_start`` stuck at 0 for      ``locked`` is also loaded in a cycle in which a
+        ``u_slice2.u_tags.locked``            command starts. It is read only in the
+                                              expansion state, which always loads it first.
+======  ====================================  ===============================================

@@ -408,6 +408,9 @@ WRITE_BLEND = 1 | (4 << 1) | (5 << 5)
 WRITE_DEPTH = 1 | (7 << 1) | (1 << 4) | (1 << 5) | (7 << 6) | (0xFF << 9) | (0xFF << 17)
 WRITE_STENCIL_OPS = 6 << 6
 
+# Quads a counted window may miss at its two edges while one is accepted every cycle
+RATE_SLACK = 2
+
 
 def standard_setup(case, surface, blend=None, depth=None, stencil_ops=None, clear_color=None,
                    clear_depth=None, states=None, palette=None, check=False):
@@ -764,7 +767,55 @@ def workload_run(directory):
     case.emit("A %02x 00000000" % REG_PERF_CTRL)
     case.emit("S")
     case.emit("F")
+    case.emit("T %d" % RATE_SLACK)
     case.model.write_register(REG_PERF_CTRL, 0)
+    case.flush_and_check("end")
+    case.finish(directory)
+
+
+def resident_run(directory):
+    case = Case("resident", 11, "six tiles a slice in tile order, then one slice at full rate")
+    rng = case.rng
+    case.l2(latency=(4, 20), visibility=(2, 20), gap=0)
+    case.start()
+    case.density(100)
+
+    # Eight slots with one kept for expansions hold seven compressed color tiles a slice
+    surface = grid_surface(0xE0000, 2, 12)
+    standard_setup(case, surface, blend=WRITE_BLEND, depth=WRITE_DEPTH, stencil_ops=WRITE_STENCIL_OPS,
+                   states=lambda tx, ty: (rng.choice((CLEARED, COMPRESSED)), rng.choice((CLEARED, COMPRESSED))))
+    tile_order = sorted(surface.tiles, key=lambda tile: surface.tile_index(*tile))
+    passes = 7
+    case.progress("%d passes of %d tiles in tile order, counted from pass 2 to pass %d"
+                  % (passes, len(tile_order), passes - 2))
+    markers = {}
+    for number in range(passes):
+        for tx, ty in tile_order:
+            for quad in range(16):
+                colors = [random_color(rng) for _ in range(4)]
+                depths = [random_depth(rng) for _ in range(4)]
+                bits = make_quad(colors, depths, [rng.getrandbits(8) for _ in range(4)],
+                                 [0xF] * 4, 4 * tx + (quad & 3), 4 * ty + (quad >> 2))
+                if not case.quad(bits):
+                    raise SystemExit("resident quad refused")
+        markers[number] = case.quads
+    case.emit("N %d" % markers[1])
+    case.emit("A %02x 00000001" % REG_PERF_CTRL)
+    case.emit("N %d" % markers[passes - 2])
+    case.emit("A %02x 00000000" % REG_PERF_CTRL)
+    case.emit("S")
+    case.emit("T %d" % RATE_SLACK)
+    case.model.write_register(REG_PERF_CTRL, 0)
+
+    # Back up the distributor behind one slice, with quads that overlap their neighbours
+    slice_tiles = [tile for tile in tile_order if slice_of(4 * tile[0], 4 * tile[1]) == 0]
+    case.progress("quads of slice 0 only at full rate, overlapping under a blend that reads the destination")
+    for _ in range(400):
+        tx, ty = rng.choice(slice_tiles[:3])
+        colors = [random_color(rng) for _ in range(4)]
+        bits = make_quad(colors, [0] * 4, [0] * 4, [0xF] * 4, 4 * tx + rng.randrange(2), 4 * ty + rng.randrange(2))
+        if not case.quad(bits):
+            raise SystemExit("backlog quad refused")
     case.flush_and_check("end")
     case.finish(directory)
 
@@ -780,6 +831,7 @@ RUNS = {
     "reg_reset": reg_reset_run,
     "reset_sweep": reset_sweep_run,
     "workload": workload_run,
+    "resident": resident_run,
 }
 
 

@@ -4,7 +4,7 @@ import json
 import pathlib
 
 RUNS = ["random_modes", "stencil_alpha", "expand", "status", "clear", "refill",
-        "core_reset", "reg_reset", "reset_sweep", "workload"]
+        "core_reset", "reg_reset", "reset_sweep", "workload", "resident"]
 
 
 def main():
