@@ -29,7 +29,7 @@ floorplan-slice:
 	$(SLICE_MAKE) floorplan
 
 global-place-slice:
-	$(SLICE_MAKE) build/rop_slice/3_1_global.odb
+	$(SLICE_MAKE) build/rop_slice/3_3_enable.odb
 
 place-slice:
 	$(SLICE_MAKE) place

@@ -19,7 +19,7 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "rop_slice"
 lef = "build/rop_slice/views/rop_slice.lef"
 gds = "build/rop_slice/6_final.gds"
-lib = { slow = "build/rop_slice/views/rop_slice_ss.lib", fast = "build/rop_slice/views/rop_slice_ff.lib" }
+lib = { slow = "build/rop_slice/views/rop_slice_ss.lib", typical = "build/rop_slice/views/rop_slice_tt.lib", fast = "build/rop_slice/views/rop_slice_ff.lib" }
 
 [[mode]]
 name = "func"

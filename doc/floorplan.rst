@@ -1,0 +1,175 @@
+Floorplan
+=========
+
+The top level holds four copies of the hardened slice around a central spine.
+The spine carries the top's own logic and every signal between the slices,
+the south-edge pins and the north-edge pins. This page gives the regions, the
+derivation of the outline from measured areas, the fit of the south pins, the
+power grid and the placement. ``flow/top.mk`` builds all of it, and
+``make place-top`` runs it to a placed database under ``build/jasper_rop``.
+
+Regions
+-------
+
+The sizes below follow from the slice's abstract (268.38 x 131.22 um) and the
+top netlist of 23,800 cells that the flow was last run on. They change with
+either until RTL freeze, when the outline is fixed.
+
+==============  ==========================  ==================================================
+Region          Size                        Content
+==============  ==========================  ==================================================
+Die             583.1 x 272.2 um (2.14:1)   Four slices, the spine and the channels
+Slices          4 x 268.38 x 131.22 um      S0 north-west and S2 south-west in R0, S1 and S3
+                                            mirrored (MY), every pin edge facing the spine
+Spine           42.0 x 267.8 um             Distributor and L2 arbiter at the south end by
+                                            the pins, the evict merge of S0 and S1 beside
+                                            them, tile-status banks and registers at the
+                                            north end
+Banks           2 x 16.72 x 42.0 um         Stacked and centred at the north end of the spine
+Channels        5.48 um between S0 and S2   Power only, with no rows
+                and S1 and S3, 2.1 to 2.2
+                um at the die edge
+==============  ==========================  ==================================================
+
+Outline
+-------
+
+The die is built around the slice's abstract::
+
+    width  = 2 edge + 2 slice width + spine width
+    height = 2 edge + 2 slice height + channel      (rounded up to a 0.27 um row)
+
+The edge channel is 2.16 um (8 rows) and the channel between the north and
+south slices 5.4 um (20 rows). The slices are placed by ``place_macro``, which
+moves them by up to 0.19 um so that their M4 and M6 pins land on the top's
+tracks, so the measured middle channel is 5.48 um. The floorplan stage checks
+every macro pin against the tracks of its layer and stops if one is off.
+
+The spine takes the larger of two widths. The first is set by the wires that
+cross the line between S0 and S2 going north: the 448-bit quad broadcast, 256
+bits of read data, one 256-bit evict bus merged from S0 and S1 and about 170
+control wires, about 1,130 in all. A spine of 36 um has 2,249 vertical tracks
+on M3, M5 and M7, 2,156 of them free of straps, and about 1,620 after the
+router's reduction of a quarter. The banks stand at the north end, about
+40 um above that line, so that no macro takes tracks there.
+
+The second width is set by area. The spine must hold its cells, taps and banks
+at 55% utilization. The flow counts every flop as its scan twin, adds 14% for
+the buffers and resizing of placement, and leaves 1% of the spine for taps::
+
+    spine width = (1.14 x cell area + bank area) / ((0.55 - 0.01) x spine height)
+
+The current netlist has 3,505 um2 of cells, which gives 41.995 um, rounded up
+to 42.012 um on the 0.054 um site. Area therefore sets the spine today. The
+architecture's estimate of 460 x 208 um assumed slices of 210 x 99 um and
+13,000 top cells, and the measured slice is larger in both directions.
+
+South pin fit
+-------------
+
+Every quad and L2 port and ``clk_core`` sit on the spine's south edge, 1,048
+pins in all. ``scripts/pin_order.py`` writes their order from the port list
+into ``flow/pin_order.txt``, west to east: the quad input, then the L2 read
+channel, then the L2 write channel, with ``clk_core`` at the middle. In the
+quad group the four pixels interleave bit by bit in each field (color, then
+depth and stencil, then coverage), followed by the position and reserved bits.
+The register port, resets, ``clk_reg`` and scan are the 118 pins of the north
+edge.
+
+The fit is proved first, before anything else at the top, by
+``flow/top_pin_fit.tcl``. It counts the tracks of M3, M5 and M7 over the spine,
+0.5 um in from each corner, drops every track within spacing of a planned
+strap (and the M3 tracks under the M5 straps, whose via stacks take them),
+keeps every second free track, and places the pins in order on evenly spread
+slots. With the 36 um spine of the wire limit:
+
+=======  ======  ========  =====  =========  ====
+Layer    Tracks  Free      Slots  Pitch um   Pins
+=======  ======  ========  =====  =========  ====
+M3       973     938       472    0.072      460
+M5       729     701       353    0.096      341
+M7       547     517       260    0.128      247
+Total    2,249   2,156     1,085             1,048
+=======  ======  ========  =====  =========  ====
+
+The pins take 96.6% of the slots, so 36 um is close to the narrowest spine the
+pins allow. A 30 um spine gives 900 slots and fails. The present 42.012 um
+spine gives 1,269 slots (83% used). In the flow the pins are placed after the
+grid, on tracks that the real straps leave free, and the grid stage checks
+order, tracks, spacing, range and strap clearance of every pin. North pins on
+M3 and M5 also keep clear of the banks below them.
+
+Power grid
+----------
+
+Power enters on the M9 straps, which are the block's supply pins. M8 and M9
+carry power only.
+
+=======  ===========  ==========  =========  ==========================================
+Layer    Direction    Width um    Pitch um   Where
+=======  ===========  ==========  =========  ==========================================
+M1, M2   rails        0.018       0.54       Spine rows
+M5       vertical     0.12        10.8       Spine and channels, cut around the banks
+M5       vertical     0.12        2.16       Over the banks, joined to their M4 rails
+M6       horizontal   0.288       5.4        Spine and channels
+M7       vertical     0.544       21.6       Spine and channels
+M7       vertical     0.544       10.8       Over the slices, dropped onto their M6 pins
+M8       horizontal   1.6         10.8       Whole core
+M9       vertical     1.6         10.8       Whole core, the block's pins
+=======  ===========  ==========  =========  ==========================================
+
+Pitches are those of one VDD and VSS pair. The vias between M6 and M7 use a
+cut pitch of 0.08 um and those between M8 and M9 one of 0.114 um, since the
+default arrays break the cut spacing rules. M7 stays sparse over the spine
+because each strap there takes about ten pin slots, and it is doubled over
+the slices, where no pins compete. M8 and M9 at a 10.8 um pitch lowered the
+estimated drop at the slices' pins by a third against 21.6 um.
+
+``make -f flow/top.mk ir-top`` estimates the static drop at the slow corner
+with M8 and M9 given the extraction rules' resistance, 1.2 mW for each bank and
+a planning figure of 40 mW for each slice (its logic scaled from the spine's
+power per flop, plus 8 mW for its four 256x128 banks). The spine's cells then
+see about 0.3% on average. The slices' pins see 1.7 to 1.9% on VDD and 1.3 to
+1.5% on VSS, which leaves little of the top's 2.0% budget. The worst cells read
+2.0% on VDD, at a clock gate of the evict queue that still drives its whole
+gated clock net before the tree is built, and 2.1% on VSS in the corridor
+beside the banks, where the spine's M5 straps stop. The estimate has to be taken again with the slices'
+own power and a built clock tree.
+
+Placement
+---------
+
+Rows exist only in the spine, 1.08 um in from the slices and around the banks,
+so the channels stay free of cells. Taps stand every 25 um along each row. The
+flops are swapped for their scan twins before the grid, and the top's three
+chains (0 and 1 on ``clk_core``, 2 on ``clk_reg``) are stitched by location
+after global placement. Global placement is timing-driven at the SS and FF
+corners with the constraints' 5% derates and 36 ps setup uncertainty, with the
+slices timed by their Liberty views. Repair, a capped setup repair and detailed
+placement follow, and ``check-top`` then confirms that every cell lies in the
+spine, that the slices keep their orientations, that no channel exceeds 12 um
+and that every pin is fixed, and reports the spine's utilization.
+
+Targets
+-------
+
+========================================  =====================================================
+Target (``make -f flow/top.mk``)          Result under ``build/jasper_rop``
+========================================  =====================================================
+``pin-order-top``                         Rewrites ``flow/pin_order.txt`` from the ports
+``check-pin-order-top``                   Fails if ``flow/pin_order.txt`` is stale
+``pin-fit-top``                           ``reports/pin_fit.txt``, ``pin_fit.odb``
+``floorplan-top``                         ``2_1_floorplan.odb``: outline, slices, banks, rows,
+                                          taps
+``grid-top``                              ``2_3_scan.odb``, ``2_4_grid.odb`` and
+                                          ``2_floorplan.odb``: scan flops, grid, pins
+``place-top``                             ``3_1_global.odb``, ``3_2_chains.odb``,
+                                          ``3_3_repaired.odb``, ``3_place.odb``
+``check-top``                             ``reports/top_check.txt``
+``ir-top``                                ``reports/4_ir_*``
+========================================  =====================================================
+
+The flow reads the top netlist from ``build/jasper_rop/synth/1_synth.v``
+(``make synth-top``) and the slice's views from ``build/rop_slice/views``;
+``TOP_NETLIST``, ``SLICE_LEF``, ``SLICE_LIB_SS`` and ``SLICE_LIB_FF`` point
+elsewhere.

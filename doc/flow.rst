@@ -1,0 +1,295 @@
+Implementation flow
+===================
+
+The flow takes the RTL of ``rop_slice`` through synthesis, floorplan and
+placement with the ASAP7 kit, Yosys and OpenROAD. Each stage is a plain Tcl or
+Python script on OpenDB, run by make from the repository's root, and each
+writes its own database under ``build/rop_slice/``. The top level reuses the
+level-generic parts (``flow/common.mk``, ``flow/common.tcl``, the synthesis
+script, the grid script and the scan scripts) with its own floorplan, pin and
+placement scripts.
+
+Running
+-------
+
+==========================================  ==========================================================
+Command                                     Result
+==========================================  ==========================================================
+``make -f flow/slice.mk synth``             ``1_synth.v``, ``synth_stats.txt``
+``make -f flow/slice.mk floorplan``         ``2_floorplan.odb``
+``make -f flow/slice.mk abstract``          ``views/rop_slice.lef``
+``make -f flow/slice.mk place``             ``3_place.odb`` and the reports under ``reports/``
+``make -f flow/slice.mk views``             the abstract and ``views/rop_slice_{ss,tt,ff}.lib``
+``make -f flow/slice.mk check``             ``scripts/check_floorplan.py`` on the placed slice
+``make -f flow/slice.mk outline``           the outline's derivation; ``WRITE=1`` stores it
+``make -f flow/slice.mk synth-top``         ``build/jasper_rop/synth/1_synth.v``, slice as a black box
+``make -f flow/slice.mk`` (``all``)         placement, views and the check
+==========================================  ==========================================================
+
+``CORE_PERIOD=1200`` retargets every stage and the constraints to revision B0.
+``SLICE_RTL`` replaces the list of slice sources, and ``eval "$(make -s -f
+flow/slice.mk env)"`` sets up a shell to run one stage's script by hand.
+
+A stage runs again when the content of one of its inputs changes, not their
+dates: each stage keeps a stamp with a hash of its input files and settings
+(``flow/stamp.py``), and the stamp is rewritten only when the hash differs.
+A fresh checkout therefore reuses a surviving ``build/`` folder.
+
+Stages
+------
+
+=====================  ==============================  ==============================================
+Stage                  Script                          Work
+=====================  ==============================  ==============================================
+``1_synth``            ``flow/synth.tcl``              Yosys synthesis against the slow corner
+``2_1_outline``        ``flow/floorplan.tcl``          netlist, SDC, ``check_setup``, outline, tracks
+``2_2_macros``         ``flow/slice_macros.py``        SRAM placement and its legality
+``2_3_scan``           ``scripts/scan_swap.py``        every ``DFFHQNx1`` becomes an ``SDFHx1``
+``2_4_grid``           ``flow/grid.tcl``               taps, power grid, ``check_power_grid``
+``2_floorplan``        ``flow/slice_pins.py``          pins on the spine edge
+``3_1_global``         ``flow/global_place.tcl``       timing-driven global placement
+``3_2_chains``         ``scripts/scan_stitch.py``      four chains, stitched by location
+``3_3_enable``         ``scripts/scan_enable.py``      buffer tree of ``scan_en`` by location
+``3_place``            ``flow/place.tcl``              repair, detailed placement, reports
+=====================  ==============================  ==============================================
+
+The flow stops on any of the following.
+
+* A warning of the SDC reader, such as a name that matches nothing.
+  ``read_constraints`` in ``flow/common.tcl`` counts the reader's warnings.
+* ``check_setup`` finding an unconstrained endpoint, an unclocked register,
+  a port without a delay or a combinational loop, at the floorplan and at
+  each placement stage.
+* A macro that overlaps another, leaves the core, is off the placement grid,
+  or leaves a row too short for a tap (``flow/slice_macros.py``), and
+  ``check_placement`` after detailed placement.
+* ``check_power_grid`` on VDD or VSS, or a supply wire above M6.
+
+Constraints
+-----------
+
+Each level has one file for each mode: ``constraints/rop_slice.func.sdc``,
+``rop_slice.shift.sdc``, ``jasper_rop.func.sdc`` and ``jasper_rop.shift.sdc``.
+The flow reads the functional file. Times are in ps and loads in fF, the
+units of the kit's Liberty.
+
+=========  ==============================  ======================================
+Mode       Clocks                          Case analysis
+=========  ==============================  ======================================
+func       ``clk_core`` 1250 ps (1200 for  none: ``scan_en`` and ``test_mode``
+           B0), ``clk_reg`` 20 ns          stay free, so the flow also times and
+                                           repairs the shift paths
+shift      both at 10 ns                   ``scan_en`` = 1, ``test_mode`` = 1
+=========  ==============================  ======================================
+
+Both modes have 36 ps of setup and 8 ps of hold uncertainty, a BUFx4 driver
+at every input and 5 fF on every output, and derates of 5% early and late on
+cells and nets. The SRAMs have only a typical view, so their cells are derated
+by 10%. Port budgets count from the mean clock arrival
+(``at_mean_arrival``); minimum delays are 0.
+
+Top-level budgets in the functional mode:
+
+==================  ===========  ======================================
+Ports               Clock        Input and output delay
+==================  ===========  ======================================
+``quad_*``          clk_core     45% of the period
+``l2_*``            clk_core     600 ps
+``reg_*``           clk_reg      40% of 20 ns
+``scan_in[2]``,     clk_reg      40% of 20 ns
+``scan_out[2]``
+other ``scan_*``    clk_core     40% of the period
+``scan_en``,        both         40% of each clock's period
+``test_mode``
+==================  ===========  ======================================
+
+In shift mode every port has 40% of 10 ns against its own domain's clock.
+
+Slice budgets
+~~~~~~~~~~~~~
+
+Every slice port is registered inside the slice, and the top registers the
+other end on its side of the spine. Between the two registers there is only
+the wire across the spine and into the slice, up to about 150 um. Of the
+1250 ps period each side therefore takes half: a slice input has an input
+delay of 625 ps and a slice output an output delay of 625 ps. The half left to
+the slice covers its own path from the pin to the first register (or from the
+last register to the pin), the wire, and the setup time and uncertainty.
+``scan_en`` and ``test_mode`` get the same budget although they are not
+registered; ``scan_en`` then needs a buffer tree that fans out to every scan
+flop and clock gate within about 450 ps, which ``scripts/scan_enable.py``
+builds.
+
+Exceptions
+~~~~~~~~~~
+
+The slice has none. At the top, the two reset pins enter two-flop
+synchronizers and the register handshake crosses between the two clocks
+through synchronizers. Each of these paths keeps a bound of one core period
+(``set_max_delay -ignore_clock_latency``) and loses only its hold check
+(``set_false_path -hold``). There is no full false path and no clock group.
+
+Synthesis
+---------
+
+``flow/synth.tcl`` reads the RTL with ``read_slang``, flattens the level and
+maps it against the SS corner.
+
+* The SRAMs and the clock gate are black boxes from the kit's Liberty; the top
+  keeps ``rop_slice`` as a black box from its RTL ports.
+* Every register becomes one ``DFFHQNx1_ASAP7_75t_R``, after ``dfflegalize``
+  has turned synchronous resets and enables into logic. Each such flop has
+  the scan twin ``SDFHx1``, so the scan swap is one for one. ``DFFHQx4``, the
+  kit's default, has none and is left out.
+* Registers keep their RTL names with a ``_reg`` suffix (``splitnets`` and
+  ``rename -wire``), which eases equivalence proofs.
+* ABC maps the logic to LVT and RVT cells with a delay target of one period.
+  Flops, clock gates, ties and buffers of the flow are RVT. SLVT is not used
+  in A0, so that the B0 change may add it by Vt swap without passing the
+  level's 25% cap.
+* The platform's ``x1p`` and ``xp`` cells, scan flops and clock gates are
+  excluded from mapping and repair.
+
+Slice floorplan
+---------------
+
+Outline
+~~~~~~~
+
+``flow/slice_outline.py`` derives the outline from the synthesized area and
+``flow/slice_settings.tcl`` keeps it. The outline is held fixed from RTL
+freeze on.
+
+=================================  ==========
+Item                               Area (um2)
+=================================  ==========
+Standard cells after synthesis     11,260
+Scan growth, 18,910 flops at       1,379
+0.0729 um2 each
+Taps, about 6,100                  178
+Four fakeram_256x128               5,618
+Total                              18,435
+Core at 53% utilization            34,782
+=================================  ==========
+
+With an aspect of 2.1 the core is 270.108 by 128.790 um, rounded up to whole
+sites and rows. Margins of 1.08 um (20 sites) at the sides and 2.16 um (8 rows)
+at the top and bottom give a die of 272.268 by 133.110 um. The bottom margin is
+a multiple of both the row height and the M4 pitch, so the SRAMs' M4 pins,
+flush with the core's bottom edge, sit on M4 tracks. The SRAMs leave a band of
+about 40 um above them, where the rows run the whole width of the slice.
+
+Macros
+~~~~~~
+
+The four SRAMs stand upright along the core's bottom edge, flush with it, so
+that no short row is left below them. From the far (west) end: ``u_color_bank0``
+(MY) flush with the core's west edge, the blend datapath, ``u_color_bank1``
+(R0), the middle region, ``u_depth_bank0`` (MY), the depth logic,
+``u_depth_bank1`` (R0), and 30 um of logic before the pin edge. The banks of a
+pair stand 50 um (color) and 40 um (depth) apart, and each pair faces its M4
+pins into the logic between its two banks. Rows are cut 2 um around each
+macro; every row left beside a macro is longer than 14 um, so each gets its
+taps. Where an M5 strap straddles a macro's edge, pdngen leaves out its via to
+the macro's M4 supply pin and warns (PDN-0110); the two other straps over each
+macro carry the supply, and ``check_power_grid`` is clean.
+
+Pins
+~~~~
+
+All signal pins are on the east edge, on every other M4 and M6 track and
+clear of the M6 straps, in data-flow order from the bottom: quad input, fill
+request and response, evict, then configuration, commands, status, reset and
+scan. ``clk_core`` takes the slot nearest the middle of the edge. The
+east edge faces the spine; the top mirrors slices 1 and 3 with MY.
+
+Grid
+~~~~
+
+The platform's grid: M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
+0.288 um at a 5.4 um pitch over the whole slice, SRAMs included, joined to the
+SRAMs' M4 supply pins. The M6 straps are the slice's supply pins, where the
+top's M7 straps land. Signal routing stays on M2 to M6.
+
+Scan
+~~~~
+
+Every flop is swapped for ``SDFHx1`` after the floorplan, with SE on
+``scan_en``. After global placement the flops are cut into four chains of equal
+length by location: the slice is divided into four horizontal bands, and each
+chain runs west along the lower half of its band and back east along the
+upper half, so that it starts and ends near the scan pins. A chain never ends
+on a synchronizer's first stage. ``SDFHx1`` has only QN, so the chains invert,
+and each chain's last QN drives its ``scan_out`` port through a buffer in
+place of the RTL's tie.
+
+Placement
+---------
+
+Global placement is timing driven, at a target density of 0.55 with one site
+of padding on either side of each cell. Both the SS and FF corners are loaded,
+SS for setup and FF for hold, with the derates and uncertainties of the SDC.
+Clocks are ideal until the clock tree is built.
+
+``scan_en`` reaches about 19,500 pins: every scan flop's SE and every clock
+gate's test enable. Timing-driven placement buffers it as one long net, with
+stages of over 200 ps, and the report after global placement is dominated by
+it. After the chains are stitched, ``scripts/scan_enable.py`` takes those
+buffers out and builds a tree by location instead: clusters of at most 16
+loads under a BUFx4, then clusters of at most 10 under a BUFx12f, up to a
+BUFx12f at the pin, five levels in all. ``repair_design`` and ``repair_timing
+-setup`` then run before detailed placement. Hold is not repaired here, since
+the clocks are still ideal.
+
+Views
+-----
+
+``write_abstract_lef`` gives the abstract after the floorplan.
+``write_timing_model`` writes one Liberty view for each of SS, TT and FF after
+placement, one corner for each session and from the SDC without its driving
+cells (``SDC_NO_DRIVER=1``), since the model would otherwise count the
+driver into every arc.
+
+Results
+-------
+
+Results of the run of the RTL as of this writing, at 1250 ps.
+
+=========================================  ==========================================
+Figure                                     Value
+=========================================  ==========================================
+Slice cells at synthesis                   73,851 (18,910 flops, 587 clock gates,
+                                           4 SRAMs); 72,501 at the first synthesis
+Top cells at synthesis, slices as black    24,619 (8,107 flops, 53 clock gates,
+boxes                                      2 SRAMs)
+Outline                                    272.268 x 133.110 um
+Placed utilization                         53.6%
+Setup at SS, after placement               WNS -1.7 ps, TNS -9.4 ps
+Hold at FF, ideal clocks                   WNS -6.9 ps, TNS -3,827 ps
+LVT, RVT and SLVT share of placed cells    4.8%, 95.2%, 0%
+Scan chains                                4 of 4,727 or 4,728 flops
+=========================================  ==========================================
+
+All eight failing setup endpoints are SE pins at the end of the ``scan_en``
+tree. The worst register-to-register path, from ``u_tags.state`` through
+about twenty levels of ``slice_tags`` to ``u_tags.evict_expanded``, meets by
+11 ps. The hold misses are port inputs and scan inputs with a minimum delay
+of 0 against the 8 ps hold uncertainty; they are repaired after the clock
+tree. With ``CORE_PERIOD=1200`` the placed slice reads WNS -38.6 ps before any
+repair.
+
+Run times on four threads:
+
+=======================  ========
+Stage                    Time
+=======================  ========
+Synthesis                80 s
+Floorplan, all steps     80 s
+Global placement         12.3 min
+Chains and enable tree   5 s
+Repair and detailed      113 s
+placement
+Views                    65 s
+Floorplan check          6 s
+=======================  ========
+

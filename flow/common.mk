@@ -1,0 +1,205 @@
+# Common flow stages
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+# Tools
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+THREADS ?= 4
+OPENROAD_TCL = $(OPENROAD) -exit -no_init -threads $(THREADS)
+OPENROAD_PY = $(OPENROAD) -python -exit -threads $(THREADS)
+STAMP = $(PYTHON) flow/stamp.py
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+
+# Clock period of clk_core in ps; revision B0 runs at 1200
+CORE_PERIOD ?= 1250
+
+# Vt: logic in VT_LIST, flops and clock cells in FLOP_VT (SLVT stays out of A0)
+VT_LIST ?= LVT RVT
+FLOP_VT ?= RVT
+FLOP_TAG = $(patsubst %VT,%,$(FLOP_VT))
+vt_tag = $(patsubst %VT,%,$(1))
+
+# Liberty of one corner (SS, TT or FF): logic in every Vt, sequential cells in FLOP_VT
+corner_logic_libs = $(foreach vt,$(VT_LIST),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+corner_seq_lib = $(LIB_DIR)/asap7sc7p5t_SEQ_$(FLOP_VT)_$(1)_nldm_220123.lib
+
+# Macros have one typical view, loaded at every corner
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) $(EXTRA_LIBS)
+MACRO_LEFS = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef) $(EXTRA_LEFS)
+CELL_LEFS = $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# Kit cells lead so that the session's units are the kit's ps and fF
+LIBS_SS = $(call corner_logic_libs,SS) $(call corner_seq_lib,SS) $(MACRO_LIBS)
+LIBS_FF = $(call corner_logic_libs,FF) $(call corner_seq_lib,FF) $(MACRO_LIBS)
+LIBS_TT = $(call corner_logic_libs,TT) $(call corner_seq_lib,TT) $(MACRO_LIBS)
+
+# Cells kept out of mapping and repair. The x1p and xp cells are the
+# platform's choice for routability; DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TAP_CELL = TAPCELL_ASAP7_75t_$(FLOP_TAG)
+TIEHI_CELL = TIEHIx1_ASAP7_75t_$(FLOP_TAG) H
+TIELO_CELL = TIELOx1_ASAP7_75t_$(FLOP_TAG) L
+BUFFER_CELL = BUFx2_ASAP7_75t_$(FLOP_TAG) A Y
+ABC_DRIVER = BUFx2_ASAP7_75t_$(FLOP_TAG)
+ABC_LOAD = 3.898
+
+# Scan cells
+FLOP_CELL = DFFHQNx1_ASAP7_75t_$(FLOP_TAG)
+SCAN_CELL = SDFHx1_ASAP7_75t_$(FLOP_TAG)
+ENABLE_BUFFERS = --leaf-buffer BUFx4_ASAP7_75t_$(FLOP_TAG) --buffer BUFx12f_ASAP7_75t_$(FLOP_TAG)
+
+# Build folders
+BUILD_DIR = build/$(LEVEL)
+SYNTH_DIR ?= $(BUILD_DIR)
+LOG_DIR = $(BUILD_DIR)/logs
+REPORT_DIR = $(BUILD_DIR)/reports
+VIEW_DIR = $(BUILD_DIR)/views
+SYNTH_BLACKBOXES ?=
+
+export LEVEL CORE_PERIOD PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
+export LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS DONT_USE TAP_CELL
+export TIEHI_CELL TIELO_CELL BUFFER_CELL ABC_DRIVER ABC_LOAD
+export FLOP_CELL SCAN_CELL SDC SETTINGS BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
+
+.PHONY: FORCE synth floorplan place views abstract clean-stamps env
+FORCE:
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/synth_stats.py
+SYNTH_VARS = --var "top=$(LEVEL)" --var "period=$(CORE_PERIOD)" --var "vt=$(VT_LIST)/$(FLOP_VT)" \
+  --var "blackboxes=$(SYNTH_BLACKBOXES)" --var "macros=$(MACROS)" --var "dont_use=$(DONT_USE)"
+
+synth: $(SYNTH_DIR)/1_synth.v
+
+$(SYNTH_DIR)/1_synth.stamp: $(SYNTH_INPUTS) FORCE
+	@$(STAMP) $@ $(SYNTH_INPUTS) $(SYNTH_VARS)
+
+$(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/1_synth.stamp
+	@mkdir -p $(SYNTH_DIR)/logs
+	@echo "== synthesis of $(LEVEL)"
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
+	SYNTH_LIBS="$(call corner_logic_libs,SS)" SYNTH_SEQ_LIB="$(call corner_seq_lib,SS)" \
+	  $(YOSYS) -q -c flow/synth.tcl -l $(SYNTH_DIR)/logs/1_synth.log > /dev/null
+	$(PYTHON) flow/synth_stats.py --level $(LEVEL) --stat $(SYNTH_DIR)/synth_stat.json \
+	  --out $(SYNTH_DIR)/synth_stats.txt --json $(SYNTH_DIR)/synth_stats.json --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# Floorplan: outline and tracks, macros, scan flops, taps and grid, pins
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/2_1_outline.stamp: $(BUILD_DIR)/1_synth.v $(SDC) $(SETTINGS) flow/floorplan.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
+
+$(BUILD_DIR)/2_1_outline.odb: $(BUILD_DIR)/2_1_outline.stamp
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "== floorplan outline of $(LEVEL)"
+	$(OPENROAD_TCL) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_1_outline.log
+
+$(BUILD_DIR)/2_2_macros.stamp: $(BUILD_DIR)/2_1_outline.odb $(SETTINGS) $(MACRO_SCRIPT) flow/settings.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD_DIR)/2_2_macros.odb: $(BUILD_DIR)/2_2_macros.stamp
+	@echo "== macros of $(LEVEL)"
+	$(OPENROAD_PY) $(MACRO_SCRIPT) $(BUILD_DIR)/2_1_outline.odb $@ 2>&1 | tee $(LOG_DIR)/2_2_macros.log
+
+$(BUILD_DIR)/2_3_scan.stamp: $(BUILD_DIR)/2_2_macros.odb scripts/scan_swap.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "cells=$(FLOP_CELL) $(SCAN_CELL) $(SCAN_ENABLE)"
+
+$(BUILD_DIR)/2_3_scan.odb: $(BUILD_DIR)/2_3_scan.stamp
+	@echo "== scan flops of $(LEVEL)"
+	$(OPENROAD_PY) scripts/scan_swap.py --flop $(FLOP_CELL) --scan $(SCAN_CELL) --enable $(SCAN_ENABLE) \
+	  $(BUILD_DIR)/2_2_macros.odb $@ 2>&1 | tee $(LOG_DIR)/2_3_scan.log
+
+$(BUILD_DIR)/2_4_grid.stamp: $(BUILD_DIR)/2_3_scan.odb $(SETTINGS) $(PDN_TCL) flow/grid.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "tap=$(TAP_CELL)"
+
+$(BUILD_DIR)/2_4_grid.odb: $(BUILD_DIR)/2_4_grid.stamp
+	@echo "== taps and grid of $(LEVEL)"
+	PDN_TCL=$(PDN_TCL) $(OPENROAD_TCL) flow/grid.tcl 2>&1 | tee $(LOG_DIR)/2_4_grid.log
+
+$(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/2_4_grid.odb $(SETTINGS) $(PIN_SCRIPT) flow/settings.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
+	@echo "== pins of $(LEVEL)"
+	$(OPENROAD_PY) $(PIN_SCRIPT) $(BUILD_DIR)/2_4_grid.odb $@ 2>&1 | tee $(LOG_DIR)/2_5_pins.log
+
+# Placement: global, scan chains, repair, detailed
+place: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR)/3_1_global.stamp: $(BUILD_DIR)/2_floorplan.odb $(SDC) $(SETTINGS) flow/global_place.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
+
+$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/3_1_global.stamp
+	@echo "== global placement of $(LEVEL)"
+	$(OPENROAD_TCL) flow/global_place.tcl 2>&1 | tee $(LOG_DIR)/3_1_global.log
+
+$(BUILD_DIR)/3_2_chains.stamp: $(BUILD_DIR)/3_1_global.odb scripts/scan_stitch.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "chains=$(SCAN_CHAINS)" --var "cells=$(SCAN_CELL) $(BUFFER_CELL)"
+
+$(BUILD_DIR)/3_2_chains.odb: $(BUILD_DIR)/3_2_chains.stamp
+	@echo "== scan chains of $(LEVEL)"
+	$(OPENROAD_PY) scripts/scan_stitch.py --scan $(SCAN_CELL) --buffer $(firstword $(BUFFER_CELL)) \
+	  --chains $(SCAN_CHAINS) --report $(REPORT_DIR)/scan_chains.txt \
+	  $(BUILD_DIR)/3_1_global.odb $@ 2>&1 | tee $(LOG_DIR)/3_2_chains.log
+
+$(BUILD_DIR)/3_3_enable.stamp: $(BUILD_DIR)/3_2_chains.odb scripts/scan_enable.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "enable=$(SCAN_ENABLE) $(ENABLE_BUFFERS)"
+
+$(BUILD_DIR)/3_3_enable.odb: $(BUILD_DIR)/3_3_enable.stamp
+	@echo "== scan enable tree of $(LEVEL)"
+	$(OPENROAD_PY) scripts/scan_enable.py --enable $(SCAN_ENABLE) $(ENABLE_BUFFERS) \
+	  $(BUILD_DIR)/3_2_chains.odb $@ 2>&1 | tee $(LOG_DIR)/3_3_enable.log
+
+$(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/3_3_enable.odb $(SDC) $(SETTINGS) flow/place.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
+	@echo "== repair and detailed placement of $(LEVEL)"
+	$(OPENROAD_TCL) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_4_place.log
+
+# Views for the level above: abstract after the floorplan, timing after placement
+abstract: $(VIEW_DIR)/$(LEVEL).lef
+
+$(VIEW_DIR)/$(LEVEL).stamp: $(BUILD_DIR)/2_floorplan.odb flow/abstract.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(VIEW_DIR)/$(LEVEL).lef: $(VIEW_DIR)/$(LEVEL).stamp
+	@mkdir -p $(VIEW_DIR)
+	$(OPENROAD_TCL) flow/abstract.tcl 2>&1 | tee $(LOG_DIR)/abstract.log
+
+TIMING_VIEWS = $(foreach corner,ss tt ff,$(VIEW_DIR)/$(LEVEL)_$(corner).lib)
+
+views: abstract $(TIMING_VIEWS)
+
+$(VIEW_DIR)/$(LEVEL)_%.stamp: $(BUILD_DIR)/3_place.odb $(SDC) flow/timing_view.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "corner=$*" --var "period=$(CORE_PERIOD)"
+
+# One corner a session, so that each view keeps its own clock-to-output
+$(VIEW_DIR)/$(LEVEL)_%.lib: $(VIEW_DIR)/$(LEVEL)_%.stamp
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* $(OPENROAD_TCL) flow/timing_view.tcl 2>&1 | tee $(LOG_DIR)/timing_view_$*.log
+
+# Drop the stamps so that every stage runs again
+clean-stamps:
+	rm -f $(BUILD_DIR)/*.stamp $(VIEW_DIR)/*.stamp
+
+# Print the stages' environment, to run one stage by hand: eval "$(make -s -f flow/slice.mk env)"
+ENV_NAMES = LEVEL CORE_PERIOD PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS \
+  DONT_USE TAP_CELL FLOP_CELL SCAN_CELL SDC SETTINGS BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR PDN_TCL
+env:
+	@$(foreach name,$(ENV_NAMES),echo "export $(name)='$(strip $($(name)))'";)

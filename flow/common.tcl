@@ -1,0 +1,75 @@
+# Common stage procedures
+
+source $::env(SETTINGS)
+set ::stage_start [clock seconds]
+
+# Read the technology, the cells and the macros
+proc read_physical {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+# Load Liberty for each corner named, lowercase: ss, tt or ff
+proc read_timing {corners} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Keep the platform's and the flow's cells out of repair, once a design is loaded
+proc apply_dont_use {} {
+  set_dont_use $::env(DONT_USE)
+}
+
+# Read the SDC and stop on any warning of its reader, such as a name that matches nothing
+proc read_constraints {} {
+  set ::sdc_warnings 0
+  rename ::sta::sta_warn ::sta::sta_warn_counted
+  proc ::sta::sta_warn {id message} {
+    incr ::sdc_warnings
+    ::sta::sta_warn_counted $id $message
+  }
+  set failed [catch {read_sdc $::env(SDC)} message]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_counted ::sta::sta_warn
+  if {$failed} {
+    error "reading $::env(SDC): $message"
+  }
+  if {$::sdc_warnings} {
+    error "$::env(SDC): $::sdc_warnings warnings while reading, see above"
+  }
+  puts "read $::env(SDC) cleanly"
+}
+
+# Stop on unclocked registers, unconstrained endpoints, missing port delays and loops
+proc check_constraints {} {
+  if {![check_setup -verbose]} {
+    error "check_setup found problems, see above"
+  }
+  puts "check_setup is clean"
+}
+
+# Wire parasitics for estimates before routing
+proc set_parasitics {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_routing_layer-$::max_routing_layer
+}
+
+# Write a database and say so
+proc save {name} {
+  set path $::env(BUILD_DIR)/$name.odb
+  write_db $path
+  puts "wrote $path, [expr {[clock seconds] - $::stage_start}] s into the stage"
+}
+
+# Print a report and keep a copy of it
+proc report_to {name script} {
+  set path $::env(REPORT_DIR)/$name
+  tee -file $path [list uplevel #0 $script]
+}

@@ -1,0 +1,35 @@
+# Slice floorplan settings
+
+# Outline, from flow/slice_outline.py
+set die_width 272.268
+set die_height 133.11
+set core_margin_x 1.08
+set core_margin_y 2.16
+set utilization_target 0.53
+set aspect_target 2.1
+
+# Placement
+set place_density 0.55
+set utilization_limit 0.62
+
+# Macros: gaps between the banks and from the pin edge, in um
+set macro_halo 2.0
+set color_gap 50.0
+set depth_gap 40.0
+set port_gap 30.0
+
+# Pins and routing
+set pin_edge east
+set pin_group_1 {quad_*}
+set pin_group_2 {fill_*}
+set pin_group_3 {evict_*}
+set pin_group_4 {cfg_* cmd_* slice_idle perf_* rst_n scan_* test_mode}
+set pin_middle {clk_core}
+set pin_layers {M4 M6}
+set pin_track_step 2
+set pin_length 0.4
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Scan
+set scan_chains 4

@@ -1,0 +1,123 @@
+# Top-level flow: pin order, floorplan, grid and placement of jasper_rop
+#
+# make place-top runs pin-fit-top, floorplan-top, grid-top and placement in turn;
+# check-top and ir-top judge the placed top.
+
+ifndef corner_logic_libs
+include flow/common.mk
+endif
+
+.DEFAULT_GOAL := place-top
+
+TOP_DIR ?= build/jasper_rop
+TOP_NETLIST ?= $(TOP_DIR)/synth/1_synth.v
+TOP_SDC ?= constraints/jasper_rop.func.sdc
+TOP_PORTS ?= $(if $(wildcard $(TOP_NETLIST)),$(TOP_NETLIST),rtl/jasper_rop.sv)
+TOP_THREADS ?= 3
+PIN_ORDER ?= flow/pin_order.txt
+SLICE_VIEWS ?= build/rop_slice/views
+SLICE_LEF ?= $(SLICE_VIEWS)/rop_slice.lef
+SLICE_LIB_SS ?= $(SLICE_VIEWS)/rop_slice_ss.lib
+SLICE_LIB_FF ?= $(SLICE_VIEWS)/rop_slice_ff.lib
+
+# Planning power of one slice for the drop estimate, in mW
+SLICE_POWER_MW ?= 40
+
+TOP_SCAN_CHAINS = scan_in[0]:scan_out[0]:clk_core scan_in[1]:scan_out[1]:clk_core scan_in[2]:scan_out[2]:clk_reg
+TOP_MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib
+TOP_SCRIPTS = flow/top_common.tcl flow/top_settings.tcl flow/common.tcl
+TOP_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_THREADS)
+TOP_OPENROAD_PY = $(OPENROAD) -python -exit -threads $(TOP_THREADS)
+
+TOP_ENV = LEVEL=jasper_rop SETTINGS=flow/top_settings.tcl BUILD_DIR=$(TOP_DIR) \
+  REPORT_DIR=$(TOP_DIR)/reports LOG_DIR=$(TOP_DIR)/logs PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(LEF_DIR)/fakeram_256x64.lef $(SLICE_LEF)" \
+  LIBS_SS="$(call corner_logic_libs,SS) $(call corner_seq_lib,SS) $(TOP_MACRO_LIBS) $(wildcard $(SLICE_LIB_SS))" \
+  LIBS_FF="$(call corner_logic_libs,FF) $(call corner_seq_lib,FF) $(TOP_MACRO_LIBS) $(wildcard $(SLICE_LIB_FF))" \
+  DONT_USE="$(DONT_USE)" TAP_CELL=$(TAP_CELL) FLOP_CELL=$(FLOP_CELL) SCAN_CELL=$(SCAN_CELL) \
+  SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETLIST) \
+  PIN_ORDER=$(PIN_ORDER) SLICE_POWER_MW=$(SLICE_POWER_MW)
+
+# Run one stage, timed, with its log beside the databases
+define top_run
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "== $(1) of jasper_rop"
+	@start=$$(date +%s); $(TOP_ENV) $(2) 2>&1 | tee $(TOP_DIR)/logs/$(1).log; \
+	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/logs/$(1).log
+endef
+
+# Synthesis belongs to synth-top
+$(TOP_NETLIST):
+	@echo "no top netlist at $@: run make synth-top, or give TOP_NETLIST"; exit 1
+
+.PHONY: pin-order-top check-pin-order-top pin-fit-top floorplan-top grid-top place-top check-top ir-top clean-top
+
+# Pin order, committed with its generator
+pin-order-top:
+	$(PYTHON) scripts/pin_order.py $(TOP_PORTS) --output $(PIN_ORDER)
+
+check-pin-order-top:
+	@mkdir -p $(TOP_DIR)
+	$(PYTHON) scripts/pin_order.py $(TOP_PORTS) --output $(TOP_DIR)/pin_order.txt
+	@if diff -q $(PIN_ORDER) $(TOP_DIR)/pin_order.txt > /dev/null; then \
+	  echo "check-pin-order-top: $(PIN_ORDER) matches the ports of $(TOP_PORTS)"; \
+	else \
+	  echo "check-pin-order-top: $(PIN_ORDER) differs from the ports of $(TOP_PORTS), run make pin-order-top"; exit 1; \
+	fi
+
+# The slice's views by content, so that the slice's own rules never run from here
+$(TOP_DIR)/slice_views.stamp: FORCE
+	@mkdir -p $(TOP_DIR)
+	@$(STAMP) $@ $(SLICE_LEF) $(wildcard $(SLICE_LIB_SS) $(SLICE_LIB_FF))
+
+# South pin fit, the first step at the top
+pin-fit-top: $(TOP_DIR)/reports/pin_fit.txt
+$(TOP_DIR)/reports/pin_fit.txt: flow/top_pin_fit.tcl flow/top_pins.tcl $(TOP_SCRIPTS) $(PIN_ORDER) \
+  $(TOP_DIR)/slice_views.stamp $(wildcard $(TOP_NETLIST))
+	$(call top_run,1_pin_fit,$(TOP_OPENROAD) flow/top_pin_fit.tcl)
+
+# Outline, slices, banks, rows, taps and pins
+floorplan-top: $(TOP_DIR)/2_1_floorplan.odb
+$(TOP_DIR)/2_1_floorplan.odb: flow/top_floorplan.tcl flow/top_pins.tcl $(TOP_SCRIPTS) $(TOP_DIR)/reports/pin_fit.txt $(TOP_NETLIST)
+	$(call top_run,2_1_floorplan,$(TOP_OPENROAD) flow/top_floorplan.tcl)
+
+$(TOP_DIR)/2_3_scan.odb: $(TOP_DIR)/2_1_floorplan.odb scripts/scan_swap.py
+	$(call top_run,2_3_scan,$(TOP_OPENROAD_PY) scripts/scan_swap.py --flop $(FLOP_CELL) --scan $(SCAN_CELL) \
+	  --enable scan_en $(TOP_DIR)/2_1_floorplan.odb $@)
+
+grid-top: $(TOP_DIR)/2_floorplan.odb
+$(TOP_DIR)/2_4_grid.odb: flow/top_pdn.tcl $(TOP_SCRIPTS) $(TOP_DIR)/2_3_scan.odb
+	$(call top_run,2_4_grid,$(TOP_OPENROAD) flow/top_pdn.tcl)
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_4_grid.odb
+	cp $< $@
+
+# Global placement, scan chains, then repair and detailed placement
+place-top: $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/3_1_global.odb: flow/top_global_place.tcl $(TOP_SCRIPTS) $(TOP_DIR)/2_floorplan.odb $(TOP_SDC) \
+  $(TOP_DIR)/slice_views.stamp
+	$(call top_run,3_1_global,$(TOP_OPENROAD) flow/top_global_place.tcl)
+
+$(TOP_DIR)/3_2_chains.odb: $(TOP_DIR)/3_1_global.odb scripts/scan_stitch.py
+	$(call top_run,3_2_chains,$(TOP_OPENROAD_PY) scripts/scan_stitch.py --scan $(SCAN_CELL) \
+	  --buffer $(firstword $(BUFFER_CELL)) --chains $(TOP_SCAN_CHAINS) --report $(TOP_DIR)/reports/scan_chains.txt \
+	  $(TOP_DIR)/3_1_global.odb $@)
+
+# Build the scan enable tree by location before repair, which would otherwise
+# chain slew buffers across the whole spine
+$(TOP_DIR)/3_3_enable.odb: $(TOP_DIR)/3_2_chains.odb scripts/scan_enable.py
+	$(call top_run,3_3_enable,$(TOP_OPENROAD_PY) scripts/scan_enable.py --enable scan_en $(ENABLE_BUFFERS) \
+	  $(TOP_DIR)/3_2_chains.odb $@)
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_3_enable.odb flow/top_place.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(call top_run,3_3_place,$(TOP_OPENROAD) flow/top_place.tcl)
+
+# Judge the placed top
+check-top: $(TOP_DIR)/3_place.odb
+	$(call top_run,check,$(TOP_OPENROAD) flow/top_check.tcl)
+
+ir-top: $(TOP_DIR)/3_place.odb
+	$(call top_run,4_ir,$(TOP_OPENROAD) flow/top_ir.tcl)
+
+clean-top:
+	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.stamp $(TOP_DIR)/pin_fit.v $(TOP_DIR)/reports $(TOP_DIR)/logs

@@ -1,0 +1,42 @@
+# Top-level global placement
+
+source flow/top_common.tcl
+read_db $::env(BUILD_DIR)/2_floorplan.odb
+set block [ord::get_db_block]
+read_timing {ss ff}
+apply_dont_use
+read_constraints
+check_constraints
+set_parasitics
+
+# Set the density a tenth above the cells' share of the spine's rows
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [micron [$box dx]] * [micron [$box dy]]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+  }
+}
+set density [expr {min(0.95, max(0.60, $cell_area / $row_area + 0.10))}]
+puts [format "Cells %.1f um2 on %.1f um2 of rows, density %.2f" $cell_area $row_area $density]
+
+# Timing-driven and routability-driven, in the spine's rows around the fixed slices, banks and pins
+global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+report_to 3_1_global.txt {
+  report_design_area
+  foreach {corner check kind} {ss max setup ff min hold} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: WNS %.1f ps, TNS %.1f ps" $kind $corner \
+      [expr {min(0.0, [sta::worst_slack_scene $scene $check]) * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene $check] * 1e12}]]
+  }
+}
+
+save 3_1_global

@@ -1,0 +1,35 @@
+# Top floorplan settings
+
+# Outline around the slices' abstract, in um
+set site_width 0.054
+set row_height 0.27
+set edge_width 2.16
+set channel_height 5.4
+set spine_target 36.0
+set row_halo 1.08
+set utilization_target 0.55
+set tap_share 0.01
+
+# Repair buffers and sizing grew a scan netlist's cell area by about a seventh in placement
+set repair_growth 0.14
+
+# Banks from the north edge of the core, and between each other
+set bank_north_gap 5.4
+set bank_gap 2.16
+
+# Straps: layer, width, pitch of one VDD and VSS pair, first centre from the core edge
+set spine_straps {M5 0.12 10.8 1.35 M6 0.288 5.4 2.7}
+set die_straps {M7 0.544 21.6 2.7 M8 1.6 10.8 4.32 M9 1.6 10.8 4.32}
+set slice_straps {M7 0.544 10.8 2.7}
+
+# Edge pins
+set pin_layers {M3 M5 M7}
+set pin_length 0.2
+set pin_margin 0.5
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Placement
+set setup_repair_passes 10

@@ -1,0 +1,42 @@
+r04: jasper_rop placed at 1.25 ns
+=================================
+
+``make place-top`` on the synthesized top (24,619 cells, the slices as black
+boxes) with the slice's abstract and its SS, TT and FF timing views from r03.
+The pin fit came first: 1,048 south pins on 1,269 slots of M3, M5 and M7 at
+two tracks a pin across a 42.0 um spine (doc/floorplan.rst). The die is
+583.1 x 272.2 um (2.14:1), set by the measured slice outline (268.38 x
+131.22 um) and a spine whose width the top's cell area decides.
+
+The first placement read WNS -8,824 ps. The SDC gave ``scan_en`` and
+``test_mode`` an input delay of 40% of 20 ns against ``clk_reg`` as well as
+against ``clk_core``, and the crossing bound of 1.25 ns then judged the 8 ns
+arrival. With that removed the second run read -980.8 ps::
+
+    scan_en (in)                       500.0
+    ... 31 slew buffers along the spine ...
+    status_write_data[246]_reg/SE     2117.3   required 1136.5   slack -980.8
+
+Repair had strung slew buffers across the spine because the top flow had no
+scan enable tree by location, which the slice flow builds. The fix added that
+stage (``3_3_enable``, 8,164 loads under 569 buffers) and holds ``scan_en``
+and ``test_mode`` low by case analysis in the functional SDC, since they are
+static in functional use and the shift mode times them at 10 ns. Their slice
+pins were otherwise timed into each slice's own enable tree (-335 ps at
+``u_slice2/scan_en``).
+
+==========================  ============  ============  ===========
+Figure                      First run     Second run    This run
+==========================  ============  ============  ===========
+Setup WNS at SS (ps)        -8,823.9      -980.8        -3.1
+Setup TNS at SS (ps)        -74,432,777   -4,040,683    -3.1
+Hold WNS at FF (ps)         -10.5         \-            -8.6
+Spine utilization           55.1%         55.1%         55.1%
+==========================  ============  ============  ===========
+
+The worst path left is the tile-status bank select into the status read
+address (-3.1 ps). Still open from this run: slew on the nets held by case
+analysis (``test_mode`` at 905 ps and the upper levels of the scan enable
+tree at up to 671 ps, against 320 ps), which repair does not see on a
+constant net; and the static drop, which is only estimated from planning
+power (slice pins 1.7 to 1.9% on VDD).

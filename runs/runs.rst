@@ -1,0 +1,70 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS with 5% OCV
+and 36 ps setup uncertainty, with ideal clocks before clock tree synthesis;
+hold is at FF. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - 5dd2d90
+     - both
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - slice 11,359, top 3,895
+   * - r02
+     - 5dd2d90
+     - jasper_rop
+     - bench and mutants on RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r03
+     - f9b7341
+     - rop_slice
+     - detailed placement
+     - -1.4
+     - -1.4
+     - -6.7
+     - \-
+     - \-
+     - 12,748 (55.2% with macros)
+   * - r04
+     - this commit
+     - jasper_rop
+     - detailed placement
+     - -3.1
+     - -3.1
+     - -8.6
+     - \-
+     - \-
+     - 4,710 (spine 55.1%)
+
+Records
+-------
+
+.. toctree::
+
+   r01_first_synthesis
+   r02_bench_and_mutants
+   r03_slice_placement
+   r04_top_placement

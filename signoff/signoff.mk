@@ -1,0 +1,12 @@
+# Sign-off and continuous integration
+
+.PHONY: ci signoff-slice signoff-top
+
+ci:
+	scripts/run_ci.sh
+
+signoff-slice:
+	signoff run signoff/rop_slice.toml -j 8
+
+signoff-top:
+	signoff run signoff/jasper_rop.toml -j 8
