@@ -63,7 +63,8 @@ The flow stops on any of the following.
 * A macro that overlaps another, leaves the core, is off the placement grid,
   or leaves a row too short for a tap (``flow/slice_macros.py``), and
   ``check_placement`` after detailed placement.
-* ``check_power_grid`` on VDD or VSS, or a supply wire above M6.
+* A supply pin on no net, ``check_power_grid`` on VDD or VSS, or a supply
+  wire above M6 (``flow/grid.tcl``).
 
 Constraints
 -----------
@@ -90,35 +91,36 @@ by 10%. Port budgets count from the mean clock arrival
 
 Top-level budgets in the functional mode:
 
-==================  ===========  ======================================
-Ports               Clock        Input and output delay
-==================  ===========  ======================================
-``quad_*``          clk_core     45% of the period
-``l2_*``            clk_core     600 ps
-``reg_*``           clk_reg      40% of 20 ns
-``scan_in[2]``,     clk_reg      40% of 20 ns
-``scan_out[2]``
-other ``scan_*``    clk_core     40% of the period
-``scan_en``,        both         40% of each clock's period
-``test_mode``
-==================  ===========  ======================================
+==================================  ===========  ==========================
+Ports                               Clock        Input and output delay
+==================================  ===========  ==========================
+``quad_*``                          clk_core     45% of the period
+``l2_*``                            clk_core     600 ps
+``reg_*``                           clk_reg      40% of 20 ns
+``scan_in[2]``, ``scan_out[2]``     clk_reg      40% of 20 ns
+other ``scan_*``                    clk_core     40% of the period
+``scan_en``, ``test_mode``          both         40% of each clock's period
+==================================  ===========  ==========================
 
-In shift mode every port has 40% of 10 ns against its own domain's clock.
+``test_mode`` has no budget of its own in the specification's limits and
+takes that of the scan ports. In shift mode every port has 40% of 10 ns
+against its own domain's clock.
 
 Slice budgets
 ~~~~~~~~~~~~~
 
 Every slice port is registered inside the slice, and the top registers the
-other end on its side of the spine. Between the two registers there is only
-the wire across the spine and into the slice, up to about 150 um. Of the
-1250 ps period each side therefore takes half: a slice input has an input
-delay of 625 ps and a slice output an output delay of 625 ps. The half left to
-the slice covers its own path from the pin to the first register (or from the
-last register to the pin), the wire, and the setup time and uncertainty.
+other end on its side of the spine. A path between the two registers holds a
+clock-to-output delay, up to about 150 um of wire with its repeaters, and a
+setup time, and neither side has more logic on it than the other. Each side
+therefore takes half of the period: the driving side its clock-to-output and
+the wire to its edge, the receiving side the wire from its edge and its setup
+time. A slice input has an input delay of 625 ps and a slice output an output
+delay of 625 ps, both from the mean clock arrival.
+
 ``scan_en`` and ``test_mode`` get the same budget although they are not
-registered; ``scan_en`` then needs a buffer tree that fans out to every scan
-flop and clock gate within about 450 ps, which ``scripts/scan_enable.py``
-builds.
+registered. ``scan_en`` then needs a buffer tree that reaches every scan flop
+and clock gate within about 450 ps, which ``scripts/scan_enable.py`` builds.
 
 Exceptions
 ~~~~~~~~~~
@@ -127,7 +129,9 @@ The slice has none. At the top, the two reset pins enter two-flop
 synchronizers and the register handshake crosses between the two clocks
 through synchronizers. Each of these paths keeps a bound of one core period
 (``set_max_delay -ignore_clock_latency``) and loses only its hold check
-(``set_false_path -hold``). There is no full false path and no clock group.
+(``set_false_path -hold``). The reset pins also carry an input delay of 0 so
+that ``check_setup`` finds them constrained; the bound decides their timing.
+There is no full false path and no clock group.
 
 Synthesis
 ---------
@@ -160,17 +164,16 @@ Outline
 ``flow/slice_settings.tcl`` keeps it. The outline is held fixed from RTL
 freeze on.
 
-=================================  ==========
-Item                               Area (um2)
-=================================  ==========
-Standard cells after synthesis     11,260
-Scan growth, 18,910 flops at       1,379
-0.0729 um2 each
-Taps, about 6,100                  178
-Four fakeram_256x128               5,618
-Total                              18,435
-Core at 53% utilization            34,782
-=================================  ==========
+==============================================  ==========
+Item                                            Area (um2)
+==============================================  ==========
+Standard cells after synthesis                  11,260
+Scan growth, 18,910 flops at 0.0729 um2 each    1,379
+Taps, about 6,100                               178
+Four fakeram_256x128                            5,618
+Total                                           18,435
+Core at 53% utilization                         34,782
+==============================================  ==========
 
 With an aspect of 2.1 the core is 270.108 by 128.790 um, rounded up to whole
 sites and rows. Margins of 1.08 um (20 sites) at the sides and 2.16 um (8 rows)
@@ -260,8 +263,8 @@ Figure                                     Value
 =========================================  ==========================================
 Slice cells at synthesis                   73,851 (18,910 flops, 587 clock gates,
                                            4 SRAMs); 72,501 at the first synthesis
-Top cells at synthesis, slices as black    24,619 (8,107 flops, 53 clock gates,
-boxes                                      2 SRAMs)
+Top cells at synthesis                     24,619 (8,107 flops, 53 clock gates,
+                                           2 SRAMs), slices as black boxes
 Outline                                    272.268 x 133.110 um
 Placed utilization                         53.6%
 Setup at SS, after placement               WNS -1.7 ps, TNS -9.4 ps
@@ -280,16 +283,15 @@ repair.
 
 Run times on four threads:
 
-=======================  ========
-Stage                    Time
-=======================  ========
-Synthesis                80 s
-Floorplan, all steps     80 s
-Global placement         12.3 min
-Chains and enable tree   5 s
-Repair and detailed      113 s
-placement
-Views                    65 s
-Floorplan check          6 s
-=======================  ========
+====================================  ========
+Stage                                 Time
+====================================  ========
+Synthesis                             80 s
+Floorplan, all steps                  80 s
+Global placement                      12.3 min
+Chains and enable tree                5 s
+Repair and detailed placement         113 s
+Views                                 65 s
+Floorplan check                       6 s
+====================================  ========
 

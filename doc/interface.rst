@@ -450,8 +450,11 @@ Throughput
 With every tile resident, the top accepts one quad a cycle and each slice
 blends one fragment (pixel) and tests four depth samples a cycle, including
 traffic in tile order, where the 16 quads of a tile arrive in 16 consecutive
-cycles for one slice. Overlapping quads, misses, expansions, register writes
-and commands stall.
+cycles for one slice. In tile order the slice select visits the four slices
+in turn across row ends only when ``PITCH`` is 2 modulo 4. At other pitches
+two tiles near a row end go to one slice and the rate there falls (0.84 quads
+a cycle was measured at a pitch of 4). Overlapping quads, misses, expansions,
+register writes and commands stall.
 
 Partition ports (``rop_slice``)
 -------------------------------

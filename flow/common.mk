@@ -43,7 +43,7 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) $(EXTRA_LIBS)
 MACRO_LEFS = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef) $(EXTRA_LEFS)
 CELL_LEFS = $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
-# Kit cells lead so that the session's units are the kit's ps and fF
+# Kit cells come first, so that the session's units are the kit's ps and fF
 LIBS_SS = $(call corner_logic_libs,SS) $(call corner_seq_lib,SS) $(MACRO_LIBS)
 LIBS_FF = $(call corner_logic_libs,FF) $(call corner_seq_lib,FF) $(MACRO_LIBS)
 LIBS_TT = $(call corner_logic_libs,TT) $(call corner_seq_lib,TT) $(MACRO_LIBS)
@@ -96,7 +96,7 @@ $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/1_synth.stamp
 	SYNTH_LIBS="$(call corner_logic_libs,SS)" SYNTH_SEQ_LIB="$(call corner_seq_lib,SS)" \
 	  $(YOSYS) -q -c flow/synth.tcl -l $(SYNTH_DIR)/logs/1_synth.log > /dev/null
 	$(PYTHON) flow/synth_stats.py --level $(LEVEL) --stat $(SYNTH_DIR)/synth_stat.json \
-	  --out $(SYNTH_DIR)/synth_stats.txt --json $(SYNTH_DIR)/synth_stats.json --lef $(CELL_LEFS) $(MACRO_LEFS)
+	  --out $(BUILD_DIR)/synth_stats.txt --json $(SYNTH_DIR)/synth_stats.json --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # Floorplan: outline and tracks, macros, scan flops, taps and grid, pins
 floorplan: $(BUILD_DIR)/2_floorplan.odb

@@ -42,22 +42,22 @@ hold is at FF. A dash means the stage was not reached.
      - f9b7341
      - rop_slice
      - detailed placement
-     - -1.4
-     - -1.4
-     - -6.7
+     - -1.7
+     - -9.4
+     - -6.9
      - \-
      - \-
-     - 12,748 (55.2% with macros)
+     - 18,655 with macros (53.6%)
    * - r04
      - this commit
      - jasper_rop
      - detailed placement
-     - -3.1
-     - -3.1
-     - -8.6
+     - -0.2
+     - -0.4
+     - -6.2
      - \-
      - \-
-     - 4,710 (spine 55.1%)
+     - 4,735 (spine 51.6%)
 
 Records
 -------

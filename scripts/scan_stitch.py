@@ -40,7 +40,7 @@ def order_chain(flops, count):
     return chains
 
 
-def port_net(block, name):
+def find_port(block, name):
     bterm = block.findBTerm(name)
     if bterm is None:
         sys.exit(f"scan_stitch: no port {name}")
@@ -104,7 +104,7 @@ def main():
                         break
 
             # Scan input to the first flop, each flop's QN to the next SI
-            in_port = port_net(block, scan_in)
+            in_port = find_port(block, scan_in)
             source = in_port.getNet()
             if source is None:
                 source = odb.dbNet.create(block, scan_in)
@@ -121,7 +121,7 @@ def main():
                 previous = inst
 
             # Last QN to the scan output through a buffer, in place of the RTL's tie
-            out_port = port_net(block, scan_out)
+            out_port = find_port(block, scan_out)
             old = out_port.getNet()
             out_port.disconnect()
             if old is not None and not old.getBTerms() and all(term.isOutputSignal() for term in old.getITerms()):

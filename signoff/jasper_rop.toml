@@ -34,3 +34,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# The four-state reset check must see a control register that loses its reset
+[[fault]]
+patch = "tests/faults/lost_write_valid_reset.patch"
+command = "tests/reset/run.sh"
+says = "RESET XCHECK FAIL"

@@ -72,13 +72,27 @@ module reset_xcheck_tb;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     $display("reset_xcheck: resets asserted");
-    #(8 * 20.0);
+    unknown = 0;
+
+    // Check the control outputs once the reset has reached them
+    // The clk_reg side takes up to three of its edges, so reg_ack joins later.
+    repeat (16) @(posedge clk_core);
+    while ($realtime < 8 * 20.0) begin
+      @(posedge clk_core);
+      if (((^{quad_ready, l2_rd_req_valid, l2_wr_valid, l2_wr_last, l2_link_up}) === 1'bx)
+          || ($realtime > 4 * 20.0 && reg_ack === 1'bx)) begin
+        if (unknown < 10) begin
+          $display("reset_xcheck: unknown control output in reset: quad_ready=%b l2_rd_req_valid=%b l2_wr_valid=%b l2_wr_last=%b l2_link_up=%b reg_ack=%b",
+                   quad_ready, l2_rd_req_valid, l2_wr_valid, l2_wr_last, l2_link_up, reg_ack);
+        end
+        unknown = unknown + 1;
+      end
+    end
     rst_core_n = 1'b1;
     rst_reg_n = 1'b1;
     $display("reset_xcheck: resets released");
 
     // Watch the control outputs after the synchronizers have let go
-    unknown = 0;
     #(8 * 20.0);
     for (cycle = 0; cycle < 200; cycle = cycle + 1) begin
       @(posedge clk_core);
@@ -91,7 +105,7 @@ module reset_xcheck_tb;
       end
     end
     if (unknown == 0 && l2_link_up === 1'b1) begin
-      $display("reset_xcheck: 200 cycles with every control output known, link up");
+      $display("reset_xcheck: every control output known in reset and for 200 cycles after it, link up");
       $display("RESET XCHECK PASS");
     end
     else begin
