@@ -37,6 +37,7 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`) | f9b7341, r02 |
 | Bench on RTL | every run passes | 11 of 11 | f9b7341, r02 |
 | Mutants | 26 of 30 and 14 of 20 | passed, 10 survivors, 3 answered since | 5dd2d90, r02 |
+| Early sign-off (constraints, taps) | passes at each level | every judged check passes on both placed databases | d3d2a52, r03, r04 |
 | Channels | at most 12 um | 5.5 um between slices, 2.2 um at the edges | r04 |
 | Setup and hold, routed, both modes | no negative slack | not routed yet | |
 | Static IR drop | 3% (2.0% top, 1.0% slice) | estimate only, see r04 | r04 |
