@@ -147,3 +147,35 @@ covers it; an entry marked open is not covered yet.
        after its reset the register side accepts no request until busy and
        acknowledge are low.
      - Bench run ``test=reg_reset``
+   * - 17
+     - A status line is written back and, before its credit returns, a fast
+       clear writes it again. If the L2 makes the second write visible first,
+       the line still says compressed after the acknowledge.
+     - serious
+     - Writes of one line become visible in the order in which they were
+       sent, a rule of the L2 link.
+     - Protocol model
+   * - 18
+     - Whole lines received before a core reset are not yet visible when the
+       L2 returns its pools, so the first fill after the reset reads a stale
+       status line.
+     - serious
+     - The L2 returns the pools only after every whole line that it received
+       is visible.
+     - Protocol model
+   * - 19
+     - A flush run again after a core reset has nothing of its own to write
+       and acknowledges before a line written before the reset is visible.
+     - serious
+     - No command is acknowledged before the initial write pool has arrived.
+     - Protocol model; bench run ``test=core_reset``
+   * - 20
+     - Tile 1 expands into the reserved color slot, then a quad of tile 0
+       needs an expansion while a quad of tile 1 waits behind it, and no slot
+       is free. One reserved slot alone does not prevent this deadlock.
+     - serious
+     - Open. With eight slots a victim exists while the pixels queued behind
+       a stalled color issue use at most three other tiles, which the slice
+       keeps by construction. This is argued, not model-checked at eight
+       slots; the pipeline model at three slots uses an admission rule instead.
+     - Pipeline model at three and four slots; open at eight
