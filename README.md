@@ -15,7 +15,8 @@ on the right.
 
 **Status.** Both levels are synthesized and placed at 1.25 ns with scan.
 Nothing is routed yet, so nothing is signed off. The RTL is not frozen and the
-die outline is not fixed. Open items are listed below and in `signoff/pending`.
+die outline is not fixed. Open items are listed below. No whole sign-off run
+has been made yet, so `signoff/pending` is not started.
 
 ## Targets
 
@@ -25,20 +26,20 @@ run it comes from (runs are described in `runs/runs.rst`).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Slice cells | about 27,000 (limit 54,000) | 73,851 at synthesis, 80,234 placed | r01, r03 |
-| Top cells (own logic) | about 13,000 (limit 26,000) | 24,619 at synthesis | r01 |
-| Slice placed WNS / TNS, 1.25 ns | within 5% (-62 ps) | -1.7 ps / -9.4 ps | r03 |
-| Top placed WNS / TNS, 1.25 ns | within 5% (-62 ps) | -0.2 ps / -0.4 ps | r04 |
-| Slice utilization | 53% | 53.6% of 34,787 um2 (272.3 x 133.1 um) | r03 |
-| Top logic utilization | 55% | 51.6% of a 44.4 um spine | r04 |
-| Die | about 2.2:1, fixed at RTL freeze | 593.3 x 275.9 um (2.15:1), not frozen | r04 |
-| South pin fit | about 1,050 pins on the spine's south edge | 1,048 pins on 1,345 slots of M3, M5, M7 | r04 |
-| SLVT share | at most 25% per level | 0% at both levels | r03, r04 |
+| Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 80,234 placed | 5dd2d90 r01, d3d2a52 r03 |
+| Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 24,619 at synthesis | 5dd2d90 r01 |
+| Slice placed WNS / TNS, 1.25 ns | within 5% (-62 ps) | -1.7 ps / -9.4 ps | d3d2a52, r03 |
+| Top placed WNS / TNS, 1.25 ns | within 5% (-62 ps) | -0.2 ps / -0.4 ps | d3d2a52, r04 |
+| Slice utilization | 53% | 53.6% of 34,787 um2 (272.3 x 133.1 um) | d3d2a52, r03 |
+| Top logic utilization | 55% | 51.6% of a 44.4 um spine | d3d2a52, r04 |
+| Die | about 2.2:1, fixed at RTL freeze | 593.3 x 275.9 um (2.15:1), not frozen | d3d2a52, r04 |
+| South pin fit | about 1,050 pins on the spine's south edge | 1,048 pins on 1,345 slots of M3, M5, M7 | d3d2a52, r04 |
+| SLVT share | at most 25% per level | 0% at both levels | d3d2a52, r03 and r04 |
 | Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`) | f9b7341, r02 |
 | Bench on RTL | every run passes | 11 of 11 | f9b7341, r02 |
 | Mutants | 26 of 30 and 14 of 20 | passed, 10 survivors, 3 answered since | 5dd2d90, r02 |
 | Early sign-off (constraints, taps) | passes at each level | every judged check passes on both placed databases | d3d2a52, r03, r04 |
-| Channels | at most 12 um | 5.5 um between slices, 2.2 um at the edges | r04 |
+| Channels | at most 12 um | 5.5 um between slices, 2.2 um at the edges | d3d2a52, r04 |
 | Setup and hold, routed, both modes | no negative slack | not routed yet | |
 | Static IR drop | 3% (2.0% top, 1.0% slice) | estimate only, see r04 | r04 |
 | DRC, LVS | clean | not routed yet | |
