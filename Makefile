@@ -10,15 +10,18 @@ TOP_MAKE = $(MAKE) --no-print-directory -f flow/top.mk
 -include model/murphi/model.mk
 -include signoff/signoff.mk
 
-.PHONY: help synth-slice floorplan-slice global-place-slice place-slice views-slice check-slice
-.PHONY: synth-top place-top check-top
+.PHONY: help synth-slice floorplan-slice global-place-slice place-slice views-place-slice route-slice final-slice views-slice check-slice
+.PHONY: synth-top place-top final-top check-top
 
 help:
 	@echo "make bench               build the testbench and run every run"
 	@echo "make cases               regenerate tests/cases from the reference model"
 	@echo "make model               run the Murphi models"
 	@echo "make place-slice         rop_slice through placement"
+	@echo "make final-slice         rop_slice through routing to GDS"
 	@echo "make place-top           jasper_rop through placement"
+	@echo "make final-top           jasper_rop through routing to GDS"
+	@echo "make signoff             every level to GDS, sign-off and the own checks"
 	@echo "make ci                  the checks that CI runs"
 
 # Slice partition
@@ -34,6 +37,15 @@ global-place-slice:
 place-slice:
 	$(SLICE_MAKE) place
 
+views-place-slice:
+	$(SLICE_MAKE) views-place
+
+route-slice:
+	$(SLICE_MAKE) route
+
+final-slice:
+	$(SLICE_MAKE) final
+
 views-slice:
 	$(SLICE_MAKE) views
 
@@ -46,6 +58,9 @@ synth-top:
 
 place-top:
 	$(TOP_MAKE) place-top
+
+final-top:
+	$(TOP_MAKE) final-top
 
 check-top:
 	$(TOP_MAKE) check-top

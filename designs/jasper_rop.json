@@ -83,7 +83,8 @@
       "+test=reg_reset",
       "+test=reset_sweep",
       "+test=workload",
-      "+test=resident"
+      "+test=resident",
+      "+test=evict"
     ]
   },
   "macros": [

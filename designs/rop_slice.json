@@ -61,7 +61,10 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random_modes",
+      "+test=expand",
+      "+test=evict"
     ],
     "instance": "dut.u_slice0"
   },

@@ -77,11 +77,17 @@ units of the kit's Liberty.
 =========  ==============================  ======================================
 Mode       Clocks                          Case analysis
 =========  ==============================  ======================================
-func       ``clk_core`` 1250 ps (1200 for  none: ``scan_en`` and ``test_mode``
-           B0), ``clk_reg`` 20 ns          stay free, so the flow also times and
-                                           repairs the shift paths
+func       ``clk_core`` 1250 ps (1200 for  ``scan_en`` = 0, ``test_mode`` = 0
+           B0), ``clk_reg`` 20 ns
 shift      both at 10 ns                   ``scan_en`` = 1, ``test_mode`` = 1
 =========  ==============================  ======================================
+
+Both test inputs are static in functional use. Left free in the functional
+mode, they reach every clock gate's enable, and a clock gate is clocked about
+260 ps ahead of its registers, so those paths could never meet the port
+budget. The chains' hold is repaired in a step of its own against the shift
+constraints (``flow/shift_hold.tcl``), and ``repair_design`` runs with the
+case analysis lifted, since it leaves nets with a constant value alone.
 
 Both modes have 36 ps of setup and 8 ps of hold uncertainty, a BUFx4 driver
 at every input and 5 fF on every output, and derates of 5% early and late on
@@ -119,8 +125,9 @@ time. A slice input has an input delay of 625 ps and a slice output an output
 delay of 625 ps, both from the mean clock arrival.
 
 ``scan_en`` and ``test_mode`` get the same budget although they are not
-registered. ``scan_en`` then needs a buffer tree that reaches every scan flop
-and clock gate within about 450 ps, which ``scripts/scan_enable.py`` builds.
+registered, and are then held by case analysis. ``scan_en`` needs a buffer
+tree that reaches every scan flop and clock gate, which
+``scripts/scan_enable.py`` builds.
 
 Exceptions
 ~~~~~~~~~~
@@ -244,14 +251,58 @@ BUFx12f at the pin, five levels in all. ``repair_design`` and ``repair_timing
 -setup`` then run before detailed placement. Hold is not repaired here, since
 the clocks are still ideal.
 
+Clock tree
+----------
+
+``flow/cts.tcl`` builds the tree on the placed slice with BUFx4, BUFx8 and
+BUFx12f of the flops' Vt, clusters of at most 20 sinks within 60 um, and
+clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), the layer the
+tree is routed on, in place of the platform's average resistance. The SRAM
+clock pins are taken off the clock net before the tree is built, because the
+tree builder would otherwise give them a macro tree of their own ahead of the
+flops. Afterwards each one is hung on the nearest leaf buffer of the tree
+built on its own clock net, which is found by following each leaf buffer's
+input up to the net the tree was built on. The constraints are then read again
+with ``::clock_tree_built`` set, so that the port budgets count from the
+registers' mean clock arrival.
+
+Repair follows at both corners: setup at SS with 10 ps of margin, hold with
+12 ps of margin, so that flat timing of the top, which reads a block's hold
+some ps worse than the block alone, still meets. The platform's ``*xp*``
+pattern bars the kit's delay cells (HB1xp67 to HB4xp67), and buffers alone
+take several cells for each hold miss, so the delay cells are freed for hold
+repair only. ``flow/shift_hold.tcl`` then repairs hold against the shift
+constraints, which time the chains with ``scan_en`` high.
+
+Routing
+-------
+
+``flow/global_route.tcl`` routes with a quarter of each layer's tracks kept
+back (layer adjustment 0.25), from M2 to M6 in the slice and M2 to M7 at the
+top. It repairs slew, capacitance, setup and hold once more against the
+routes' parasitics and routes the changes incrementally. The kit has no
+antenna rules, and ``check_antennas`` still runs so that a rule in a later
+technology LEF is seen. ``flow/detail_route.tcl`` runs the detailed router
+for up to 64 iterations and stops the flow on any marker it leaves.
+
+``flow/final.tcl`` fills every empty site, decap cells first, connects the
+supplies, and writes ``6_final.odb``, the DEF, the netlist and the extracted
+SPEF (OpenRCX with the platform's rules). The GDS is merged by KLayout from
+the DEF and the cells' GDS (``6_final.gds``); the fakeram macros have no
+layout and stay empty cells in it.
+
 Views
 -----
 
 ``write_abstract_lef`` gives the abstract after the floorplan.
-``write_timing_model`` writes one Liberty view for each of SS, TT and FF after
-placement, one corner for each session and from the SDC without its driving
-cells (``SDC_NO_DRIVER=1``), since the model would otherwise count the
-driver into every arc.
+``write_timing_model`` writes the Liberty views, one corner for each session
+and from the SDC without its driving cells (``SDC_NO_DRIVER=1``), since the
+model would otherwise count the driver into every arc. ``views/place/`` holds
+SS and FF views of the placed slice, with ideal clocks, which the top's
+placement reads. ``views/`` holds SS, TT and FF views of the routed slice,
+with its built tree and extracted wires, which the top's clock tree, routing
+and sign-off read. A view from an earlier stage would give the top a slice
+insertion delay that the routed slice does not have.
 
 Results
 -------

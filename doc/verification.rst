@@ -159,6 +159,15 @@ Run                 What it adds
                     slice 0 at full rate on 12 positions under a blend that
                     reads the destination, so that the distributor backs up
                     behind the slice
+``evict``           Ten tiles in each of slices 0 and 1 with two read
+                    credits, dirty and clean in turn, so that color and depth
+                    victims of both kinds are evicted. At a pitch of 1,024 all
+                    their tile-status lines share one slot of the status
+                    cache, so an eviction's status update misses while
+                    another slice's fill reads. Then two rounds in which six
+                    one-slot tiles and one expanded tile take every color slot
+                    of each slice before a partial quad expands one of them,
+                    so that the expansion evicts a clean or a dirty tile
 ==================  ==========================================================
 
 The workload run prints ``FIGURE quad_rate``, ``FIGURE fragment_rate`` (the
@@ -174,6 +183,55 @@ cycle with every tile resident, in tile order too. The two quads of slack
 cover the edges of the counted window. The resident run keeps six tiles a
 slice resident, fewer than the seven compressed color tiles that eight slots
 with one kept for expansions hold (specification, section Memories).
+
+Coverage
+--------
+
+The sign-off tool measures the line and branch coverage of the RTL over the
+bench runs of a level, against the specification's bar of 90% of lines and of
+branches. The top level counts every run. The slice is measured where it
+stands in the top, over the runs ``workload``, ``random_modes``, ``expand``
+and ``evict`` (``SLICE_RUNS`` in ``scripts/write_designs.py``), and its four
+instances count as one. You run both from the repository root, one after the
+other:
+
+.. code-block:: sh
+
+   signoff run signoff/jasper_rop.toml --only coverage --out build/cov/jasper_rop
+   signoff run signoff/rop_slice.toml --only coverage --out build/cov/rop_slice
+
+The figures of the last runs into these folders:
+
+=====  ========================  =========================  =========================
+Level  Run folder                Lines                      Branches
+=====  ========================  =========================  =========================
+Top    ``build/cov/jasper_rop``  1,523 of 1,525 (99.869%)   679 of 680 (99.853%)
+Slice  ``build/cov/rop_slice``   835 of 837 (99.761%)       354 of 355 (99.718%)
+=====  ========================  =========================  =========================
+
+The arms below cannot be reached by any input, and each has an exclusion
+with its full reason in ``signoff/jasper_rop.toml`` and, for ``slice_tags``,
+in ``signoff/rop_slice.toml`` too. An exclusion matches a whole source line,
+so it also leaves out the covered arm of the same line.
+
+==============  ==================================  ==============================================
+Module          Arm                                 Why it is never taken
+==============  ==================================  ==============================================
+``rop_l2_arb``  Wait in ``FILL_LOOKUP``             A fill starts only while the tile-status cache
+                                                    is idle and no status update is pending, and
+                                                    neither can change in the next cycle
+``slice_tags``  ``command_kind`` 3 at a command     The top sends command kinds 0 to 2 only
+``slice_tags``  Expansion with no candidate         With every color slot in use, at least three
+                                                    valid slots are neither the base tile nor
+                                                    locked by the queue or the quad in issue
+``slice_tags``  Fill request without ready          The arbiter raises the slice's ready again
+                                                    before the slice can request its next fill
+==============  ==================================  ==============================================
+
+The default arm of the sequencer's state case in ``slice_tags`` is not
+reached either, because every value of ``state_t`` has its own item. It is
+left uncovered at both levels (two lines and one branch), since its text
+equals that of a reachable default arm in the same module.
 
 Case files
 ----------
@@ -204,6 +262,52 @@ Letter  Meaning
 ``X``   End of the run
 ======  ===============================================================
 
+Scan shift
+----------
+
+.. code-block:: sh
+
+   tests/scan/run.sh
+   tests/scan/run.sh build/jasper_rop/3_place.odb
+   tests/scan/run.sh --netlist build/scan/NAME.v
+
+``tests/scan/run.sh`` writes the gate netlist of a placed or routed database
+(``build/rop_slice/3_place.odb`` by default) with OpenROAD into
+``build/scan/LEVEL`` and shifts every chain at once in Icarus, with
+``scan_en`` and ``test_mode`` at 1, the clocks at 10 ns and the resets held
+deasserted. It first traces each chain from its ``scan_in`` bit through SI to
+QN stages, buffers and inverters to its ``scan_out`` bit, which gives the
+length, the polarity and the clock of the chain. It then drives a
+pseudo-random sequence into each chain for twice the longest chain plus 64
+cycles, and each ``scan_out`` bit must return every bit after exactly the
+traced length with the traced polarity. A trace that stops or forks, a scan
+flop on no chain, a wrong bit or an X after the chain has filled fails the
+run. The cells are the kit's RVT models without their timing checks (the LVT
+cells take the same models under their own names), and the flops are
+rewritten as edge-triggered processes whose outputs change 50 ps after the
+clock, since the zero-delay clock gates would otherwise race the data. The
+SRAMs and the clock gate use the models in ``tb/models``. At the top
+the slices are empty stubs, so only the three top chains are shifted there.
+The top has not been run, since no placed top database exists yet.
+Note that 1,357 buffers of the scan enable tree share their net's name in the
+written netlist, which Verilog forbids, so the simulated copy renames them.
+To see the check fail, the SI pin of the 2,001st flop of the ``scan_in[2]``
+chain was tied to that flop's D net in a copy of the slice netlist. The trace
+then stops after the flop before it, and the run fails in 9 s. With the
+flop's SE tied low instead, the trace is unchanged, and the shift fails
+because all 4,794 checked bits of that chain are X (1,377 s). The table
+gives the run on ``build/rop_slice/3_place.odb``, which passed in 1,435 s.
+None of the chains contains an inverter.
+
+==================================  ========  ======  =======  ========
+Chain                               Clock     Flops   Buffers  Polarity
+==================================  ========  ======  =======  ========
+``scan_in[0]`` to ``scan_out[0]``   clk_core  4,727   1        inverted
+``scan_in[1]`` to ``scan_out[1]``   clk_core  4,728   2        true
+``scan_in[2]`` to ``scan_out[2]``   clk_core  4,727   1        inverted
+``scan_in[3]`` to ``scan_out[3]``   clk_core  4,728   1        true
+==================================  ========  ======  =======  ========
+
 Not checked
 -----------
 
@@ -216,7 +320,9 @@ Not checked
 * Which tiles stay resident, which lines are read or in which order, beyond
   the link rules. Expansion words of pixels whose flag is clear.
 * The L2 image of tiles that were dirty when a core reset hit.
-* ``scan_out`` and the scan mode. ``scan_en`` and ``test_mode`` stay low.
+* ``scan_out`` and the scan mode in the bench, where ``scan_en`` and
+  ``test_mode`` stay low. The scan shift check only shifts, so capture is not
+  checked.
 * The partition ports of ``rop_slice``, which the bench cannot reach.
 * Quads whose tile index wraps or whose column lies beyond the pitch.
 

@@ -76,7 +76,7 @@ export LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS DONT_USE TAP_CELL
 export TIEHI_CELL TIELO_CELL BUFFER_CELL ABC_DRIVER ABC_LOAD
 export FLOP_CELL SCAN_CELL SDC SETTINGS BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
 
-.PHONY: FORCE synth floorplan place views abstract clean-stamps env
+.PHONY: FORCE synth floorplan place cts route final views views-place abstract clean-stamps env
 FORCE:
 
 # Synthesis
@@ -172,7 +172,67 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
 	@echo "== repair and detailed placement of $(LEVEL)"
 	$(OPENROAD_TCL) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_4_place.log
 
-# Views for the level above: abstract after the floorplan, timing after placement
+# Clock tree and repair
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb $(SDC) $(SETTINGS) flow/cts.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
+
+$(BUILD_DIR)/4_2_func.odb: $(BUILD_DIR)/4_cts.stamp
+	@echo "== clock tree of $(LEVEL)"
+	$(OPENROAD_TCL) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+
+$(BUILD_DIR)/4_3_shift.stamp: $(BUILD_DIR)/4_2_func.odb $(SHIFT_SDC) $(SETTINGS) flow/shift_hold.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)"
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_3_shift.stamp
+	@echo "== shift hold repair of $(LEVEL)"
+	SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD_TCL) flow/shift_hold.tcl 2>&1 | tee $(LOG_DIR)/4_3_shift.log
+
+# Global route with repair, then detailed route
+route: $(BUILD_DIR)/5_2_route.odb
+
+$(BUILD_DIR)/5_1_grt.stamp: $(BUILD_DIR)/4_cts.odb $(SDC) $(SETTINGS) flow/global_route.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.stamp
+	@echo "== global route of $(LEVEL)"
+	$(OPENROAD_TCL) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log
+
+$(BUILD_DIR)/5_2_route.stamp: $(BUILD_DIR)/5_1_grt.odb $(SETTINGS) flow/detail_route.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.stamp
+	@echo "== detailed route of $(LEVEL)"
+	$(OPENROAD_TCL) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
+
+# Fill, netlist, DEF and parasitics, then the GDS merged from the cells'
+final: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_2_route.odb $(SDC) flow/final.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
+	@echo "== fill and hand-off files of $(LEVEL)"
+	$(OPENROAD_TCL) flow/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
+
+CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+PYTHON_EXE ?= python3
+KLAYOUT ?= klayout
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(CELL_GDS) $(EXTRA_GDS)
+	@echo "== GDS of $(LEVEL)"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) \
+	  --reference-dir $(abspath $(BUILD_DIR))
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(EXTRA_GDS)" -rd seal_file="" -rd out_file=$@.part \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
+	mv $@.part $@
+
+# Views for the level above: the abstract from the floorplan, timing from
+# placement for the top's placement, and from the routed level for the rest
 abstract: $(VIEW_DIR)/$(LEVEL).lef
 
 $(VIEW_DIR)/$(LEVEL).stamp: $(BUILD_DIR)/2_floorplan.odb flow/abstract.tcl FORCE
@@ -182,17 +242,25 @@ $(VIEW_DIR)/$(LEVEL).lef: $(VIEW_DIR)/$(LEVEL).stamp
 	@mkdir -p $(VIEW_DIR)
 	$(OPENROAD_TCL) flow/abstract.tcl 2>&1 | tee $(LOG_DIR)/abstract.log
 
+PLACE_VIEWS = $(foreach corner,ss ff,$(VIEW_DIR)/place/$(LEVEL)_$(corner).lib)
 TIMING_VIEWS = $(foreach corner,ss tt ff,$(VIEW_DIR)/$(LEVEL)_$(corner).lib)
 
+views-place: abstract $(PLACE_VIEWS)
 views: abstract $(TIMING_VIEWS)
 
-$(VIEW_DIR)/$(LEVEL)_%.stamp: $(BUILD_DIR)/3_place.odb $(SDC) flow/timing_view.tcl flow/common.tcl FORCE
+$(VIEW_DIR)/place/$(LEVEL)_%.stamp: $(BUILD_DIR)/3_place.odb $(SDC) flow/timing_view.tcl flow/common.tcl FORCE
+	@mkdir -p $(VIEW_DIR)/place
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "corner=$*" --var "period=$(CORE_PERIOD)"
+
+$(VIEW_DIR)/$(LEVEL)_%.stamp: $(BUILD_DIR)/6_final.odb $(SDC) flow/timing_view.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) --var "corner=$*" --var "period=$(CORE_PERIOD)"
 
 # One corner a session, so that each view keeps its own clock-to-output
+$(VIEW_DIR)/place/$(LEVEL)_%.lib: $(VIEW_DIR)/place/$(LEVEL)_%.stamp
+	VIEW_CORNER=$* VIEW_SOURCE=3_place VIEW_OUT=$@ $(OPENROAD_TCL) flow/timing_view.tcl 2>&1 | tee $(LOG_DIR)/place_view_$*.log
+
 $(VIEW_DIR)/$(LEVEL)_%.lib: $(VIEW_DIR)/$(LEVEL)_%.stamp
-	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* $(OPENROAD_TCL) flow/timing_view.tcl 2>&1 | tee $(LOG_DIR)/timing_view_$*.log
+	VIEW_CORNER=$* VIEW_SOURCE=6_final VIEW_OUT=$@ $(OPENROAD_TCL) flow/timing_view.tcl 2>&1 | tee $(LOG_DIR)/timing_view_$*.log
 
 # Drop the stamps so that every stage runs again
 clean-stamps:

@@ -5,6 +5,7 @@ SLICE_RTL ?= rtl/rop_slice.sv $(sort $(wildcard rtl/slice_*.sv)) rtl/rop_sram_25
 RTL_FILES = $(SLICE_RTL)
 MACROS = fakeram_256x128
 SDC = constraints/rop_slice.func.sdc
+SHIFT_SDC = constraints/rop_slice.shift.sdc
 SETTINGS = flow/slice_settings.tcl
 MACRO_SCRIPT = flow/slice_macros.py
 PIN_SCRIPT = flow/slice_pins.py
@@ -18,7 +19,7 @@ PDN_TCL = $(PLATFORM_DIR)/openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl
 .PHONY: all outline check synth-top
 .DEFAULT_GOAL := all
 
-all: place views check
+all: final views check
 
 # Outline from the synthesized area; with WRITE=1 it updates the settings
 outline: $(BUILD_DIR)/1_synth.v

@@ -33,3 +33,15 @@ set max_routing_layer M6
 
 # Scan
 set scan_chains 4
+
+# Clock tree
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+
+# Repair margins in ps: hold keeps room for the top's flat timing, which
+# reads a block's hold some ps worse than the block alone
+set setup_margin 10
+set hold_margin 12
+
+# Routing
+set layer_adjustment 0.25

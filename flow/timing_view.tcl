@@ -5,13 +5,23 @@ source flow/common.tcl
 # One corner in this session, and ports without a driving cell, which
 # write_timing_model would otherwise count into every arc
 set corner $::env(VIEW_CORNER)
+set source $::env(VIEW_SOURCE)
 set ::env(SDC_NO_DRIVER) 1
-read_db $::env(BUILD_DIR)/3_place.odb
+read_db $::env(BUILD_DIR)/$source.odb
 read_timing $corner
-read_constraints
-set_parasitics
-estimate_parasitics -placement
 
-set path $::env(VIEW_DIR)/$::env(LEVEL)_$corner.lib
+# A routed level is timed from its extracted wires and its built tree
+if {$source eq "6_final"} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  read_constraints
+  set_parasitics
+  estimate_parasitics -placement
+}
+
+set path $::env(VIEW_OUT)
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) $path
-puts "wrote $path"
+puts "wrote $path from $source"

@@ -17,8 +17,8 @@ TOP_THREADS ?= 3
 PIN_ORDER ?= flow/pin_order.txt
 SLICE_VIEWS ?= build/rop_slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/rop_slice.lef
-SLICE_LIB_SS ?= $(SLICE_VIEWS)/rop_slice_ss.lib
-SLICE_LIB_FF ?= $(SLICE_VIEWS)/rop_slice_ff.lib
+SLICE_LIB_SS ?= $(SLICE_VIEWS)/place/rop_slice_ss.lib
+SLICE_LIB_FF ?= $(SLICE_VIEWS)/place/rop_slice_ff.lib
 
 # Planning power of one slice for the drop estimate, in mW
 SLICE_POWER_MW ?= 40
@@ -121,3 +121,60 @@ ir-top: $(TOP_DIR)/3_place.odb
 
 clean-top:
 	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.stamp $(TOP_DIR)/pin_fit.v $(TOP_DIR)/reports $(TOP_DIR)/logs
+
+# Clock tree, routing and hand-off files, against the routed slice's views
+SLICE_FINAL_SS ?= $(SLICE_VIEWS)/rop_slice_ss.lib
+SLICE_FINAL_FF ?= $(SLICE_VIEWS)/rop_slice_ff.lib
+SLICE_GDS ?= build/rop_slice/6_final.gds
+TOP_ROUTE_ENV = $(TOP_ENV) \
+  LIBS_SS="$(call corner_logic_libs,SS) $(call corner_seq_lib,SS) $(TOP_MACRO_LIBS) $(SLICE_FINAL_SS)" \
+  LIBS_FF="$(call corner_logic_libs,FF) $(call corner_seq_lib,FF) $(TOP_MACRO_LIBS) $(SLICE_FINAL_FF)"
+TOP_CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+define top_route_run
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "== $(1) of jasper_rop"
+	@start=$$(date +%s); $(TOP_ROUTE_ENV) $(2) 2>&1 | tee $(TOP_DIR)/logs/$(1).log; \
+	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/logs/$(1).log
+endef
+
+.PHONY: cts-top route-top final-top
+
+$(TOP_DIR)/slice_timing.stamp: FORCE
+	@mkdir -p $(TOP_DIR)
+	@$(STAMP) $@ $(SLICE_FINAL_SS) $(SLICE_FINAL_FF)
+
+TOP_SHIFT_SDC ?= constraints/jasper_rop.shift.sdc
+
+cts-top: $(TOP_DIR)/4_cts.odb
+$(TOP_DIR)/4_2_func.odb: $(TOP_DIR)/3_place.odb flow/cts.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/slice_timing.stamp
+	$(call top_route_run,4_cts,$(TOP_OPENROAD) flow/cts.tcl)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_2_func.odb flow/shift_hold.tcl $(TOP_SCRIPTS) $(TOP_SHIFT_SDC)
+	$(call top_route_run,4_3_shift,SHIFT_SDC=$(TOP_SHIFT_SDC) $(TOP_OPENROAD) flow/shift_hold.tcl)
+
+route-top: $(TOP_DIR)/5_2_route.odb
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/global_route.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(call top_route_run,5_1_grt,$(TOP_OPENROAD) flow/global_route.tcl)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/detail_route.tcl $(TOP_SCRIPTS)
+	$(call top_route_run,5_2_route,$(TOP_OPENROAD) flow/detail_route.tcl)
+
+final-top: $(TOP_DIR)/6_final.gds
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb flow/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(call top_route_run,6_final,$(TOP_OPENROAD) flow/final.tcl)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_GDS)
+	@echo "== GDS of jasper_rop"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_DIR)/klayout.lyt --lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(SLICE_LEF)) \
+	  --reference-dir $(abspath $(TOP_DIR))
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=jasper_rop -rd in_def=$(TOP_DIR)/6_final.def \
+	  -rd in_files="$(TOP_CELL_GDS) $(SLICE_GDS)" -rd seal_file="" -rd out_file=$@.part \
+	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/logs/6_gds.log
+	mv $@.part $@
+
+# The slice's own rules build its GDS and views
+$(SLICE_GDS) $(SLICE_FINAL_SS) $(SLICE_FINAL_FF):
+	@echo "no $@: run make final-slice views-slice"; exit 1

@@ -27,9 +27,14 @@ proc report_stage {name} {
   }
 }
 
-# Slew, capacitance and fanout, then setup at the slow corner, capped in passes
+# Slew, capacitance and fanout, then setup at the slow corner, capped in passes.
+# Case analysis hides the static test nets from repair_design, so their
+# values are lifted while it runs.
 set start [clock seconds]
+set static_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $static_ports
 repair_design
+set_case_analysis 0 $static_ports
 puts "repair_design took [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 repair_timing -setup -skip_last_gasp -max_passes $setup_repair_passes

@@ -33,3 +33,14 @@ set max_routing_layer M7
 
 # Placement
 set setup_repair_passes 10
+
+# Clock tree
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+
+# Repair margins in ps
+set setup_margin 10
+set hold_margin 10
+
+# Keep a quarter of each layer's tracks for the detailed router
+set layer_adjustment 0.25

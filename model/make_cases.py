@@ -820,6 +820,83 @@ def resident_run(directory):
     case.finish(directory)
 
 
+def evict_run(directory):
+    case = Case("evict", 12, "full color and depth caches, clean and dirty victims, a crowded status cache")
+    rng = case.rng
+    case.l2(read_pool=2, write_pool=4, latency=(8, 24), visibility=(2, 20), gap=20)
+    case.start()
+    case.density(100)
+
+    # Rows eight apart at a pitch of 1024 put every status line in one slot of the status cache
+    pitch = 1024
+    thrash_rows = [8 * number for number in range(5)]
+    thrash = {part: [(part + 4 * column, row) for column in range(2) for row in thrash_rows]
+              for part in range(2)}
+    rounds = 2
+    full_rows = [8 * (5 + number) for number in range(rounds)]
+    full = [[[(part + 4 * column, row) for column in range(7)] for part in range(4)] for row in full_rows]
+    tiles = [tile for part in thrash.values() for tile in part]
+    tiles += [tile for group in full for part in group for tile in part]
+
+    # The last tile of each slice in a round is the expanded one
+    def states(tx, ty):
+        if ty in thrash_rows:
+            return rng.choice((CLEARED, COMPRESSED, COMPRESSED, EXPANDED)), rng.choice((CLEARED, COMPRESSED))
+        return (EXPANDED if tx // 4 == 6 else CLEARED), CLEARED
+
+    surface = grid_surface(0x200000, pitch, 0, tiles=tiles)
+    standard_setup(case, surface, blend=WRITE_BLEND, depth=1 | (1 << 1) | (1 << 4), stencil_ops=0,
+                   states=states)
+
+    def quad_at(tile, coverages, depth, position=None):
+        tx, ty = tile
+        if position is None:
+            position = rng.randrange(16)
+        colors = [random_color(rng) for _ in range(4)]
+        bits = make_quad(colors, [depth()] * 4, [0] * 4, coverages,
+                         4 * tx + (position & 3), 4 * ty + (position >> 2))
+        if not case.quad(bits):
+            raise SystemExit("evict quad refused")
+
+    # Depth test "less": depth 0xFFFFFF never passes and leaves both tiles clean
+    def dirty_depth():
+        return rng.randrange(0x4000)
+
+    def clean_depth():
+        return 0xFFFFFF
+
+    case.progress("ten tiles in each of slices 0 and 1, dirty and clean in turn, with two read credits")
+    for visit in list(range(10)) + list(range(5)):
+        for part in range(2):
+            tile = thrash[part][visit]
+            for _ in range(2):
+                quad_at(tile, [0xF] * 4, dirty_depth if visit % 2 == 0 else clean_depth)
+    case.flush_and_check("after the thrashing")
+    case.model.forget()
+
+    # Six one-slot tiles and one expanded tile fill all eight color slots of a slice
+    case.set_modes(0, 0, 0)
+    case.l2(read_pool=2, write_pool=4, latency=(4, 12), visibility=(2, 20), gap=10)
+    for number, group in enumerate(full):
+        case.progress("round %d: every color slot in use, then an expansion" % number)
+        for step in range(7):
+            for part in range(4):
+                tile = group[part][step]
+                if step == 0:
+                    quad_at(tile, [0x3] * 4, dirty_depth, position=5)
+                elif (step + part + number) % 2 == 0:
+                    quad_at(tile, [0xF] * 4, dirty_depth)
+                else:
+                    quad_at(tile, [0x0] * 4, dirty_depth)
+        for part in range(4):
+            quad_at(group[part][0], [0x1] * 4, dirty_depth, position=5)
+        case.flush_and_check("round %d" % number)
+        case.model.forget()
+    if case.statistic("expand_to_3") < 4 * rounds:
+        raise SystemExit("evict: only %d expansions" % case.statistic("expand_to_3"))
+    case.finish(directory)
+
+
 RUNS = {
     "random_modes": lambda directory: random_modes_run("random_modes", 1, 0.25, 0.5, 0.25, True, directory),
     "stencil_alpha": lambda directory: random_modes_run("stencil_alpha", 2, 0.7, 0.9, 0.5, False, directory),
@@ -832,6 +909,7 @@ RUNS = {
     "reset_sweep": reset_sweep_run,
     "workload": workload_run,
     "resident": resident_run,
+    "evict": evict_run,
 }
 
 

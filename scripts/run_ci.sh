@@ -42,7 +42,7 @@ step reset_xcheck tests/reset/run.sh
 step place_slice make place-slice
 step floorplan_slice make check-slice
 step early_slice signoff_step signoff/rop_slice.toml --early build/rop_slice/3_place.odb -j "$cores" --out build/ci/rop_slice_early
-step views_slice make views-slice
+step views_slice make views-place-slice
 step synth_top make synth-top
 step early_top signoff_step signoff/jasper_rop.toml --early build/jasper_rop/synth/1_synth.v -j "$cores" --out build/ci/jasper_rop_early
 

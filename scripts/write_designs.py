@@ -4,7 +4,10 @@ import json
 import pathlib
 
 RUNS = ["random_modes", "stencil_alpha", "expand", "status", "clear", "refill",
-        "core_reset", "reg_reset", "reset_sweep", "workload", "resident"]
+        "core_reset", "reg_reset", "reset_sweep", "workload", "resident", "evict"]
+
+# The slice runs the top's runs that reach its modes, expansions and victims
+SLICE_RUNS = ["workload", "random_modes", "expand", "evict"]
 
 
 def main():
@@ -47,7 +50,7 @@ def main():
     slice_bench = dict(bench)
     slice_bench["files"] = rest + bench["files"]
     slice_bench["instance"] = "dut.u_slice0"
-    slice_bench["plusargs"] = ["+test=workload"]
+    slice_bench["plusargs"] = [f"+test={run}" for run in SLICE_RUNS]
     part = {
         "top": "rop_slice",
         "files": sorted(slice_files),

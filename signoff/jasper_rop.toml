@@ -40,3 +40,24 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 patch = "tests/faults/lost_write_valid_reset.patch"
 command = "tests/reset/run.sh"
 says = "RESET XCHECK FAIL"
+
+# Arms that no input reaches
+[[coverage.exclude]]
+module = "rop_l2_arb"
+text = ["if (status_op_ready && !update_pending) begin"]
+reason = "fill_start needs status_op_ready and no update_pending. In that cycle op_valid is low (fill_state is FILL_IDLE), so the tile-status cache stays in STATE_IDLE. update_pending cannot rise then, since fill_start needs queue_empty and so head_valid and evict_pop are low. command_valid cannot pulse in the lookup cycle, since rop_regs enters CORE_STATUS_CMD only after settled, which needs idle (pending and req_valid_q zero) in the cycle before fill_start, and pending would then be zero at fill_start. The lookup therefore never waits, and the else arm of FILL_LOOKUP is never taken."
+
+[[coverage.exclude]]
+module = "slice_tags"
+text = ["else if (command_kind != 2'd3) begin"]
+reason = "cmd_kind 3 is not defined at the slice port (interface specification, section Partition ports), and rop_regs loads cmd_kind_q only with 0, 1 and 2, so a command start always takes the FLUSH or DROP_ALL arm."
+
+[[coverage.exclude]]
+module = "slice_tags"
+text = ["else if (expand_candidates != 8'd0) begin"]
+reason = "With color_free zero every slot is valid or an expansion slot, and each expansion slot belongs to another valid tile with color_has_expansion set. slice_dispatch starts an expansion only for a head slot without one, so at least five slots are valid. expand_start needs drained, so the locked mask holds only the queued pixels and the quad in issue, and the four queue entries limit these to the base tile and one more. At least three candidates are left, and the arm that waits with none is never taken."
+
+[[coverage.exclude]]
+module = "slice_tags"
+text = ["if (fill_ready_q) begin"]
+reason = "fill_req_ready is req_ready_q of rop_l2_arb, which is low only while this slice's own request sits in req_valid_q or pending. The arbiter clears pending when it starts the fill, and the first beat follows the tile-status lookup, so ready is high again before the slice leaves FILL and reaches REQUEST once more. After a core reset the slice leaves reset two cycles after the arbiter (slice_stage and reset_q), and a quad needs more cycles than that to miss. fill_ready_q is high in every REQUEST cycle."

@@ -10,3 +10,9 @@ signoff-slice:
 
 signoff-top:
 	signoff run signoff/jasper_rop.toml -j 8
+
+# Every level from its sources to GDS, each level's sign-off, and the
+# project's own checks; takes hours
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh

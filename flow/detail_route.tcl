@@ -1,0 +1,22 @@
+# Detailed route
+
+source flow/common.tcl
+
+read_db $::env(BUILD_DIR)/5_1_grt.odb
+if {![grt::have_routes]} {
+  error "no global routes in 5_1_grt.odb"
+}
+set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_routing_layer-$::max_routing_layer
+
+detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+save 5_2_route
+
+# Stop on any marker that the router left
+set markers 0
+foreach category [[ord::get_db_block] getMarkerCategories] {
+  incr markers [$category getMarkerCount]
+}
+puts "router markers left: $markers"
+if {$markers} {
+  error "detailed route left $markers markers, see $::env(REPORT_DIR)/5_2_route_drc.rpt"
+}

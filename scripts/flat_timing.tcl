@@ -1,0 +1,90 @@
+# Flat timing of the whole hierarchy
+
+# Run in sta with FLAT_CORNER (ss or ff), FLAT_MODE (func or shift),
+# FLAT_LIBS (that corner's Liberty), FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
+# FLAT_SLICE_NETLIST, FLAT_SLICE_SPEF and FLAT_REPORT.
+foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_REPORT} {
+  if {![info exists ::env($name)]} {
+    puts "FLAT TIMING FAIL: $name is not set"
+    exit 1
+  }
+}
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF} {
+  if {![file readable $::env($name)]} {
+    puts "FLAT TIMING FAIL: $::env($name) is missing"
+    exit 1
+  }
+}
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+
+# Read the cells, both netlists and each level's parasitics
+puts "flat timing: reading Liberty of the $corner corner"
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+puts "flat timing: reading $::env(FLAT_SLICE_NETLIST) and $::env(FLAT_TOP_NETLIST)"
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design jasper_rop
+
+set slices [get_cells -filter "ref_name == rop_slice" *]
+if {[llength $slices] != 4} {
+  puts "FLAT TIMING FAIL: [llength $slices] rop_slice instances found, 4 expected"
+  exit 1
+}
+puts "flat timing: reading parasitics"
+read_spef $::env(FLAT_TOP_SPEF)
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
+}
+
+# The top's constraints, with the built tree; the slices' SRAMs get the
+# same typical-view derate as the top's
+set ::clock_tree_built 1
+read_sdc constraints/jasper_rop.$mode.sdc
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_propagated_clock [all_clocks]
+
+# Count the drivers that no SPEF annotates
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "FLAT TIMING FAIL: cannot read the parasitic annotation report"
+  puts $annotation
+  exit 1
+}
+
+# Setup is judged at SS and hold at FF
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set report $::env(FLAT_REPORT)
+set out [open $report w]
+puts $out "flat timing, mode $mode, corner $corner"
+puts $out [format "setup WNS %.1f ps, TNS %.1f ps" $setup [total_negative_slack -max]]
+puts $out [format "hold WNS %.1f ps, TNS %.1f ps" $hold [total_negative_slack -min]]
+puts $out "unannotated drivers: $unannotated"
+with_output_to_variable paths {
+  report_checks -path_delay max -group_path_count 5 -digits 1
+  report_checks -path_delay min -group_path_count 5 -digits 1
+}
+puts $out $paths
+close $out
+
+set failures {}
+if {$unannotated > 0} {
+  lappend failures "$unannotated drivers without parasitics"
+}
+if {$corner eq "ss" && $setup < 0} {
+  lappend failures [format "setup WNS %.1f ps" $setup]
+}
+if {$corner eq "ff" && $hold < 0} {
+  lappend failures [format "hold WNS %.1f ps" $hold]
+}
+puts [format "flat timing, mode %s, corner %s: setup WNS %.1f ps, hold WNS %.1f ps, report in %s" $mode $corner $setup $hold $report]
+if {[llength $failures]} {
+  puts "FLAT TIMING FAIL: [join $failures {, }]"
+  exit 1
+}
+puts "FLAT TIMING PASS"
+exit 0
