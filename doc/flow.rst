@@ -279,8 +279,9 @@ Routing
 
 ``flow/global_route.tcl`` routes with a quarter of each layer's tracks kept
 back (layer adjustment 0.25), from M2 to M6 in the slice and M2 to M7 at the
-top. It repairs slew, capacitance, setup and hold once more against the
-routes' parasitics and routes the changes incrementally. The kit has no
+top. It does not repair against the routes' parasitics yet: on the slice one
+pass of setup repair ran for over 30 minutes without finishing (run r06), so
+the placed and clock-tree stages must leave the margin. The kit has no
 antenna rules, and ``check_antennas`` still runs so that a rule in a later
 technology LEF is seen. ``flow/detail_route.tcl`` runs the detailed router
 for up to 64 iterations and stops the flow on any marker it leaves.

@@ -59,6 +59,27 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - 4,735 (spine 51.6%)
 
+   * - r05
+     - 8442810
+     - rop_slice
+     - clock tree, hold repair
+     - +6.0
+     - 0.0
+     - -43.1
+     - \-
+     - \-
+     - 59.0% with macros
+   * - r06
+     - 8442810
+     - rop_slice
+     - detailed route (stopped)
+     - -1126.3 at global route
+     - -253,421.5
+     - -384.3
+     - detours, no overflow reported
+     - 35,030 after the first iteration
+     - \-
+
 Records
 -------
 
@@ -68,3 +89,5 @@ Records
    r02_bench_and_mutants
    r03_slice_placement
    r04_top_placement
+   r05_slice_clock_tree
+   r06_slice_routing

@@ -13,10 +13,14 @@ is to reach 833 MHz by a timing ECO on the routed A0 database.
 (red) at the far end, the depth banks and depth logic (blue) by the pin edge
 on the right.
 
-**Status.** Both levels are synthesized and placed at 1.25 ns with scan.
-Nothing is routed yet, so nothing is signed off. The RTL is not frozen and the
-die outline is not fixed. Open items are listed below. No whole sign-off run
-has been made yet, so `signoff/pending` is not started.
+**Status.** Both levels are synthesized and placed at 1.25 ns with scan. The
+slice has its clock tree and hold repair (run r05), and its first routing
+showed that it does not route at the present outline: the middle of the slice
+is congested, global routes detour, and timing against them reads -1.1 ns
+(run r06). The top's clock tree, routing and GDS stages are written and
+waiting for a routed slice. No level is routed to GDS, no whole sign-off run
+has been made, so `signoff/pending` is not started, and nothing is signed
+off. The RTL is not frozen and the die outline is not fixed.
 
 ## Targets
 
@@ -40,6 +44,11 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Mutants | 26 of 30 and 14 of 20 | passed, 10 survivors, 3 answered since | 5dd2d90, r02 |
 | Early sign-off (constraints, taps) | passes at each level | every judged check passes on both placed databases | d3d2a52, r03, r04 |
 | Channels | at most 12 um | 5.5 um between slices, 2.2 um at the edges | d3d2a52, r04 |
+| Slice after clock tree, 1.25 ns | no negative slack | setup +6.0 ps, hold -43.1 ps (func, FF), shift hold +6.8 ps | 8442810, r05 |
+| Slice utilization after clock tree | 53% | 59.0% (tree and delay cells for hold) | 8442810, r05 |
+| Slice global route, 1.25 ns | within 5% | setup -1126 ps, hold -384 ps, detours in the middle | 8442810, r06 |
+| Scan shift through every chain | every chain | slice: 4 chains of 4,727 or 4,728 flops pass; top not run | 8442810 (tests/scan) |
+| Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | 8442810 (doc/verification.rst) |
 | Setup and hold, routed, both modes | no negative slack | not routed yet | |
 | Static IR drop | 3% (2.0% top, 1.0% slice) | estimate only, see r04 | r04 |
 | DRC, LVS | clean | not routed yet | |
@@ -73,7 +82,11 @@ sign-off. `make model` also needs Debian's `rumur`.
     make model                   # the Murphi models (about six minutes)
     make place-slice             # rop_slice through placement
     make place-top               # jasper_rop through placement
+    make final-slice             # rop_slice through routing to GDS
+    make final-top               # jasper_rop through routing to GDS
+    make signoff                 # every level to GDS, sign-off and own checks (hours)
     tests/reset/run.sh           # four-state reset simulation in Icarus
+    tests/scan/run.sh DB.odb     # scan shift through every chain of a database
 
 `bash .ci/run` passed all ten of its steps from a fresh clone with an empty
 HOME in 41 minutes (commit ee42702), of which the mutants take 18 and the
@@ -84,7 +97,26 @@ its inputs changes.
 
 ## Open items
 
-* No clock tree, routing, GDS, parasitics or sign-off run yet at either level.
+* The slice does not route yet (run r06). It reaches 59.0% after the clock
+  tree and hold repair against the 53% of its outline, and the fill and evict
+  buses cross a congested band between the SRAM pairs. The outline must be
+  derived again from the post-tree area, and the buses given their tracks.
+* The clock tree builder delays the 1,113 ungated registers by ten buffers to
+  balance them with the 587 clock gates' trees; register arrivals spread over
+  160 ps at SS, and port registers sit up to 68 ps after the mean at FF, which
+  misses hold at the ports and the sign-off limit on port-register skew
+  (run r05).
+* Repair against the global routes took over 30 minutes without finishing a
+  pass, so the routing stage has no repair yet.
+* The top's clock tree, routing and GDS, the slice's routed views, both
+  levels' sign-off runs, `signoff/pending`, the crossing entries, flat timing
+  and `scripts/targets.py` on routed data are not done. `make signoff` is
+  written and has not been run end to end.
+* `scripts/scan_enable.py` names 1,357 buffers after the nets they drive, which
+  Verilog forbids in a written netlist; the scan shift check renames them in
+  its own copy.
+* The slice's power grid is the platform's M1-M2-M5-M6 recipe, not a grid of
+  the project's own.
 * The slice is 2.7 times and the top 1.9 times the planned cell count, mostly
   storage that the function needs (the 20-quad slice FIFO, the pointer array,
   registers on both sides of every slice port). The die grew to match.
