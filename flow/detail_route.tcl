@@ -11,12 +11,11 @@ set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::m
 detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 save 5_2_route
 
-# Stop on any marker that the router left
-set markers 0
-foreach category [[ord::get_db_block] getMarkerCategories] {
-  incr markers [$category getMarkerCount]
-}
-puts "router markers left: $markers"
-if {$markers} {
-  error "detailed route left $markers markers, see $::env(REPORT_DIR)/5_2_route_drc.rpt"
+# Stop on any violation that the router reports at its end
+set report [open $::env(REPORT_DIR)/5_2_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "router violations left: $violations"
+if {$violations} {
+  error "detailed route left $violations violations, see $::env(REPORT_DIR)/5_2_route_drc.rpt"
 }

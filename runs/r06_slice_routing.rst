@@ -49,8 +49,30 @@ that point.
 Detailed route
 --------------
 
-The detailed router left 35,030 violations after its first iteration
-(18 minutes on ten threads).
+On ten threads the detailed router converged in five iterations and 59
+minutes, despite the detours::
+
+    iteration 0   35,030 violations   (18 min)
+    iteration 1    5,772 violations   (24 min)
+    iteration 4        0 violations
+
+The stage then failed its own check and lost the database: it counted the
+markers of every category in the block (109, left from earlier steps) rather
+than the router's final report, which was empty, and make deleted the
+half-written target. ``flow/detail_route.tcl`` now counts the violations in
+the router's report, and the route was run again.
+
+A trial of the top's clock tree
+-------------------------------
+
+While the slice routed, ``flow/cts.tcl`` ran once at the top against the
+placed slice's views, to try the script; the run was stopped and gives no
+figure. The tree builder reads a block's insertion delay from its view's
+``max_clock_tree_path`` arc and balances the top's registers to it. The
+placed slice's view gives 1,170 ps at FF, the delay of its clock net before
+any tree, so the top's register tree got a chain of about 90 delay buffers
+and hold at FF read -3.8 ns. The top's tree must therefore be built against
+the routed slice's views only, as ``flow/top.mk`` does.
 
 Causes and next steps
 ---------------------
