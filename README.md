@@ -89,8 +89,10 @@ sign-off. `make model` also needs Debian's `rumur`.
     tests/scan/run.sh DB.odb     # scan shift through every chain of a database
 
 `bash .ci/run` passed all ten of its steps from a fresh clone with an empty
-HOME in 41 minutes (commit ee42702), of which the mutants take 18 and the
-slice placement 16.
+HOME at commit 8442810, in 76 minutes with `CI_CORES=4` on a machine loaded by
+a routing run; the mutants took 32 minutes and the slice placement 28. An
+earlier run on eight cores of an idle machine took 41 minutes (commit
+ee42702).
 
 Build outputs go to `build/`. Every stage runs again only when the content of
 its inputs changes.
