@@ -4,13 +4,15 @@ source flow/common.tcl
 
 read_db $::env(BUILD_DIR)/5_2_route.odb
 
-# Fill every empty site, decap first
-set fill_vt [lindex [split $::env(TAP_CELL) _] end]
+# Fill every empty site, decap first, in each Vt that the cells use, since a
+# filler must match the implant of its neighbours
 set fill_cells {}
-foreach size {10 6 4 2 1} {
-  lappend fill_cells DECAPx${size}_ASAP7_75t_$fill_vt
+foreach fill_vt {R L} {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$fill_vt
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$fill_vt FILLERxp5_ASAP7_75t_$fill_vt
 }
-lappend fill_cells FILLER_ASAP7_75t_$fill_vt FILLERxp5_ASAP7_75t_$fill_vt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

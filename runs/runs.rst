@@ -70,14 +70,14 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - 59.0% with macros
    * - r06
-     - 8442810
+     - e9883f3
      - rop_slice
-     - detailed route (stopped)
+     - detailed route
      - -1126.3 at global route
      - -253,421.5
      - -384.3
      - detours, no overflow reported
-     - 35,030 after the first iteration
+     - 0 (router)
      - \-
 
 Records
