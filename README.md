@@ -7,17 +7,18 @@ from the L2. The top level `jasper_rop` holds four copies of the hardened
 partition `rop_slice` and 18 SRAMs. Revision A0 targets 800 MHz; revision B0
 is to reach 833 MHz by a timing ECO on the routed A0 database.
 
-![rop_slice after placement, cells coloured by unit, SRAMs dark](runs/rop_slice_place.png)
+![rop_slice after detailed routing, cells coloured by unit, SRAMs dark](runs/rop_slice_route.png)
 
-`rop_slice` after placement (run r03): the color banks and the blend datapath
-(red) at the far end, the depth banks and depth logic (blue) by the pin edge
-on the right.
+`rop_slice` after detailed routing (run r06): the color banks and the blend
+datapath (red) at the far end, the pointer array (purple) in the congested
+band between the pairs, the depth banks and depth logic (blue) by the pin
+edge on the right.
 
 **Status.** Both levels are synthesized and placed at 1.25 ns with scan. The
-slice has its clock tree and hold repair (run r05), and its first routing
-showed that it does not route at the present outline: the middle of the slice
-is congested, global routes detour, and timing against them reads -1.1 ns
-(run r06). The top's clock tree, routing and GDS stages are written and
+slice has its clock tree and hold repair (run r05) and is routed with no
+violation left by the router, but the middle of the slice is congested,
+global routes detour, and timing against them reads -1.1 ns (run r06). Its
+fill, parasitics and GDS have not been made yet. The top's clock tree, routing and GDS stages are written and
 waiting for a routed slice. No level is routed to GDS, no whole sign-off run
 has been made, so `signoff/pending` is not started, and nothing is signed
 off. The RTL is not frozen and the die outline is not fixed.
@@ -47,6 +48,7 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Slice after clock tree, 1.25 ns | no negative slack | setup +6.0 ps, hold -43.1 ps (func, FF), shift hold +6.8 ps | 8442810, r05 |
 | Slice utilization after clock tree | 53% | 59.0% (tree and delay cells for hold) | 8442810, r05 |
 | Slice global route, 1.25 ns | within 5% | setup -1126 ps, hold -384 ps, detours in the middle | 8442810, r06 |
+| Slice detailed route | no violation | 0 router violations after 5 iterations (57 min) | e9883f3, r06 |
 | Scan shift through every chain | every chain | slice: 4 chains of 4,727 or 4,728 flops pass; top not run | 8442810 (tests/scan) |
 | Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | 8442810 (doc/verification.rst) |
 | Setup and hold, routed, both modes | no negative slack | not routed yet | |
@@ -99,7 +101,7 @@ its inputs changes.
 
 ## Open items
 
-* The slice does not route yet (run r06). It reaches 59.0% after the clock
+* The slice routes (run r06) but does not meet timing. It reaches 59.0% after the clock
   tree and hold repair against the 53% of its outline, and the fill and evict
   buses cross a congested band between the SRAM pairs. The outline must be
   derived again from the post-tree area, and the buses given their tracks.
