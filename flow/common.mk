@@ -226,10 +226,10 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(CELL_GDS) $(EXTRA_GDS)
 	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) \
 	  --reference-dir $(abspath $(BUILD_DIR))
 	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD_DIR)/6_final.def \
-	  -rd in_files="$(CELL_GDS) $(EXTRA_GDS)" -rd seal_file="" -rd out_file=$@.part \
+	  -rd in_files="$(CELL_GDS) $(EXTRA_GDS)" -rd seal_file="" -rd out_file=$(basename $@).part.gds \
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
-	mv $@.part $@
+	mv $(basename $@).part.gds $@
 
 # Views for the level above: the abstract from the floorplan, timing from
 # placement for the top's placement, and from the routed level for the rest

@@ -170,10 +170,10 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_GDS)
 	  --output $(TOP_DIR)/klayout.lyt --lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(SLICE_LEF)) \
 	  --reference-dir $(abspath $(TOP_DIR))
 	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=jasper_rop -rd in_def=$(TOP_DIR)/6_final.def \
-	  -rd in_files="$(TOP_CELL_GDS) $(SLICE_GDS)" -rd seal_file="" -rd out_file=$@.part \
+	  -rd in_files="$(TOP_CELL_GDS) $(SLICE_GDS)" -rd seal_file="" -rd out_file=$(basename $@).part.gds \
 	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/logs/6_gds.log
-	mv $@.part $@
+	mv $(basename $@).part.gds $@
 
 # The slice's own rules build its GDS and views
 $(SLICE_GDS) $(SLICE_FINAL_SS) $(SLICE_FINAL_FF):

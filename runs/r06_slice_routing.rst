@@ -74,6 +74,23 @@ any tree, so the top's register tree got a chain of about 90 delay buffers
 and hold at FF read -3.8 ns. The top's tree must therefore be built against
 the routed slice's views only, as ``flow/top.mk`` does.
 
+Routed timing
+-------------
+
+``flow/final.tcl`` filled the routed slice (122,389 fill and decap cells in
+both Vt) and extracted it with OpenRCX. Its own report
+(``reports/6_final_timing.txt``, SS for setup, FF for hold, commit cf46559)::
+
+    worst slack max -56.9
+    tns max -56.9
+    worst slack min -79.9
+    tns min -12988.3
+
+The extracted wires are far better than the global routes' estimate, so the
+detours cost less than the -1.1 ns read at global route. The GDS merge first
+failed because KLayout takes the format from the file's extension
+(``6_final.gds.part``); the stage now writes ``6_final.part.gds``.
+
 Causes and next steps
 ---------------------
 

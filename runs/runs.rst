@@ -73,9 +73,9 @@ hold is at FF. A dash means the stage was not reached.
      - e9883f3
      - rop_slice
      - detailed route
-     - -1126.3 at global route
+     - -1126.3 at global route, -56.9 extracted
      - -253,421.5
-     - -384.3
+     - -384.3 at global route, -79.9 extracted
      - detours, no overflow reported
      - 0 (router)
      - \-

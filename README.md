@@ -17,8 +17,9 @@ edge on the right.
 **Status.** Both levels are synthesized and placed at 1.25 ns with scan. The
 slice has its clock tree and hold repair (run r05) and is routed with no
 violation left by the router, but the middle of the slice is congested,
-global routes detour, and timing against them reads -1.1 ns (run r06). Its
-fill, parasitics and GDS have not been made yet. The top's clock tree, routing and GDS stages are written and
+global routes detour, and timing against them reads -1.1 ns (run r06). With
+the routed wires extracted the flow reads setup -56.9 ps and hold -79.9 ps.
+Its GDS merge was running at this writing. The top's clock tree, routing and GDS stages are written and
 waiting for a routed slice. No level is routed to GDS, no whole sign-off run
 has been made, so `signoff/pending` is not started, and nothing is signed
 off. The RTL is not frozen and the die outline is not fixed.
@@ -49,6 +50,7 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Slice utilization after clock tree | 53% | 59.0% (tree and delay cells for hold) | 8442810, r05 |
 | Slice global route, 1.25 ns | within 5% | setup -1126 ps, hold -384 ps, detours in the middle | 8442810, r06 |
 | Slice detailed route | no violation | 0 router violations after 5 iterations (57 min) | e9883f3, r06 |
+| Slice routed, extracted, 1.25 ns | no negative slack | setup -56.9 ps (one endpoint), hold -79.9 ps, TNS -13.0 ns (flow's own report, not sign-off) | cf46559, r06 |
 | Scan shift through every chain | every chain | slice: 4 chains of 4,727 or 4,728 flops pass; top not run | 8442810 (tests/scan) |
 | Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | 8442810 (doc/verification.rst) |
 | Setup and hold, routed, both modes | no negative slack | not routed yet | |
