@@ -19,7 +19,7 @@ slice has its clock tree and hold repair (run r05) and is routed with no
 violation left by the router, but the middle of the slice is congested,
 global routes detour, and timing against them reads -1.1 ns (run r06). With
 the routed wires extracted the flow reads setup -56.9 ps and hold -79.9 ps.
-Its GDS merge was running at this writing. The top's clock tree, routing and GDS stages are written and
+Its GDS is merged (148 MB); no sign-off run has read it yet. The top's clock tree, routing and GDS stages are written and
 waiting for a routed slice. No level is routed to GDS, no whole sign-off run
 has been made, so `signoff/pending` is not started, and nothing is signed
 off. The RTL is not frozen and the die outline is not fixed.
