@@ -98,9 +98,10 @@ def main():
         groups = split(items, limit)
         next_items = []
         for index, group in enumerate(groups):
-            name = f"scan_enable_tree_{level}_{index}"
-            net = odb.dbNet.create(block, name)
-            buffer = odb.dbInst.create(block, master, name)
+            # Keep buffer and net names apart, since written Verilog cannot
+            # give a cell and a wire one name
+            net = odb.dbNet.create(block, f"scan_enable_tree_{level}_{index}")
+            buffer = odb.dbInst.create(block, master, f"scan_enable_buffer_{level}_{index}")
             buffer.findITerm("Y").connect(net)
             for _, iterm in group:
                 iterm.connect(net)
@@ -114,9 +115,8 @@ def main():
         level += 1
 
     # One strong buffer at the port drives the top of the tree
-    name = "scan_enable_tree_root"
-    net = odb.dbNet.create(block, name)
-    buffer = odb.dbInst.create(block, database.findMaster(arguments.buffer), name)
+    net = odb.dbNet.create(block, "scan_enable_tree_root")
+    buffer = odb.dbInst.create(block, database.findMaster(arguments.buffer), "scan_enable_buffer_root")
     buffer.findITerm("A").connect(root)
     buffer.findITerm("Y").connect(net)
     for _, iterm in items:

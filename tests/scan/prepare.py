@@ -4,6 +4,7 @@ import argparse
 import glob
 import os
 import re
+import shutil
 import sys
 
 # Chains of each level as the flow stitches them, IN:OUT or IN:OUT:CLOCK
@@ -221,28 +222,6 @@ def read_netlist(path):
     if len(modules) > 1:
         fail(f"{path} is hierarchical ({len(modules)} modules); write it flat")
     return tops[0]
-
-
-def rename_clashes(module, source, target):
-    """Copy the netlist with every instance that shares a net's name renamed, which Verilog forbids."""
-    nets = module.wires | set(module.directions)
-    clashes = {name for _, name, _ in module.instances if name in nets}
-    cells = {cell for cell, _, _ in module.instances}
-    header = re.compile(r"^(\s*)([A-Za-z_][\w$]*)(\s+)(\\\S+\s|[A-Za-z_][\w$]*)(\s*\()", re.M)
-
-    def rename(match):
-        indent, cell, space, name, bracket = match.groups()
-        if cell not in cells or name.strip().lstrip("\\") not in clashes:
-            return match.group(0)
-        if name.startswith("\\"):
-            return f"{indent}{cell}{space}{name.strip()}_cell {bracket}"
-        return f"{indent}{cell}{space}{name}_cell{bracket}"
-
-    with open(source) as stream:
-        text = stream.read()
-    with open(target, "w") as stream:
-        stream.write(header.sub(rename, text))
-    return sorted(clashes)
 
 
 def split_units(text):
@@ -628,11 +607,12 @@ def main():
         fail(f"no chains known for {module.name}; give --chains")
     stubs = arguments.stubs if arguments.stubs is not None else DEFAULT_STUBS.get(module.name, [])
 
-    # Rename instances that share a net's name, in a copy for the simulator
-    clashes = rename_clashes(module, arguments.netlist, os.path.join(arguments.out, "design.v"))
+    # Stop on an instance that shares a net's name, which Verilog forbids
+    nets = module.wires | set(module.directions)
+    clashes = sorted(name for _, name, _ in module.instances if name in nets)
     if clashes:
-        print(f"scan_prepare: {len(clashes)} instances share the name of a net, such as {clashes[0]}; "
-              f"the simulated copy names them NAME_cell")
+        fail(f"{len(clashes)} instances share the name of a net, such as {clashes[0]}")
+    shutil.copyfile(arguments.netlist, os.path.join(arguments.out, "design.v"))
 
     # Collect the cell models
     cells = build_models(module, arguments.kit, arguments.models, stubs, os.path.join(arguments.out, "cells.v"),
