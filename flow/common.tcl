@@ -73,3 +73,14 @@ proc report_to {name script} {
   set path $::env(REPORT_DIR)/$name
   tee -file $path [list uplevel #0 $script]
 }
+
+# Extract the routed wires and give them to every corner loaded. Extraction
+# annotates one corner only, so the SPEF is read back for each; a report with
+# several corners otherwise timed the slow corner without wires (runs/r07).
+proc read_routed_parasitics {corners spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-read_db $::env(BUILD_DIR)/5_2_route.odb
+read_db $::env(BUILD_DIR)/5_3_repair.odb
 
 # Fill every empty site, decap first, in each Vt that the cells use, since a
 # filler must match the implant of its neighbours
@@ -27,8 +27,7 @@ read_timing {ss ff}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/6_final.spef
+read_routed_parasitics {ss ff} $::env(BUILD_DIR)/6_final.spef
 report_to 6_final_timing.txt {
   report_worst_slack -max -digits 1
   report_tns -max -digits 1

@@ -86,8 +86,10 @@ both Vt) and extracted it with OpenRCX. Its own report
     worst slack min -79.9
     tns min -12988.3
 
-The extracted wires are far better than the global routes' estimate, so the
-detours cost less than the -1.1 ns read at global route. The GDS merge first
+These figures are wrong. The report loaded SS and FF and extracted once,
+which annotates one corner only, so the slow corner was timed without its
+wires. Sign-off and the corrected report read setup -1297.5 ps and hold
+-358.7 ps on this database (r07), close to the global routes' estimate. The GDS merge first
 failed because KLayout takes the format from the file's extension
 (``6_final.gds.part``); the stage now writes ``6_final.part.gds``.
 

@@ -73,12 +73,22 @@ hold is at FF. A dash means the stage was not reached.
      - e9883f3
      - rop_slice
      - detailed route
-     - -1126.3 at global route, -56.9 extracted
+     - -1126.3 at global route
      - -253,421.5
-     - -384.3 at global route, -79.9 extracted
+     - -384.3 at global route
      - detours, no overflow reported
      - 0 (router)
      - \-
+   * - r07
+     - 32fde2b
+     - rop_slice
+     - sign-off run of r06's routed slice
+     - -1297.5
+     - -299,045.0
+     - -358.7
+     - \-
+     - drc check passes
+     - 14,761 (59.0% of 34,787 um2 core)
 
 Records
 -------
@@ -91,3 +101,4 @@ Records
    r04_top_placement
    r05_slice_clock_tree
    r06_slice_routing
+   r07_slice_signoff

@@ -15,14 +15,16 @@ band between the pairs, the depth banks and depth logic (blue) by the pin
 edge on the right.
 
 **Status.** Both levels are synthesized and placed at 1.25 ns with scan. The
-slice has its clock tree and hold repair (run r05) and is routed with no
-violation left by the router, but the middle of the slice is congested,
-global routes detour, and timing against them reads -1.1 ns (run r06). With
-the routed wires extracted the flow reads setup -56.9 ps and hold -79.9 ps.
-Its GDS is merged (148 MB); no sign-off run has read it yet. The top's clock tree, routing and GDS stages are written and
-waiting for a routed slice. No level is routed to GDS, no whole sign-off run
-has been made, so `signoff/pending` is not started, and nothing is signed
-off. The RTL is not frozen and the die outline is not fixed.
+slice of runs r05 and r06 was routed to GDS and given its first sign-off run
+(r07): SIGNOFF FAIL, with setup -1297.5 ps at SS, hold -358.7 ps, slew and
+clock pulse-width misses, all from long detours in its congested middle band,
+and errors from a netlist naming fault that is now fixed. The flow's own
+report of that slice (-56.9 ps) had timed the slow corner without its wires
+and is withdrawn. The slice is being built again in an outline derived from
+its post-tree area (287.820 x 140.400 um), with routability-driven placement
+and repair against the routes (run r08). The top is placed around the new
+outline; its clock tree, routing and GDS wait for the routed slice's views.
+Nothing is signed off. The RTL is not frozen and the die outline is not fixed.
 
 ## Targets
 
@@ -50,12 +52,14 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Slice utilization after clock tree | 53% | 59.0% (tree and delay cells for hold) | 8442810, r05 |
 | Slice global route, 1.25 ns | within 5% | setup -1126 ps, hold -384 ps, detours in the middle | 8442810, r06 |
 | Slice detailed route | no violation | 0 router violations after 5 iterations (57 min) | e9883f3, r06 |
-| Slice routed, extracted, 1.25 ns | no negative slack | setup -56.9 ps (one endpoint), hold -79.9 ps, TNS -13.0 ns (flow's own report, not sign-off) | cf46559, r06 |
+| Slice routed, sign-off, 1.25 ns | no negative slack | setup -1297.5 ps at SS (2,300 endpoints), hold -358.7 ps; the flow's earlier -56.9 ps lacked the slow corner's wires | 32fde2b, r07 |
+| Slice sign-off verdict | SIGNOFF PASS | FAIL: 16 checks pass (lvs, drc, routing, coverage, bench among them), 12 fail or stop | 32fde2b, r07 |
+| Slice mutants | 85% caught | 23 of 30 (76.7%) | 32fde2b, r07 |
 | Scan shift through every chain | every chain | slice: 4 chains of 4,727 or 4,728 flops pass; top not run | 8442810 (tests/scan) |
 | Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | 8442810 (doc/verification.rst) |
 | Setup and hold, routed, both modes | no negative slack | not routed yet | |
 | Static IR drop | 3% (2.0% top, 1.0% slice) | estimate only, see r04 | r04 |
-| DRC, LVS | clean | not routed yet | |
+| DRC, LVS | clean | slice: drc and lvs checks pass (79 of 392 windows drawn); top not routed | 32fde2b, r07 |
 | 833 MHz ECO (B0) | within 4% of instances | not started | |
 
 ## Layout of the repository
