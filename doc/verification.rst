@@ -115,7 +115,9 @@ Run                 What it adds
                     quad, fast clears with new clear values, L2 rewritten
                     after a flush, surfaces moved, read-back of every
                     register, writes to read-only and unlisted addresses, and
-                    ``PERF_QUADS`` against the quads sent while counting
+                    ``PERF_QUADS`` against the quads sent while counting.
+                    Then three factor passes over four tiles of slice 0, each
+                    blending every pixel once (see below)
 ``stencil_alpha``   The same with alpha-to-coverage and the stencil test in
                     most segments
 ``expand``          Pixels that expand to three and four colors from a small
@@ -169,6 +171,16 @@ Run                 What it adds
                     of each slice before a partial quad expands one of them,
                     so that the expansion evicts a clean or a dirty tile
 ==================  ==========================================================
+
+The factor passes use the factor codes that random blends seldom draw:
+one minus the destination color and alpha (7 and 9), one minus the source
+color (3) and one minus the source alpha (5). Every stored pixel holds two
+colors from a palette whose color channels lie in [2^-6, 0.5) and whose alpha
+lies in [0.25, 1), so one minus a stored value takes the short path of the
+one-minus unit for small operands in both color lanes. In the second pass the
+source red lies in [2048, 4096) with an odd mantissa, where one minus it
+borrows through the low bits. The L2 image is loaded again before each pass,
+and each pass ends with a flush and an image check.
 
 The workload run prints ``FIGURE quad_rate``, ``FIGURE fragment_rate`` (the
 least slice) and ``FIGURE depth_rate`` (the least slice, in samples) from
@@ -329,9 +341,10 @@ Not checked
 Known survivors
 ---------------
 
-The mutation check of the sign-off tool leaves these mutants alive. None of
-them changes a result, an order or a port value that the specifications
-define at the top-level ports, so no bench check can catch them.
+The mutation check of the sign-off tool leaves these mutants of the top
+level alive. None of them changes a result, an order or a port value that the
+specifications define at the top-level ports, so no bench check can catch
+them.
 
 ======  ====================================  ===============================================
 Number  Change                                Why no port behaviour changes
@@ -379,3 +392,57 @@ Number  Change                                Why no port behaviour changes
         ``u_slice2.u_tags.locked``            command starts. It is read only in the
                                               expansion state, which always loads it first.
 ======  ====================================  ===============================================
+
+The check of ``rop_slice`` places its mutants in ``u_slice0`` and runs the
+slice runs. Before the factor passes it caught 23 of 30 mutants over all
+modules. Its last run caught 27 of 30 (90%, at least 85% needed) and 16 of 20
+in control logic (80%, at least 70% needed). The factor passes catch mutants
+1, 26, 28 and 29 of that draw. Each of them, injected into a copy of the RTL,
+makes ``random_modes`` fail, and the run passes on the RTL itself. These
+mutants survive:
+
+======  ====================================  ===============================================
+Number  Change                                Why no run catches it
+======  ====================================  ===============================================
+4       Bit 1 of ``start + 3'(k)`` stuck at   ``depth_pick`` is read only when every depth
+        0 for ``k`` = 7 in ``depth_pick``     slot is valid, and the term for ``k`` = 0 then
+                                              picks ``start`` whatever the others give. Over
+                                              all 2,048 inputs of ``pick`` the mutant changes
+                                              4 results, none with eight valid slots.
+16      ``head_flag`` stuck at 1 for          Only the second slot of a pixel that needs an
+        ``slot_kind`` of a second slot        expansion changes, from kind 0 to kind 2.
+                                              ``slice_loop`` uses the kind only for a slot
+                                              that reads the bank or writes the pointers,
+                                              and this slot does neither.
+17      Bit 4 of the offset in                The offset then lies past the 16-bit vector,
+        ``quad_coverage[4 * pixel +: 4]``     where the standard gives X. Verilator keeps
+        inverted                              only the four low bits of the offset, so the
+                                              simulated coverage is the same for every
+                                              input.
+95      ``command_valid`` stuck at 1 as the   The top sends a command only after every slice
+        load enable of ``pending_kind``       has been idle with the quads held, so
+                                              ``command_start`` comes in the cycle after
+                                              ``command_valid``, when both forms hold the
+                                              same kind. A probe in a copy of the RTL saw
+                                              532 starts in the twelve runs, all in that
+                                              cycle.
+102     ``return_state[1]`` stuck at 1        After a victim is dropped to make room, the
+                                              sequencer flushes every dirty tile and drops
+                                              all before the miss retries its fill. This
+                                              costs evictions and refills only, and which
+                                              tiles stay resident is open.
+106     ``command_valid`` stuck at 0 in       The start then differs only if a second
+        ``~command_valid`` of                 command pulse arrives while one is pending,
+        ``command_start``                     which the top never does. The same probe saw
+                                              no such cycle.
+107     ``fill_valid_q`` stuck at 1 for       ``fill_expanded`` is also loaded between
+        ``fill_expanded``                     beats, but the sequencer leaves ``FILL`` on the
+                                              last beat, which loads it with that beat's
+                                              state, and it is read only in ``FINISH``.
+======  ====================================  ===============================================
+
+You repeat the slice's check from the repository root:
+
+.. code-block:: sh
+
+   signoff run signoff/rop_slice.toml --only mutants -j 4 --out build/signoff/rop_slice_mutants

@@ -46,6 +46,12 @@ def random_color(rng):
             (random_half(rng, alpha=True) << 48))
 
 
+def half_in(rng, lowest, highest, odd=False):
+    """A positive half with a random exponent from lowest to highest."""
+    mantissa = rng.getrandbits(10) | (1 if odd else 0)
+    return (rng.randint(lowest, highest) << 10) | mantissa
+
+
 def random_depth(rng):
     return (0x800000 + rng.randint(-2000, 2000)) & 0xFFFFFF
 
@@ -425,7 +431,45 @@ def standard_setup(case, surface, blend=None, depth=None, stencil_ops=None, clea
                    random_stencil_ops(rng) if stencil_ops is None else stencil_ops, check)
 
 
-def random_modes_run(name, seed, alpha_bias, stencil_bias, repeat, registers, directory):
+# Factor codes that random blends seldom draw. Stored channels stay below 0.5
+# so that one minus them takes the short path for small operands, and a large
+# source red has an odd mantissa so that one minus it borrows through bit 1.
+FACTOR_PASSES = (
+    ("one minus destination color and alpha", 1 | (7 << 1) | (9 << 5), False),
+    ("one minus a large source red", 1 | (3 << 5), True),
+    ("one minus source alpha less one minus destination color", 1 | (5 << 1) | (7 << 5) | (1 << 9), False),
+)
+
+
+def factor_passes(case, line_base):
+    """Blend every pixel of four slice 0 tiles once under each factor pass."""
+    rng = case.rng
+    tiles = [(0, 0), (4, 0), (2, 1), (6, 1)]
+    surface = grid_surface(line_base, 8, 0, tiles=tiles)
+    case.model.forget()
+    for number, (label, blend, large_red) in enumerate(FACTOR_PASSES):
+        case.progress("factor pass %d: %s" % (number, label))
+        palette = [half_in(rng, 9, 13) | (half_in(rng, 9, 13) << 16) | (half_in(rng, 9, 13) << 32) |
+                   (half_in(rng, 13, 14) << 48) for _ in range(6)]
+        case.load_surface(surface, states=lambda tx, ty: (COMPRESSED, CLEARED), palette=palette)
+        if number == 0:
+            case.set_surface(surface)
+        case.set_modes(blend, 0, 0)
+        for tx, ty in tiles:
+            for position in range(16):
+                colors = []
+                for _ in range(4):
+                    red = half_in(rng, 26, 26, odd=True) if large_red else half_in(rng, 9, 14)
+                    colors.append(red | (half_in(rng, 9, 15) << 16) | (half_in(rng, 9, 15) << 32) |
+                                  (half_in(rng, 12, 14) << 48))
+                bits = make_quad(colors, [0] * 4, [0] * 4, [0xF] * 4,
+                                 4 * tx + (position & 3), 4 * ty + (position >> 2))
+                if not case.quad(bits):
+                    raise SystemExit("factor pass quad refused")
+        case.flush_and_check("factor pass %d" % number)
+
+
+def random_modes_run(name, seed, alpha_bias, stencil_bias, repeat, registers, directory, factors=False):
     case = Case(name, seed, "random modes against the reference model")
     rng = case.rng
     case.l2(latency=(4, 40), visibility=(2, 30), gap=25)
@@ -485,6 +529,8 @@ def random_modes_run(name, seed, alpha_bias, stencil_bias, repeat, registers, di
             case.set_surface(surface, check=registers)
 
     case.flush_and_check("end")
+    if factors:
+        factor_passes(case, 0x140000)
     case.finish(directory)
 
 
@@ -898,7 +944,8 @@ def evict_run(directory):
 
 
 RUNS = {
-    "random_modes": lambda directory: random_modes_run("random_modes", 1, 0.25, 0.5, 0.25, True, directory),
+    "random_modes": lambda directory: random_modes_run("random_modes", 1, 0.25, 0.5, 0.25, True, directory,
+                                                     factors=True),
     "stencil_alpha": lambda directory: random_modes_run("stencil_alpha", 2, 0.7, 0.9, 0.5, False, directory),
     "expand": expand_run,
     "status": status_run,
