@@ -299,10 +299,10 @@ cells take the same models under their own names), and the flops are
 rewritten as edge-triggered processes whose outputs change 50 ps after the
 clock, since the zero-delay clock gates would otherwise race the data. The
 SRAMs and the clock gate use the models in ``tb/models``. At the top
-the slices are empty stubs, so only the three top chains are shifted there.
-The top has not been run, since no placed top database exists yet.
-Note that 1,357 buffers of the scan enable tree share their net's name in the
-written netlist, which Verilog forbids, so the simulated copy renames them.
+the slices are empty stubs, so only the three top chains are shifted there,
+and the trace follows a stub only into its ``scan_in`` pins, since its
+functional inputs are loads of the chain flops' outputs. An instance that
+shares the name of a net, which Verilog forbids, stops the run.
 To see the check fail, the SI pin of the 2,001st flop of the ``scan_in[2]``
 chain was tied to that flop's D net in a copy of the slice netlist. The trace
 then stops after the flop before it, and the run fails in 9 s. With the
@@ -318,6 +318,17 @@ Chain                               Clock     Flops   Buffers  Polarity
 ``scan_in[1]`` to ``scan_out[1]``   clk_core  4,728   2        true
 ``scan_in[2]`` to ``scan_out[2]``   clk_core  4,727   1        inverted
 ``scan_in[3]`` to ``scan_out[3]``   clk_core  4,728   1        true
+==================================  ========  ======  =======  ========
+
+The placed top of run r08 (``build/jasper_rop/3_place.odb``, around the
+287.820 x 140.400 um slice) passed in 341 s, 8,001 bits checked on each chain:
+
+==================================  ========  ======  =======  ========
+Chain                               Clock     Flops   Buffers  Polarity
+==================================  ========  ======  =======  ========
+``scan_in[0]`` to ``scan_out[0]``   clk_core  4,010   4        true
+``scan_in[1]`` to ``scan_out[1]``   clk_core  4,011   166      inverted
+``scan_in[2]`` to ``scan_out[2]``   clk_reg   86      1        true
 ==================================  ========  ======  =======  ========
 
 Not checked

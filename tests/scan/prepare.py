@@ -433,7 +433,9 @@ class Graph:
                 cell, role, nets = self.instances[name]
                 if role == "scan" and pin == "SI":
                     found.append(("scan", name, inverted, path))
-                elif role == "stub":
+                elif role == "stub" and pin.startswith("scan_in"):
+                    # A partition's functional inputs are loads of the flop's
+                    # output, not a stage of the chain
                     found.append(("stub", f"{name} ({cell}) pin {pin}", inverted, path))
                 elif role in ("buffer", "inverter") and pin == "A":
                     output = nets.get("Y")
