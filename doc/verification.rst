@@ -321,7 +321,8 @@ Chain                               Clock     Flops   Buffers  Polarity
 ==================================  ========  ======  =======  ========
 
 The placed top of run r08 (``build/jasper_rop/3_place.odb``, around the
-287.820 x 140.400 um slice) passed in 341 s, 8,001 bits checked on each chain:
+287.820 x 140.400 um slice) passed in 341 s, with 4,077, 4,076 and 8,001 bits
+checked on its chains:
 
 ==================================  ========  ======  =======  ========
 Chain                               Clock     Flops   Buffers  Polarity
