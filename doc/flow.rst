@@ -168,37 +168,49 @@ Outline
 ~~~~~~~
 
 ``flow/slice_outline.py`` derives the outline from the synthesized area and
-``flow/slice_settings.tcl`` keeps it. The outline is held fixed from RTL
-freeze on.
+``flow/slice_settings.tcl`` keeps it. Utilization is judged on the finished
+slice, so the area that placement repair, the clock tree and hold repair add
+is counted in: they grew the standard cells by 17% from the scan netlist to
+the built tree in run r05. The outline is held fixed from RTL freeze on.
 
 ==============================================  ==========
 Item                                            Area (um2)
 ==============================================  ==========
 Standard cells after synthesis                  11,260
 Scan growth, 18,910 flops at 0.0729 um2 each    1,379
-Taps, about 6,100                               178
+Repair and clock tree, 17% of the above         2,149
+Taps, about 6,800                               197
 Four fakeram_256x128                            5,618
-Total                                           18,435
-Core at 53% utilization                         34,782
+Total                                           20,603
+Core at 53% utilization                         38,873
 ==============================================  ==========
 
-With an aspect of 2.1 the core is 270.108 by 128.790 um, rounded up to whole
+With an aspect of 2.1 the core is 285.660 by 136.080 um, rounded up to whole
 sites and rows. Margins of 1.08 um (20 sites) at the sides and 2.16 um (8 rows)
-at the top and bottom give a die of 272.268 by 133.110 um. The bottom margin is
+at the top and bottom give a die of 287.820 by 140.400 um. The bottom margin is
 a multiple of both the row height and the M4 pitch, so the SRAMs' M4 pins,
 flush with the core's bottom edge, sit on M4 tracks. The SRAMs leave a band of
-about 40 um above them, where the rows run the whole width of the slice.
+about 50 um above them, where the rows run the whole width of the slice.
+The first outline (272.268 by 133.110 um) left out the repair and tree growth;
+the slice reached 59.0% after its tree there, and its middle band routed with
+long detours (runs r05 to r07).
 
 Macros
 ~~~~~~
 
 The four SRAMs stand upright along the core's bottom edge, flush with it, so
-that no short row is left below them. From the far (west) end: ``u_color_bank0``
-(MY) flush with the core's west edge, the blend datapath, ``u_color_bank1``
-(R0), the middle region, ``u_depth_bank0`` (MY), the depth logic,
-``u_depth_bank1`` (R0), and 30 um of logic before the pin edge. The banks of a
-pair stand 50 um (color) and 40 um (depth) apart, and each pair faces its M4
-pins into the logic between its two banks. Rows are cut 2 um around each
+that no short row is left below them, and all four stand at the far (west)
+end. From the far end: ``u_depth_bank0`` (MY) flush with the core's west
+edge, the depth logic, ``u_depth_bank1`` (R0), then back to back with it
+``u_color_bank0`` (MY), the blend datapath, ``u_color_bank1`` (R0), and the
+open 121 um of the slice up to the pin edge. The banks of a pair stand 40 um
+(depth) and 50 um (color) apart, and each pair faces its M4 pins into the
+logic between its two banks. A bank blocks M1 to M4 over its whole 84 um
+height, so a route between cells on its two sides must cross it on M6 or go
+around through the band above it. With the depth pair at the pin end and a
+region between the pairs (runs r03 to r08) such routes took guides of up to
+ten times their span, and setup at global route read -683.6 ps; with both
+pairs at the far end it read -74.6 ps (run r08). Rows are cut 2 um around each
 macro; every row left beside a macro is longer than 14 um, so each gets its
 taps. Where an M5 strap straddles a macro's edge, pdngen leaves out its via to
 the macro's M4 supply pin and warns (PDN-0110); the two other straps over each
@@ -236,8 +248,8 @@ place of the RTL's tie.
 Placement
 ---------
 
-Global placement is timing driven, at a target density of 0.55 with one site
-of padding on either side of each cell. Both the SS and FF corners are loaded,
+Global placement is timing and routability driven, at a target density of
+0.55 with one site of padding on either side of each cell. Both the SS and FF corners are loaded,
 SS for setup and FF for hold, with the derates and uncertainties of the SDC.
 Clocks are ideal until the clock tree is built.
 
@@ -279,12 +291,22 @@ Routing
 
 ``flow/global_route.tcl`` routes with a quarter of each layer's tracks kept
 back (layer adjustment 0.25), from M2 to M6 in the slice and M2 to M7 at the
-top. It does not repair against the routes' parasitics yet: on the slice one
-pass of setup repair ran for over 30 minutes without finishing (run r06), so
-the placed and clock-tree stages must leave the margin. The kit has no
-antenna rules, and ``check_antennas`` still runs so that a rule in a later
-technology LEF is seen. ``flow/detail_route.tcl`` runs the detailed router
-for up to 64 iterations and stops the flow on any marker it leaves.
+top. It does not repair: on the slice one pass of setup repair against the
+global routes ran for over 30 minutes without finishing (run r06), and with
+incremental routing during repair the router stopped on GRT-0228 (run r08).
+The routed level gets its own repair stage instead. The kit has no antenna
+rules, and ``check_antennas`` still runs so that a rule in a later technology
+LEF is seen. ``flow/detail_route.tcl`` runs the detailed router for up to 64
+iterations and stops the flow on any violation in the router's report.
+
+``flow/route_repair.tcl`` repairs the routed level against its extracted
+wires: slew and capacitance, setup with 5 ps of margin, hold with the delay
+cells (6 ps of margin in the slice, 4 ps at the top). Nets whose pins changed
+or moved lose their wires and are routed again, incrementally for the global
+routes and then by the detailed router. The extraction annotates one corner
+only, so the SPEF is written and read back for each corner loaded
+(``read_routed_parasitics``); without this a report with SS and FF loaded
+timed SS without wires (run r07).
 
 ``flow/final.tcl`` fills every empty site, decap cells first, connects the
 supplies, and writes ``6_final.odb``, the DEF, the netlist and the extracted

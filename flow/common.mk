@@ -76,7 +76,7 @@ export LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS DONT_USE TAP_CELL
 export TIEHI_CELL TIELO_CELL BUFFER_CELL ABC_DRIVER ABC_LOAD
 export FLOP_CELL SCAN_CELL SDC SETTINGS BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
 
-.PHONY: FORCE synth floorplan place cts route final views views-place abstract clean-stamps env
+.PHONY: FORCE synth floorplan place cts route route-repair final views views-place abstract clean-stamps env
 FORCE:
 
 # Synthesis
@@ -206,10 +206,20 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.stamp
 	@echo "== detailed route of $(LEVEL)"
 	$(OPENROAD_TCL) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
 
+# Repair against the extracted routes, then route the touched nets again
+route-repair: $(BUILD_DIR)/5_3_repair.odb
+
+$(BUILD_DIR)/5_3_repair.stamp: $(BUILD_DIR)/5_2_route.odb $(SDC) $(SETTINGS) flow/route_repair.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
+
+$(BUILD_DIR)/5_3_repair.odb: $(BUILD_DIR)/5_3_repair.stamp
+	@echo "== repair of the routed $(LEVEL)"
+	$(OPENROAD_TCL) flow/route_repair.tcl 2>&1 | tee $(LOG_DIR)/5_3_repair.log
+
 # Fill, netlist, DEF and parasitics, then the GDS merged from the cells'
 final: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_2_route.odb $(SDC) flow/final.tcl flow/common.tcl FORCE
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_3_repair.odb $(SDC) flow/final.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp

@@ -9,8 +9,10 @@ read_constraints
 check_constraints
 set_parasitics
 
-# Timing-driven, around the fixed macros and pins
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# Timing- and routability-driven, around the fixed macros and pins. Placed
+# for timing alone, the slice's middle band between the SRAM pairs routed
+# with detours of up to ten times a net's span.
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 save 3_1_global
 

@@ -15,8 +15,10 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt
 save 5_1_grt
 
-# Repair against the routes' parasitics is left to the routed database: on
-# the slice one pass of repair_timing ran over 30 minutes without finishing
+# Repair is left to the routed database (flow/route_repair.tcl). Here, on the
+# slice, one pass of repair_timing ran over 30 minutes without finishing
+# (runs/r06), and incremental routing during repair stopped on GRT-0228
+# (runs/r08).
 
 # The kit has no antenna rules; the check still runs so that a rule in a
 # later technology LEF is seen

@@ -45,19 +45,21 @@ def main():
     halo = round(values["macro_halo"] * dbu)
     color_gap = round(values["color_gap"] * dbu)
     depth_gap = round(values["depth_gap"] * dbu)
-    port_gap = round(values["port_gap"] * dbu)
 
     def on_site(x):
         return core.xMin() + (x - core.xMin()) // site * site
 
-    # The color pair sits at the far end, the depth pair nearest the pins.
-    # Each pair faces its pins (left edge, M4) to the logic between them.
-    place = {
-        "u_color_bank0": (core.xMin(), "MY"),
-        "u_color_bank1": (on_site(core.xMin() + width + color_gap), "R0"),
-        "u_depth_bank1": (on_site(core.xMax() - port_gap - width), "R0"),
-    }
-    place["u_depth_bank0"] = (on_site(place["u_depth_bank1"][0] - depth_gap - width), "MY")
+    # Both pairs stand at the far end, back to back, and the pins' end of the
+    # slice is left free of SRAMs. A bank blocks M1 to M4 over its 84 um, so
+    # logic on both sides of one routed around it (runs/r08). The far pair is
+    # named in the settings. Each pair faces its pins (left edge, M4) to the
+    # logic between its banks.
+    far, near = ("depth", "color") if values["far_pair"] == "depth" else ("color", "depth")
+    gaps = {"color": color_gap, "depth": depth_gap}
+    place = {f"u_{far}_bank0": (core.xMin(), "MY")}
+    place[f"u_{far}_bank1"] = (on_site(core.xMin() + width + gaps[far]), "R0")
+    place[f"u_{near}_bank0"] = (on_site(place[f"u_{far}_bank1"][0] + width + 2 * halo + site - 1), "MY")
+    place[f"u_{near}_bank1"] = (on_site(place[f"u_{near}_bank0"][0] + width + gaps[near]), "R0")
 
     # Flush with the bottom edge of the core, so that no short row is left below
     y = core.yMin()
@@ -79,6 +81,9 @@ def main():
     for left, right in zip(edges[0::2], edges[1::2]):
         free = right - left
         rows = free - 2 * halo if left != core.xMin() else free
+        # Banks back to back keep only their halos between them, to the site
+        if abs(rows) < site:
+            rows = 0
         if rows < 0:
             problems.append(f"macros overlap between x {left / dbu:.3f} and {right / dbu:.3f} um")
         elif 0 < rows < round(14.0 * dbu):

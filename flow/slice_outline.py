@@ -17,6 +17,11 @@ TAP_DISTANCE = 25.0
 SCAN_GROWTH = (1.35 - 1.08) * 0.27
 MACRO_HEIGHT = 84.0
 
+# Placement repair, the clock tree and hold repair grew the standard cells by
+# 17% from the scan netlist to the built tree (runs/r05, 12,638 to 14,761 um2),
+# and utilization is judged on the finished slice
+TREE_GROWTH = 0.17
+
 
 def main():
     parser = argparse.ArgumentParser(description="Derive the slice outline from the synthesized area")
@@ -38,12 +43,14 @@ def main():
     scan = flops * SCAN_GROWTH
     print(f"standard cells after synthesis   {cells:10.1f} um2")
     print(f"scan growth, {flops} flops x {SCAN_GROWTH:.4f}  {scan:10.1f} um2")
+    tree = (cells + scan) * TREE_GROWTH
+    print(f"repair and clock tree, {100 * TREE_GROWTH:.0f}%       {tree:10.1f} um2")
     print(f"macros                           {macros:10.1f} um2")
 
     # Taps depend on the outline, so iterate to a fixed point
     taps = 0.0
     for _ in range(10):
-        core_area = (cells + scan + macros + taps) / target
+        core_area = (cells + scan + tree + macros + taps) / target
         height = math.sqrt(core_area / aspect)
         width = core_area / height
         rows = height / ROW_HEIGHT
@@ -58,7 +65,7 @@ def main():
         print(f"note: {core_height:.2f} um leaves no tapped row above the {MACRO_HEIGHT} um macros")
     die_width = round(core_width + 2 * margin_x, 3)
     die_height = round(core_height + 2 * margin_y, 3)
-    used = cells + scan + macros + taps
+    used = cells + scan + tree + macros + taps
     print(f"core {core_width:.3f} x {core_height:.3f} um, aspect {core_width / core_height:.2f}, utilization {100 * used / (core_width * core_height):.1f}%")
     print(f"die  {die_width:.3f} x {die_height:.3f} um with margins of {margin_x} and {margin_y} um")
     print(f"settings hold {values['die_width']} x {values['die_height']} um")

@@ -1,22 +1,24 @@
 # Slice floorplan settings
 
 # Outline, from flow/slice_outline.py
-set die_width 272.268
-set die_height 133.11
+set die_width 287.82
+set die_height 140.4
 set core_margin_x 1.08
 set core_margin_y 2.16
 set utilization_target 0.53
 set aspect_target 2.1
 
-# Placement
+# Placement. The outline leaves the tree's growth free, so the placed slice
+# sits near 47.5% (cells, taps and macros over the core).
 set place_density 0.55
+set placed_utilization_min 0.46
 set utilization_limit 0.62
 
-# Macros: gaps between the banks and from the pin edge, in um
+# Macros: the pair at the far end, gaps between the banks of a pair, in um
+set far_pair depth
 set macro_halo 2.0
 set color_gap 50.0
 set depth_gap 40.0
-set port_gap 30.0
 
 # Pins and routing
 set pin_edge east
@@ -45,3 +47,7 @@ set hold_margin 12
 
 # Routing
 set layer_adjustment 0.25
+
+# Repair margins in ps on the routed level, against extracted wires
+set route_setup_margin 5
+set route_hold_margin 6

@@ -25,3 +25,14 @@ if {$source eq "6_final"} {
 set path $::env(VIEW_OUT)
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) $path
 puts "wrote $path from $source"
+
+# Note the registers' mean clock arrival from the clock port, which the
+# level above balances its own registers to
+if {$source eq "6_final"} {
+  source /opt/signoff/sdc.tcl
+  set latency [mean_clock_arrival clk_core]
+  set stream [open [file rootname $path].latency w]
+  puts $stream [format %.1f $latency]
+  close $stream
+  puts [format "mean register clock arrival %.1f ps, written to %s.latency" $latency [file rootname $path]]
+}

@@ -160,8 +160,11 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/global_route.tcl $(TOP_SCRIPTS
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/detail_route.tcl $(TOP_SCRIPTS)
 	$(call top_route_run,5_2_route,$(TOP_OPENROAD) flow/detail_route.tcl)
 
+$(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb flow/route_repair.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(call top_route_run,5_3_repair,$(TOP_OPENROAD) flow/route_repair.tcl)
+
 final-top: $(TOP_DIR)/6_final.gds
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb flow/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_repair.odb flow/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 	$(call top_route_run,6_final,$(TOP_OPENROAD) flow/final.tcl)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_GDS)

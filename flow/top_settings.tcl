@@ -44,3 +44,7 @@ set hold_margin 10
 
 # Keep a quarter of each layer's tracks for the detailed router
 set layer_adjustment 0.25
+
+# Repair margins in ps on the routed level, against extracted wires
+set route_setup_margin 5
+set route_hold_margin 4

@@ -92,7 +92,7 @@ def main():
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     utilization = used / (core.dx() * core.dy())
     problems = []
-    low = values["utilization_target"] - 0.02
+    low = values["placed_utilization_min"]
     if not low <= utilization <= values["utilization_limit"]:
         problems.append(f"utilization {100 * utilization:.1f}% outside {100 * low:.0f}% to {100 * values['utilization_limit']:.0f}%")
     checks.result("utilization", problems, f"{100 * utilization:.1f}%")
@@ -126,12 +126,17 @@ def main():
         if (box.xMin() - core.xMin()) % site or (box.yMin() - core.yMin()) % row_height:
             problems.append(f"{bank} is off the placement grid")
     if not problems:
+        far = values["far_pair"]
+        near = "color" if far == "depth" else "depth"
+        expected = [f"u_{far}_bank0", f"u_{far}_bank1", f"u_{near}_bank0", f"u_{near}_bank1"]
         order = sorted(BANKS, key=lambda bank: macros[bank][0].getBBox().xMin())
-        if order != ["u_color_bank0", "u_color_bank1", "u_depth_bank0", "u_depth_bank1"]:
-            problems.append(f"bank order from the far end is {' '.join(order)}")
-        if macros["u_color_bank0"][0].getBBox().xMin() != core.xMin():
-            problems.append("the far color bank is not flush with the core's far edge")
-    checks.result("macros", problems, "color pair at the far end, depth pair at the pin edge, pins facing the logic")
+        if order != expected:
+            problems.append(f"bank order from the far end is {' '.join(order)}, not {' '.join(expected)}")
+        if macros[expected[0]][0].getBBox().xMin() != core.xMin():
+            problems.append(f"{expected[0]} is not flush with the core's far edge")
+        if macros[expected[2]][0].getBBox().xMin() - macros[expected[1]][0].getBBox().xMax() > 2 * round(values["macro_halo"] * dbu) + site:
+            problems.append(f"the {near} pair does not stand back to back with the {far} pair")
+    checks.result("macros", problems, f"{far} pair at the far end, {near} pair back to back with it, pins facing the logic")
 
     # Keep-outs: no standard cell within a halo of a macro
     halo = round(values["macro_halo"] * dbu)

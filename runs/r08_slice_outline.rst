@@ -1,0 +1,106 @@
+r08: rop_slice in the post-tree outline, routed and repaired
+============================================================
+
+``make -f flow/slice.mk final`` from the floorplan, with the three changes
+that r07 called for: the outline derived from the area after the clock tree
+(287.820 x 140.400 um, was 272.268 x 133.110 um), routability-driven global
+placement, and a repair stage on the routed database
+(``flow/route_repair.tcl``). The scan enable buffers have names of their own,
+so the written netlist is legal Verilog.
+
+Placement and clock tree
+------------------------
+
+===========================================  ============  ============
+Figure                                       r03/r05       r08
+===========================================  ============  ============
+Utilization, placed                          53.6%         48.0%
+Setup WNS at SS, placed                      -1.7 ps       +7.3 ps
+Routability weighted congestion (GPL)        not run       1.128
+Setup WNS after the tree, 10 ps margin       +6.0 ps       +10.0 ps
+Hold WNS at FF after the tree and repair     -43.1 ps      -28.3 ps
+Area added by tree and hold repair           +6.0%         +5.4%
+Port registers over 62.5 ps from the mean    (r07: 295)    17 of 1,159
+===========================================  ============  ============
+
+Routability-driven placement stopped short of its target
+(``Routability finished. Reverting to minimal observed routing congestion,
+could not reach target``, 2.4% of tiles overflowed in its estimate), and the
+placement took 21 minutes instead of 12. The port-register figure is from
+placement parasitics after the tree (own measurement, not sign-off).
+
+Global route
+------------
+
+The global router reported no overflow (M3 at 50% of its derated tracks, the
+other layers at 22 to 41%), but its guides are 1.93 times the nets' pin span
+over all nets. Timing against the global routes, before repair::
+
+    worst slack max -683.6          (r06: -1126.3)
+    worst slack min -439.5          (r06: -384.3)
+
+The worst detours are nets with pins on both sides of an SRAM. A net from
+``_084167_`` at (171.7, 43.2) um to loads at (203.4, 52.6) um, 40 um apart,
+got guides up the west side of ``u_depth_bank0`` to y = 92 um, over its top
+on M6 and back down: the banks block M1 to M4 over their whole 84 um height,
+so every east-west route in the lower 62% of the slice crosses a bank on M6
+alone, or goes around it through the 50 um band above the banks. Leaf nets of
+the input FIFO's gated clocks had guides four times their span for the same
+reason.
+
+The stage first also repaired against the global routes. ``repair_design``
+took setup from -683.6 to -347.5 ps (959 buffers), and the setup pass then
+stopped the router during incremental routing::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (100, 71) usage=65535 limit=3300
+
+The stage routes only again, and all repair happens on the routed database.
+
+Repair on the routed database, trial
+------------------------------------
+
+``flow/route_repair.tcl`` was first tried on the routed slice of r06. With the
+SPEF read back for each corner, ``repair_design`` inserted 466 buffers and
+``repair_timing -setup`` took setup from -1081.0 to -426.1 ps in 4,400
+iterations (about 30 minutes), then hold repair began at -403.2 ps on 7,195
+endpoints and the trial was stopped. New and changed nets had no estimate
+(EST-0027), so the stage now sets the placement estimate before it reads the
+SPEF.
+
+Both pairs at the far end
+-------------------------
+
+The routed database of this run read, against its extracted wires before any
+repair::
+
+    worst slack max -796.2
+    worst slack min -374.2
+
+with 655 slew and 18 capacitance misses. Detailed routing had converged to
+0 violations in seven iterations (32,161, 4,922, 3,366, 59, 5, 3, 3, 0) in
+56 minutes on ten threads. Since the detours came from the banks' position,
+the repair stage was stopped and the floorplan changed instead.
+
+A trial placed the same netlist with both pairs at the far (west) end, the
+depth pair first and the color pair back to back with it, and the 121 um at
+the pin end free of SRAMs (``far_pair`` in ``flow/slice_settings.tcl``). Judged
+at global route after the tree:
+
+=========================================  =============  =============
+Figure                                     Pairs apart    Both far
+=========================================  =============  =============
+GPL weighted routing congestion            1.128          1.066
+Global route demand (M2 to M6)             1,658,857      1,483,641
+Global route wire length                   1,158,460 um   1,047,283 um
+Guides over pin span, all nets             1.93           1.80
+Longest detour beyond the span             442 um         216 um
+M5 / M6 usage                              22% / 32%      13% / 22%
+Setup WNS at SS, global routes             -683.6 ps      -74.6 ps
+Setup WNS after the tree                   +10.0 ps       +7.0 ps
+Hold WNS at FF after the tree and repair   -28.3 ps       -40.3 ps
+=========================================  =============  =============
+
+The trial's worst paths at global route are register to register inside the
+blend datapath and the tag sequencer, no longer detours. The slice flow now
+places the banks this way, and the rest of the run continues from the trial's
+clock-tree database.
