@@ -11,22 +11,22 @@ power grid and the placement. ``flow/top.mk`` builds all of it, and
 Regions
 -------
 
-The sizes below follow from the slice's abstract (272.268 x 133.110 um) and the
-synthesized top netlist of 24,619 cells (runs r03 and r04). They change with
-either until RTL freeze, when the outline is fixed.
+The sizes below follow from the slice's abstract (287.820 x 140.400 um, run
+r08) and the synthesized top netlist of 24,619 cells (run r04). They change
+with either until RTL freeze, when the outline is fixed.
 
 ==============  ==========================  ==================================================
 Region          Size                        Content
 ==============  ==========================  ==================================================
-Die             593.3 x 275.9 um (2.15:1)   Four slices, the spine and the channels
-Slices          4 x 272.27 x 133.11 um      S0 north-west and S2 south-west in R0, S1 and S3
+Die             622.2 x 290.5 um (2.14:1)   Four slices, the spine and the channels
+Slices          4 x 287.82 x 140.40 um      S0 north-west and S2 south-west in R0, S1 and S3
                                             mirrored (MY), every pin edge facing the spine
-Spine           44.4 x 271.7 um             Distributor and L2 arbiter at the south end by
+Spine           42.2 x 286.2 um             Distributor and L2 arbiter at the south end by
                                             the pins, the evict merge of S0 and S1 beside
                                             them, tile-status banks and registers at the
                                             north end
 Banks           2 x 16.72 x 42.0 um         Stacked and centred at the north end of the spine
-Channels        5.51 um between S0 and S2   Power only, with no rows
+Channels        5.52 um between S0 and S2   Power only, with no rows
                 and S1 and S3, 2.1 to 2.2
                 um at the die edge
 ==============  ==========================  ==================================================
@@ -59,10 +59,10 @@ the buffers and resizing of placement, and leaves 1% of the spine for taps::
 
     spine width = (1.14 x cell area + bank area) / ((0.55 - 0.01) x spine height)
 
-The current netlist gives 44.442 um on the 0.054 um site, so area sets the
-spine today. After placement the spine holds 51.6%, below the 55% target, so
-the growth allowance of 14% is larger than placement needed and the spine is
-to be narrowed before the outline is fixed. The
+The current netlist gives 42.228 um on the 0.054 um site beside the taller
+slices, so area sets the spine today. After placement the spine holds 51.7%
+(run r08), below the 55% target, so the growth allowance of 14% is larger than
+placement needed and the spine is to be narrowed before the outline is fixed. The
 architecture's estimate of 460 x 208 um assumed slices of 210 x 99 um and
 13,000 top cells, and the measured slice is larger in both directions.
 
@@ -95,8 +95,8 @@ Total    2,249   2,156     1,085             1,048
 =======  ======  ========  =====  =========  ====
 
 The pins take 96.6% of the slots, so 36 um is close to the narrowest spine the
-pins allow. A 30 um spine gives 900 slots and fails. The present 44.442 um
-spine gives 1,345 slots (77.9% used). In the flow the pins are placed after the
+pins allow. A 30 um spine gives 900 slots and fails. The present 42.228 um
+spine gives 1,279 slots (81.9% used, run r08). In the flow the pins are placed after the
 grid, on tracks that the real straps leave free, and the grid stage checks
 order, tracks, spacing, range and strap clearance of every pin. North pins on
 M3 and M5 also keep clear of the banks below them.

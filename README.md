@@ -15,16 +15,17 @@ band between the pairs, the depth banks and depth logic (blue) by the pin
 edge on the right.
 
 **Status.** Both levels are synthesized and placed at 1.25 ns with scan. The
-slice of runs r05 and r06 was routed to GDS and given its first sign-off run
-(r07): SIGNOFF FAIL, with setup -1297.5 ps at SS, hold -358.7 ps, slew and
-clock pulse-width misses, all from long detours in its congested middle band,
-and errors from a netlist naming fault that is now fixed. The flow's own
-report of that slice (-56.9 ps) had timed the slow corner without its wires
-and is withdrawn. The slice is being built again in an outline derived from
-its post-tree area (287.820 x 140.400 um), with routability-driven placement
-and repair against the routes (run r08). The top is placed around the new
-outline; its clock tree, routing and GDS wait for the routed slice's views.
-Nothing is signed off. The RTL is not frozen and the die outline is not fixed.
+first sign-off run of a routed slice (r07) failed with setup -1297.5 ps, from
+routes that detoured around the SRAMs, which block M1 to M4 over 84 um of the
+slice's 140 um height. The flow's own report of that slice (-56.9 ps) had
+timed the slow corner without its wires and is withdrawn. In run r08 the
+outline was derived from the post-tree area (287.820 x 140.400 um), placement
+made routability-driven, and both SRAM pairs moved to the far end of the
+slice: setup at global route went from -683.6 ps to -74.6 ps. That slice is
+being routed and repaired on the routed database. The top is placed around
+the new outline; its clock tree, routing and GDS wait for the routed slice's
+views. Nothing is signed off. The RTL is not frozen and the die outline is not
+fixed.
 
 ## Targets
 
@@ -34,28 +35,27 @@ run it comes from (runs are described in `runs/runs.rst`).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 80,234 placed | 5dd2d90 r01, d3d2a52 r03 |
+| Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 75,354 placed, 89,726 after the tree | 5dd2d90 r01, d197e69 r08 |
 | Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 24,619 at synthesis | 5dd2d90 r01 |
-| Slice placed WNS / TNS, 1.25 ns | within 5% (-62 ps) | -1.7 ps / -9.4 ps | d3d2a52, r03 |
-| Top placed WNS / TNS, 1.25 ns | within 5% (-62 ps) | -0.2 ps / -0.4 ps | d3d2a52, r04 |
-| Slice utilization | 53% | 53.6% of 34,787 um2 (272.3 x 133.1 um) | d3d2a52, r03 |
-| Top logic utilization | 55% | 51.6% of a 44.4 um spine | d3d2a52, r04 |
-| Die | about 2.2:1, fixed at RTL freeze | 593.3 x 275.9 um (2.15:1), not frozen | d3d2a52, r04 |
-| South pin fit | about 1,050 pins on the spine's south edge | 1,048 pins on 1,345 slots of M3, M5, M7 | d3d2a52, r04 |
+| Slice placed WNS / TNS, 1.25 ns | within 5% (-62 ps) | -0.4 ps / -0.4 ps (both bank pairs at the far end) | d197e69, r08 |
+| Top placed WNS / TNS, 1.25 ns | within 5% (-62 ps) | 0.0 ps / 0.0 ps, hold -6.2 ps at FF (around the r08 slice) | 5e7621a, r08 |
+| Slice utilization | 53% | 47.9% placed, 52.7% after the tree, of 38,873 um2 (287.8 x 140.4 um) | d197e69, r08 |
+| Top logic utilization | 55% | 51.7% of a 42.2 um spine | 5e7621a, r08 |
+| Die | about 2.2:1, fixed at RTL freeze | 622.2 x 290.5 um (2.14:1), not frozen | 5e7621a, r08 |
+| South pin fit | about 1,050 pins on the spine's south edge | 1,048 pins on 1,279 slots of M3, M5, M7 | 5e7621a, r08 |
 | SLVT share | at most 25% per level | 0% at both levels | d3d2a52, r03 and r04 |
 | Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`) | f9b7341, r02 |
-| Bench on RTL | every run passes | 11 of 11 | f9b7341, r02 |
-| Mutants | 26 of 30 and 14 of 20 | passed, 10 survivors, 3 answered since | 5dd2d90, r02 |
+| Bench on RTL | every run passes | 12 of 12 | dc2a291 |
+| Mutants, top | 26 of 30 and 14 of 20 | passed, 10 survivors, 3 answered since | 5dd2d90, r02 |
 | Early sign-off (constraints, taps) | passes at each level | every judged check passes on both placed databases | d3d2a52, r03, r04 |
-| Channels | at most 12 um | 5.5 um between slices, 2.2 um at the edges | d3d2a52, r04 |
-| Slice after clock tree, 1.25 ns | no negative slack | setup +6.0 ps, hold -43.1 ps (func, FF), shift hold +6.8 ps | 8442810, r05 |
-| Slice utilization after clock tree | 53% | 59.0% (tree and delay cells for hold) | 8442810, r05 |
-| Slice global route, 1.25 ns | within 5% | setup -1126 ps, hold -384 ps, detours in the middle | 8442810, r06 |
+| Channels | at most 12 um | 5.5 um between slices, 2.2 um at the edges | 5e7621a, r08 |
+| Slice after clock tree, 1.25 ns | no negative slack | setup +7.0 ps, hold -40.3 ps (func, FF), shift hold +11.4 ps | d197e69, r08 |
+| Slice global route, 1.25 ns | within 5% | setup -74.6 ps (was -683.6 ps with a bank pair at each end) | d197e69, r08 |
 | Slice detailed route | no violation | 0 router violations after 5 iterations (57 min) | e9883f3, r06 |
 | Slice routed, sign-off, 1.25 ns | no negative slack | setup -1297.5 ps at SS (2,300 endpoints), hold -358.7 ps; the flow's earlier -56.9 ps lacked the slow corner's wires | 32fde2b, r07 |
 | Slice sign-off verdict | SIGNOFF PASS | FAIL: 16 checks pass (lvs, drc, routing, coverage, bench among them), 12 fail or stop | 32fde2b, r07 |
-| Slice mutants | 85% caught | 23 of 30 (76.7%) | 32fde2b, r07 |
-| Scan shift through every chain | every chain | slice: 4 chains of 4,727 or 4,728 flops pass; top not run | 8442810 (tests/scan) |
+| Slice mutants | 85% and 70% caught | 27 of 30 (90%) and 16 of 20 (80%); was 23 of 30 in r07 | dc2a291 (signoff --only mutants) |
+| Scan shift through every chain | every chain | slice: 4 chains of 4,727 or 4,728 flops pass (r05 database); top: 3 chains of 4,010, 4,011 and 86 pass | 8442810, 95c371c (tests/scan) |
 | Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | 8442810 (doc/verification.rst) |
 | Setup and hold, routed, both modes | no negative slack | not routed yet | |
 | Static IR drop | 3% (2.0% top, 1.0% slice) | estimate only, see r04 | r04 |
@@ -107,24 +107,26 @@ its inputs changes.
 
 ## Open items
 
-* The slice routes (run r06) but does not meet timing. It reaches 59.0% after the clock
-  tree and hold repair against the 53% of its outline, and the fill and evict
-  buses cross a congested band between the SRAM pairs. The outline must be
-  derived again from the post-tree area, and the buses given their tracks.
-* The clock tree builder delays the 1,113 ungated registers by ten buffers to
-  balance them with the 587 clock gates' trees; register arrivals spread over
-  160 ps at SS, and port registers sit up to 68 ps after the mean at FF, which
-  misses hold at the ports and the sign-off limit on port-register skew
-  (run r05).
-* Repair against the global routes took over 30 minutes without finishing a
-  pass, so the routing stage has no repair yet.
-* The top's clock tree, routing and GDS, the slice's routed views, both
-  levels' sign-off runs, `signoff/pending`, the crossing entries, flat timing
-  and `scripts/targets.py` on routed data are not done. `make signoff` is
-  written and has not been run end to end.
-* `scripts/scan_enable.py` names 1,357 buffers after the nets they drive, which
-  Verilog forbids in a written netlist; the scan shift check renames them in
-  its own copy.
+* No level has passed sign-off. The slice's first run (r07) failed on timing,
+  slew, clock slew, port-register skew and mutants; timing, slew and skew came
+  from the SRAM placement that r08 replaced. `signoff/pending` is written from
+  the sign-off run of the r08 slice.
+* The clock tree builder spreads register clock arrivals over about 150 ps at
+  SS: it pads the pointer array's 512 small clock gates with delay buffers
+  beyond the large gates' subtrees. Four trials (r07) did not narrow it, and
+  hold repair covers the spread with about 5% of area. Clock gates sit about
+  220 ps ahead of their registers, so the enable paths into them are the
+  slice's worst setup paths.
+* Repair during global routing either ran for over 30 minutes (r06) or stopped
+  the router (GRT-0228, r08); repair runs on the routed database instead.
+* The top's clock tree, routing and GDS wait for the routed slice's views. The
+  tree builder balances the top's registers to the insertion delay in the
+  slice's view, which is not the slice registers' mean arrival (r07); a
+  balancing step at the head of the top's register tree was tried against an
+  older view and is not part of the flow yet.
+* The crossing entries, flat timing, `scripts/targets.py` on routed data and
+  the static IR drop of both levels are not done. `make signoff` is written and
+  has not been run end to end.
 * The slice's power grid is the platform's M1-M2-M5-M6 recipe, not a grid of
   the project's own.
 * The slice is 2.7 times and the top 1.9 times the planned cell count, mostly
@@ -136,6 +138,8 @@ its inputs changes.
 * The reserved color slot alone does not prevent an expansion deadlock in the
   pipeline model (doc/models.rst, finding 6); the slice relies on eight slots
   and at most three other tiles in flight, which is argued, not model-checked.
-* Seven mutants survive with the reasons given in doc/verification.rst.
+* Mutants survive at both levels with the reasons given in
+  doc/verification.rst: seven at the top, three of the slice's 'all' draw and
+  four of its control draw.
 * The L2 crossbar pin order is written by `scripts/pin_order.py` from the port
   list and is not yet confirmed by the crossbar.
