@@ -123,6 +123,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# At the top, balance the register tree to the slices' registers
+if {[info exists ::env(SLICE_LATENCY_SS)]} {
+  source flow/top_tree_balance.tcl
+}
+
 # Repair setup at SS and hold at both corners in the functional mode, with
 # margin for the flat timing of the top and for routing
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp

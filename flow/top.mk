@@ -126,7 +126,8 @@ clean-top:
 SLICE_FINAL_SS ?= $(SLICE_VIEWS)/rop_slice_ss.lib
 SLICE_FINAL_FF ?= $(SLICE_VIEWS)/rop_slice_ff.lib
 SLICE_GDS ?= build/rop_slice/6_final.gds
-TOP_ROUTE_ENV = $(TOP_ENV) \
+SLICE_LATENCY_SS ?= $(SLICE_VIEWS)/rop_slice_ss.latency
+TOP_ROUTE_ENV = $(TOP_ENV) SLICE_LATENCY_SS=$(SLICE_LATENCY_SS) \
   LIBS_SS="$(call corner_logic_libs,SS) $(call corner_seq_lib,SS) $(TOP_MACRO_LIBS) $(SLICE_FINAL_SS)" \
   LIBS_FF="$(call corner_logic_libs,FF) $(call corner_seq_lib,FF) $(TOP_MACRO_LIBS) $(SLICE_FINAL_FF)"
 TOP_CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
@@ -142,7 +143,7 @@ endef
 
 $(TOP_DIR)/slice_timing.stamp: FORCE
 	@mkdir -p $(TOP_DIR)
-	@$(STAMP) $@ $(SLICE_FINAL_SS) $(SLICE_FINAL_FF)
+	@$(STAMP) $@ $(SLICE_FINAL_SS) $(SLICE_FINAL_FF) $(SLICE_LATENCY_SS)
 
 TOP_SHIFT_SDC ?= constraints/jasper_rop.shift.sdc
 
@@ -179,5 +180,5 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_GDS)
 	mv $(basename $@).part.gds $@
 
 # The slice's own rules build its GDS and views
-$(SLICE_GDS) $(SLICE_FINAL_SS) $(SLICE_FINAL_FF):
+$(SLICE_GDS) $(SLICE_FINAL_SS) $(SLICE_FINAL_FF) $(SLICE_LATENCY_SS):
 	@echo "no $@: run make final-slice views-slice"; exit 1

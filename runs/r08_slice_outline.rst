@@ -104,3 +104,19 @@ The trial's worst paths at global route are register to register inside the
 blend datapath and the tag sequencer, no longer detours. The slice flow now
 places the banks this way, and the rest of the run continues from the trial's
 clock-tree database.
+
+Top register tree balance, trial
+--------------------------------
+
+The slice's routed view now comes with the mean clock arrival of its
+registers (``views/rop_slice_CORNER.latency``), and ``flow/cts.tcl`` at the
+top sources ``flow/top_tree_balance.tcl``, which moves the head of the top's
+register tree until the top registers' mean meets the slices' clock pins plus
+that latency. One trial ran on the placed top of this run against the views of
+the r06 slice, whose mean register latency at SS was 579.1 ps. The builder had
+left the top's registers at a mean of 644.1 ps against a target of 840.0 ps;
+27 BUFx12f at the head brought them to 837.3 ps, about 7 ps each. Hold repair
+then started from -749.3 ps at ``u_regs.read_data[0]_reg/SI`` on 5,062
+endpoints, and the trial was stopped, since the r06 slice's port registers
+were far from its mean (r07) and its views no longer match the slice. The step
+is to be judged against the routed views of this run's slice.

@@ -121,9 +121,10 @@ its inputs changes.
   the router (GRT-0228, r08); repair runs on the routed database instead.
 * The top's clock tree, routing and GDS wait for the routed slice's views. The
   tree builder balances the top's registers to the insertion delay in the
-  slice's view, which is not the slice registers' mean arrival (r07); a
-  balancing step at the head of the top's register tree was tried against an
-  older view and is not part of the flow yet.
+  slice's view, which is not the slice registers' mean arrival (r07). A
+  balancing step at the head of the top's register tree
+  (`flow/top_tree_balance.tcl`) has run once, against the views of the r06
+  slice, and has not been judged against a routed slice's views.
 * The crossing entries, flat timing, `scripts/targets.py` on routed data and
   the static IR drop of both levels are not done. `make signoff` is written and
   has not been run end to end.
