@@ -330,42 +330,43 @@ insertion delay that the routed slice does not have.
 Results
 -------
 
-Results of the run of the RTL as of this writing, at 1250 ps.
+Results of run r08, with both bank pairs at the far end, at 1250 ps. Setup is
+at SS and hold at FF; the placed figures use placement parasitics and ideal
+clocks, the later ones the built tree.
 
 =========================================  ==========================================
 Figure                                     Value
 =========================================  ==========================================
 Slice cells at synthesis                   73,851 (18,910 flops, 587 clock gates,
-                                           4 SRAMs); 72,501 at the first synthesis
+                                           4 SRAMs)
 Top cells at synthesis                     24,619 (8,107 flops, 53 clock gates,
                                            2 SRAMs), slices as black boxes
-Outline                                    272.268 x 133.110 um
-Placed utilization                         53.6%
-Setup at SS, after placement               WNS -1.7 ps, TNS -9.4 ps
-Hold at FF, ideal clocks                   WNS -6.9 ps, TNS -3,827 ps
+Outline                                    287.820 x 140.400 um
+Utilization, placed and after the tree     47.9% and 52.7%
+Setup, placed                              WNS -0.4 ps, TNS -0.4 ps
+Hold, placed with ideal clocks             WNS -6.7 ps
+Setup after the tree and repair            WNS +7.0 ps
+Hold after the tree and repair             WNS -40.3 ps functional, +11.4 ps shift
+Setup and hold against the global routes   WNS -79.3 ps (TNS -3.2 ns), hold -70.7 ps
 LVT, RVT and SLVT share of placed cells    4.8%, 95.2%, 0%
 Scan chains                                4 of 4,727 or 4,728 flops
 =========================================  ==========================================
 
-All eight failing setup endpoints are SE pins at the end of the ``scan_en``
-tree. The worst register-to-register path, from ``u_tags.state`` through
-about twenty levels of ``slice_tags`` to ``u_tags.evict_expanded``, meets by
-11 ps. The hold misses are port inputs and scan inputs with a minimum delay
-of 0 against the 8 ps hold uncertainty; they are repaired after the clock
-tree. With ``CORE_PERIOD=1200`` the placed slice reads WNS -38.6 ps before any
-repair.
+The worst paths against the global routes are register to register in the
+blend datapath and from the tag sequencer's state into the quad queue. The
+enable paths into large clock gates are close behind, since a gate is
+clocked about 220 ps ahead of its registers.
 
-Run times on four threads:
+Run times of run r08, on four threads up to the clock tree and ten after:
 
 ====================================  ========
 Stage                                 Time
 ====================================  ========
 Synthesis                             80 s
-Floorplan, all steps                  80 s
-Global placement                      12.3 min
+Floorplan, all steps                  3 min
+Global placement, routability too     19.2 min
 Chains and enable tree                5 s
-Repair and detailed placement         113 s
-Views                                 65 s
-Floorplan check                       6 s
+Repair and detailed placement         153 s
+Clock tree, repair, shift hold        23 min
+Global route (pin access included)    7.8 min
 ====================================  ========
-
