@@ -23,28 +23,8 @@ report_to 5_3_before.txt {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Note each net's pins and their places, to find the nets that repair touches
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-set block [ord::get_db_block]
-set pins_before [net_pins $block]
-
 # Repair slew and capacitance, then setup, then hold with the kit's delay
 # cells, as after the tree
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -52,22 +32,21 @@ repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 
-# Take the wires off every net whose pins changed or moved, so that the
-# router connects them again
-set rerouted 0
-set pins_after [net_pins $block]
-dict for {name terms} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+# Route every signal net again. Routing only the nets that repair touched, by
+# incremental global route, left the detailed router with 13,505 pins outside
+# their guides and 3,610 broken nets (runs/r08).
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
-  set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
 }
-puts "nets to route again: $rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_3_congestion.rpt
+set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer $layer_adjustment
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/5_3_congestion.rpt
 
 detailed_route -output_drc $::env(REPORT_DIR)/5_3_repair_drc.rpt -droute_end_iter 64 -verbose 1
 save 5_3_repair

@@ -102,8 +102,28 @@ Hold WNS at FF after the tree and repair   -28.3 ps       -40.3 ps
 
 The trial's worst paths at global route are register to register inside the
 blend datapath and the tag sequencer, no longer detours. The slice flow now
-places the banks this way, and the rest of the run continues from the trial's
-clock-tree database.
+places the banks this way, and the rest of the run continued from the trial's
+clock-tree database. That trial ran with copies of ``flow/slice_settings.tcl``
+and ``flow/slice_macros.py`` that equal the committed files but for the
+unused ``port_gap`` and the floorplan check's ``placed_utilization_min``.
+
+Routing and repair of the far-end slice
+---------------------------------------
+
+======================================  ==========================================
+Stage                                   Result
+======================================  ==========================================
+Global route (flow stage)               setup -79.3 ps, TNS -3.2 ns; hold -70.7 ps
+Detailed route, ten threads, 41 min     31,052, 4,060, 2,594, 56, 1, 1, 0 violations
+Extracted, before repair                setup -81.1 ps, TNS -470.8 ps; hold -79.5 ps,
+                                        TNS -9.4 ns; 76 slew misses (worst 522 ps)
+Repair: slew, setup, hold               50 buffers on 45 nets; 109 cells resized
+                                        (107 Vt swaps) and 4 buffers, setup +5.1 ps;
+                                        11 hold cells, hold +3.9 ps (margin 6 ps)
+======================================  ==========================================
+
+Repair touched 6,094 nets once detailed placement had legalized the new and
+resized cells, and they were routed again.
 
 Top register tree balance, trial
 --------------------------------
@@ -120,3 +140,15 @@ then started from -749.3 ps at ``u_regs.read_data[0]_reg/SI`` on 5,062
 endpoints, and the trial was stopped, since the r06 slice's port registers
 were far from its mean (r07) and its views no longer match the slice. The step
 is to be judged against the routed views of this run's slice.
+
+The touched nets did not route again. After ``global_route -end_incremental``
+the detailed router took every net, found 13,505 pins outside their guides
+and stopped on 3,610 broken nets::
+
+    Error: checkConnectivity break, net evict_data[46]
+
+so the repaired database was lost. ``flow/route_repair.tcl`` now takes the
+wires off every signal net after repair and routes the slice again, global
+and detailed. The sign-off run of this record reads the routed slice without
+the repair (its ``5_3_repair.odb`` is a copy of ``5_2_route.odb``), while the
+repair is run again with the new stage.
