@@ -9,10 +9,10 @@ is to reach 833 MHz by a timing ECO on the routed A0 database.
 
 ![rop_slice after detailed routing, cells coloured by unit, SRAMs dark](runs/rop_slice_route.png)
 
-`rop_slice` after detailed routing (run r06): the color banks and the blend
-datapath (red) at the far end, the pointer array (purple) in the congested
-band between the pairs, the depth banks and depth logic (blue) by the pin
-edge on the right.
+`rop_slice` after detailed routing (run r08): both SRAM pairs at the far
+(west) end, the depth pair outermost, the blend datapath (red) around them, and
+the pointer array (lilac), hazard tracker (green) and input FIFO (light blue)
+in the 121 um left free by the pin edge on the right.
 
 **Status.** Both levels are synthesized and placed at 1.25 ns with scan. The
 first sign-off run of a routed slice (r07) failed with setup -1297.5 ps, from
