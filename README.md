@@ -17,15 +17,18 @@ in the 121 um left free by the pin edge on the right.
 **Status.** Both levels are synthesized and placed at 1.25 ns with scan. The
 first sign-off run of a routed slice (r07) failed with setup -1297.5 ps, from
 routes that detoured around the SRAMs, which block M1 to M4 over 84 um of the
-slice's 140 um height. The flow's own report of that slice (-56.9 ps) had
-timed the slow corner without its wires and is withdrawn. In run r08 the
-outline was derived from the post-tree area (287.820 x 140.400 um), placement
-made routability-driven, and both SRAM pairs moved to the far end of the
-slice: setup at global route went from -683.6 ps to -74.6 ps. That slice is
-being routed and repaired on the routed database. The top is placed around
-the new outline; its clock tree, routing and GDS wait for the routed slice's
-views. Nothing is signed off. The RTL is not frozen and the die outline is not
-fixed.
+slice's 140 um height; the flow's own report of it (-56.9 ps) had timed the
+slow corner without its wires and is withdrawn. In run r08 the outline was
+derived from the post-tree area (287.820 x 140.400 um), placement made
+routability-driven, and both SRAM pairs moved to the far end of the slice. The
+routed slice of r08, before repair on the routed database, reads in sign-off
+setup -81.1 ps (26 endpoints), hold -79.5 ps (723 endpoints at FF) and 76 slew
+misses; equivalence, crossings, LVS, bench and coverage pass. The repair
+stage took the same database to setup +5.1 ps and hold +3.9 ps, but its
+incremental reroute broke, and it is being run again with a full reroute. The
+top is placed around the new outline; its clock tree, routing and GDS wait for
+the routed slice. Nothing is signed off. The RTL is not frozen and the die
+outline is not fixed.
 
 ## Targets
 
@@ -51,8 +54,8 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Channels | at most 12 um | 5.5 um between slices, 2.2 um at the edges | 5e7621a, r08 |
 | Slice after clock tree, 1.25 ns | no negative slack | setup +7.0 ps, hold -40.3 ps (func, FF), shift hold +11.4 ps | d197e69, r08 |
 | Slice global route, 1.25 ns | within 5% | setup -74.6 ps (was -683.6 ps with a bank pair at each end) | d197e69, r08 |
-| Slice detailed route | no violation | 0 router violations after 5 iterations (57 min) | e9883f3, r06 |
-| Slice routed, sign-off, 1.25 ns | no negative slack | setup -1297.5 ps at SS (2,300 endpoints), hold -358.7 ps; the flow's earlier -56.9 ps lacked the slow corner's wires | 32fde2b, r07 |
+| Slice detailed route | no violation | 0 router violations after 7 iterations (41 min, 10 threads) | d197e69, r08 |
+| Slice routed, sign-off, 1.25 ns | no negative slack | r08: setup -81.1 ps at SS (26 endpoints), hold -79.5 ps at FF (723), before repair; r07: -1297.5 ps and -358.7 ps | 42d0374 r08, 32fde2b r07 |
 | Slice sign-off verdict | SIGNOFF PASS | FAIL: 16 checks pass (lvs, drc, routing, coverage, bench among them), 12 fail or stop | 32fde2b, r07 |
 | Slice mutants | 85% and 70% caught | 27 of 30 (90%) and 16 of 20 (80%); was 23 of 30 in r07 | dc2a291 (signoff --only mutants) |
 | Scan shift through every chain | every chain | slice: 4 chains of 4,727 or 4,728 flops pass (r05 database); top: 3 chains of 4,010, 4,011 and 86 pass | 8442810, 95c371c (tests/scan) |
