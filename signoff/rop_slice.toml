@@ -29,6 +29,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["quad_data[440]", "quad_data[441]", "quad_data[442]", "quad_data[443]", "quad_data[444]", "quad_data[445]", "quad_data[446]", "quad_data[447]"]
+reason = "Bits 447:424 of a quad are reserved, must be zero and are ignored (interface specification, section Quad input). The slice's input FIFO keeps bits 439:0 only, so bits 447:440 reach no logic."
+
 # Slice port budgets, derived from the top's in doc/flow.rst: every slice port
 # is registered on both sides, so each side takes half of the period.
 [[timing.port]]
