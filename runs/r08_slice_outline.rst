@@ -152,3 +152,59 @@ wires off every signal net after repair and routes the slice again, global
 and detailed. The sign-off run of this record reads the routed slice without
 the repair (its ``5_3_repair.odb`` is a copy of ``5_2_route.odb``), while the
 repair is run again with the new stage.
+
+Sign-off of the routed slice
+----------------------------
+
+``signoff run signoff/rop_slice.toml -j 5 --record`` on the far-end slice,
+routed and filled without the repair (commit 42d0374): SIGNOFF FAIL, 24 checks
+pass, four fail.
+
+=============  ========  ======================================================
+Check          Result    What it read
+=============  ========  ======================================================
+slack          fail      setup -81.1 ps at SS (26 endpoints, TNS -470.8 ps),
+                         hold -79.5 ps at FF (723 endpoints, mostly scan
+                         inputs), both modes alike (r07: -1297.5 and -358.7 ps)
+electrical     fail      76 slew misses at SS (worst 522 ps, r07: 2,285 and
+                         1,657 ps); ``fill_rsp_valid`` and ``quad_valid`` reach
+                         logic with no port buffer
+clocks         fail      clock slew at TT 154.9 ps on 70 of 18,910 pins (limit
+                         60 ps); port-register skew passes, 43.6 ps at SS, 0 of
+                         1,159 port registers over (r07: 295 over)
+structure      fail      quad bits 447:440 unread; they are reserved, and the
+                         configuration now lists them (``--only structure``
+                         then passes 7 of 7)
+equiv, rtl,    pass
+crossings,
+gatesim
+mutants        pass      27 of 30 (90%) and 16 of 20 control (80%)
+ir             pass      0.55% on VDD and 0.49% on VSS (limit 1.0% for the
+                         slice), with the supply fed over the 26 M6 pin shapes
+drc, lvs       pass      drc on 87 of 435 windows; LVS traces metal to pins
+power, bench,  pass      30.6 mW
+coverage
+=============  ========  ======================================================
+
+The flow's report of this database (``flow/final.tcl`` with the SPEF read for
+each corner) gave exactly the sign-off's setup and hold figures, as it did on
+the r06 slice.
+
+Repair with a full reroute
+--------------------------
+
+The repair stage ran again with every signal wire taken off after repair
+(commit 42d0374, ``build/repair_v2``): the same repair (50 slew buffers, 109
+cells resized, 11 hold cells in the report's count), then global route and
+detailed route from scratch, 0 violations after seven iterations in 42 minutes.
+The flow's report of the filled result::
+
+    worst slack max -36.6      tns max -553.0
+    worst slack min -22.0      tns min -2030.9
+
+The new routes differ from those that repair was judged on, so setup and hold
+lost the margin that repair had left (+5.1 and +3.9 ps). The worst slews are
+now on the scan enable tree's second level (480 ps at
+``scan_enable_buffer_1_5/A``). This database has not been given to sign-off.
+A second repair pass on the rerouted slice, with repair then limited to cells
+that keep their places, is the next step.
