@@ -89,6 +89,36 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - drc check passes
      - 14,761 (59.0% of 34,787 um2 core)
+   * - r08
+     - d197e69
+     - rop_slice
+     - global route, bank pairs at both ends (stopped after detailed route)
+     - -683.6 at global route, -796.2 extracted
+     - -153,510.4 extracted
+     - -374.2 extracted
+     - none, guides 1.93 of pin span
+     - 0 (router)
+     - 14,761 (52.7% of 38,873 um2 core)
+   * - r08
+     - 42d0374
+     - rop_slice
+     - sign-off run, both pairs at the far end, before repair
+     - -81.1
+     - -470.8
+     - -79.5
+     - none, guides 1.80 of pin span
+     - 0 (router), drc check passes
+     - 14,762 (52.7% of 38,873 um2 core)
+   * - r08
+     - 42d0374
+     - rop_slice
+     - repair and full reroute (flow report)
+     - -36.6
+     - -553.0
+     - -22.0
+     - \-
+     - 0 (router)
+     - \-
 
 Records
 -------
@@ -102,3 +132,4 @@ Records
    r05_slice_clock_tree
    r06_slice_routing
    r07_slice_signoff
+   r08_slice_outline

@@ -20,15 +20,14 @@ routes that detoured around the SRAMs, which block M1 to M4 over 84 um of the
 slice's 140 um height; the flow's own report of it (-56.9 ps) had timed the
 slow corner without its wires and is withdrawn. In run r08 the outline was
 derived from the post-tree area (287.820 x 140.400 um), placement made
-routability-driven, and both SRAM pairs moved to the far end of the slice. The
-routed slice of r08, before repair on the routed database, reads in sign-off
-setup -81.1 ps (26 endpoints), hold -79.5 ps (723 endpoints at FF) and 76 slew
-misses; equivalence, crossings, LVS, bench and coverage pass. The repair
-stage took the same database to setup +5.1 ps and hold +3.9 ps, but its
-incremental reroute broke, and it is being run again with a full reroute. The
-top is placed around the new outline; its clock tree, routing and GDS wait for
-the routed slice. Nothing is signed off. The RTL is not frozen and the die
-outline is not fixed.
+routability-driven, and both SRAM pairs moved to the far end of the slice.
+The routed slice of r08, before repair, reads SIGNOFF FAIL with 24 checks
+passing: setup -81.1 ps (26 endpoints), hold -79.5 ps, 76 slew and 70 clock
+slew misses; equivalence, crossings, mutants, port-register skew, IR drop,
+DRC and LVS pass. Repair with a full reroute brings the flow's report to
+setup -36.6 ps and hold -22.0 ps, not yet signed off. The top is placed around
+the new outline; its clock tree, routing and GDS wait for the routed slice.
+Nothing is signed off. The RTL is not frozen and the die outline is not fixed.
 
 ## Targets
 
@@ -54,15 +53,18 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Channels | at most 12 um | 5.5 um between slices, 2.2 um at the edges | 5e7621a, r08 |
 | Slice after clock tree, 1.25 ns | no negative slack | setup +7.0 ps, hold -40.3 ps (func, FF), shift hold +11.4 ps | d197e69, r08 |
 | Slice global route, 1.25 ns | within 5% | setup -74.6 ps (was -683.6 ps with a bank pair at each end) | d197e69, r08 |
+| Slice port-register skew | at most 62.5 ps | 43.6 ps at SS, 0 of 1,159 over (r07: 321 ps, 295 over) | 42d0374, r08 |
+| Slice clock slew at TT | at most 60 ps | 154.9 ps, 70 of 18,910 pins over | 42d0374, r08 |
 | Slice detailed route | no violation | 0 router violations after 7 iterations (41 min, 10 threads) | d197e69, r08 |
 | Slice routed, sign-off, 1.25 ns | no negative slack | r08: setup -81.1 ps at SS (26 endpoints), hold -79.5 ps at FF (723), before repair; r07: -1297.5 ps and -358.7 ps | 42d0374 r08, 32fde2b r07 |
-| Slice sign-off verdict | SIGNOFF PASS | FAIL: 16 checks pass (lvs, drc, routing, coverage, bench among them), 12 fail or stop | 32fde2b, r07 |
-| Slice mutants | 85% and 70% caught | 27 of 30 (90%) and 16 of 20 (80%); was 23 of 30 in r07 | dc2a291 (signoff --only mutants) |
+| Slice sign-off verdict | SIGNOFF PASS | FAIL: 24 checks pass, slack, electrical, clocks (clock slew) and structure fail; structure passes since | 42d0374, r08 |
+| Slice mutants | 85% and 70% caught | 27 of 30 (90%) and 16 of 20 (80%); was 23 of 30 in r07 | 42d0374, r08 |
 | Scan shift through every chain | every chain | slice: 4 chains of 4,727 or 4,728 flops pass (r05 database); top: 3 chains of 4,010, 4,011 and 86 pass | 8442810, 95c371c (tests/scan) |
 | Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | 8442810 (doc/verification.rst) |
-| Setup and hold, routed, both modes | no negative slack | not routed yet | |
-| Static IR drop | 3% (2.0% top, 1.0% slice) | estimate only, see r04 | r04 |
-| DRC, LVS | clean | slice: drc and lvs checks pass (79 of 392 windows drawn); top not routed | 32fde2b, r07 |
+| Slice after repair and full reroute | no negative slack | setup -36.6 ps, hold -22.0 ps (flow's report, not signed off) | 42d0374, r08 |
+| Top setup and hold, routed, both modes | no negative slack | top not routed yet | |
+| Static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.55% VDD, 0.49% VSS (sign-off, fed over its M6 pins); top estimate only, see r04 | 42d0374 r08, r04 |
+| DRC, LVS | clean | slice: drc and lvs checks pass (87 of 435 windows drawn); top not routed | 42d0374, r08 |
 | 833 MHz ECO (B0) | within 4% of instances | not started | |
 
 ## Layout of the repository
