@@ -122,6 +122,11 @@ its inputs changes.
   hold repair covers the spread with about 5% of area. Clock gates sit about
   220 ps ahead of their registers, so the enable paths into them are the
   slice's worst setup paths.
+* The slice's repair on the routed database meets setup and hold on the wires
+  it was judged on, but the full reroute that follows costs that margin back
+  (-36.6 ps and -22.0 ps, r08), and incremental rerouting broke nets. Clock
+  slew at TT (154.9 ps against 60 ps on 70 pins), two unbuffered input ports
+  and the scan enable tree's slews are open.
 * Repair during global routing either ran for over 30 minutes (r06) or stopped
   the router (GRT-0228, r08); repair runs on the routed database instead.
 * The top's clock tree, routing and GDS wait for the routed slice's views. The
