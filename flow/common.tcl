@@ -84,3 +84,48 @@ proc read_routed_parasitics {corners spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# Buffer each input port that feeds anything but registers and buffers, so
+# that the port drives one known load. Clock ports are left to the tree.
+proc buffer_logic_ports {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set loads [$net getITerms]
+    set logic 0
+    foreach iterm $loads {
+      if {![regexp {^(DFF|SDF|BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    set name [regsub -all {[][]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $master port_buffer_$name]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "buffered input port [$bterm getName]"
+    incr count
+  }
+  puts "buffered $count input ports that feed logic"
+}

@@ -34,6 +34,156 @@ foreach inst [$block getInsts] {
 }
 puts "took [llength $sram_pins] SRAM clock pins off the clock net"
 
+# Split each clock gate whose registers are spread wide into clones, one for
+# each group of nearby registers, so that no gated tree is deeper than a
+# level or two. The deepest gated tree otherwise sets the insertion delay of
+# every register, and delay buffers pad all the rest to it (runs/r09).
+proc sink_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+# Note the scan enable tree's leaf nets and their drivers' places, so that
+# each clone takes its test enable from the nearest leaf. Repair does not see
+# the scan enable, which the constraints hold constant, and one leaf stretched
+# across a clock gate's clones read 1,053 ps of slew (runs/r09).
+set enable_leaves {}
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SE]
+  if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+    continue
+  }
+  set net [$enable getNet]
+  if {[dict exists $enable_leaves [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  dict set enable_leaves [$net getName] [list $net {*}[[$driver getInst] getLocation]]
+}
+proc nearest_enable {leaves x y} {
+  set best ""
+  set best_distance 0
+  dict for {name leaf} $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+set clones 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $gate && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend sinks [list $iterm {*}[sink_center $iterm]]
+    }
+  }
+  set groups [split_sinks $sinks $clock_gate_sinks]
+  set count 0
+  foreach group [lrange $groups 1 end] {
+    incr count
+    set name [$gate getName]_clone$count
+    if {[$block findInst $name] ne "NULL" || [$block findNet [$output getName]_clone$count] ne "NULL"} {
+      error "clone name $name is taken"
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    set net [odb::dbNet_create $block [$output getName]_clone$count]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach sink $group {
+      lassign $sink iterm sink_x sink_y
+      $iterm disconnect
+      $iterm connect $net
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    set enable_net [[$gate findITerm SE] getNet]
+    if {$enable_net ne "NULL" && [dict size $enable_leaves]} {
+      set enable_net [nearest_enable $enable_leaves $x $y]
+    }
+    if {$enable_net ne "NULL"} {
+      [$clone findITerm SE] connect $enable_net
+    }
+    incr clones
+  }
+}
+puts "cloned $clones clock gates from [llength $gates], at most $clock_gate_sinks registers each"
+
+# Give the gates' enables and scan enables their new loads
+estimate_parasitics -placement
+repair_design
+
+# At the top, give the top's own registers and clock gates one head buffer
+# of their own, apart from the slices' clock pins. The balance step after the
+# tree moves that head, and with it every top register, gated or not; moved
+# alone, the tree's register head left the gated registers 120 ps behind at
+# FF (runs/r09).
+if {[info exists ::env(SLICE_LATENCY_SS)]} {
+  set clock_port_net [[$block findBTerm clk_core] getNet]
+  set head_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_[lindex [split $::env(TAP_CELL) _] end]]
+  set head [odb::dbInst_create $block $head_master clkbuf_top_registers]
+  set head_net [odb::dbNet_create $block clk_core_top_registers]
+  $head_net setSigType CLOCK
+  set moved 0
+  set x 0
+  set y 0
+  foreach iterm [$clock_port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $head_net
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    incr moved
+  }
+  [$head findITerm A] connect $clock_port_net
+  [$head findITerm Y] connect $head_net
+  $head setLocation [expr {$x / $moved}] [expr {$y / $moved}]
+  $head setPlacementStatus PLACED
+  puts "moved $moved top clock pins onto clkbuf_top_registers"
+  estimate_parasitics -placement
+}
+
 # Build the register tree
 set clock_vt [lindex [split $::env(TAP_CELL) _] end]
 set clock_buffers [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12f_ASAP7_75t_$clock_vt]
@@ -59,9 +209,8 @@ proc tree_root {inst} {
   }
 }
 
-# Hang each SRAM clock pin on the nearest leaf buffer of the tree that was
-# built on its own clock net, so that the SRAM keeps its clock and is
-# clocked with the flops
+# Hang each SRAM clock pin on the leaf buffer nearest to the pin, of the tree
+# that was built on its own clock net, so that the SRAM keeps its clock
 set leaf_drivers {}
 foreach inst [$block getInsts] {
   if {![string match "clkbuf_*" [$inst getName]] && ![string match "delaybuf_*" [$inst getName]]} {
@@ -85,7 +234,9 @@ foreach inst [$block getInsts] {
 foreach entry $sram_pins {
   lassign $entry iterm original
   set sram [$iterm getInst]
-  lassign [$sram getLocation] sram_x sram_y
+  set pin_box [$iterm getBBox]
+  set sram_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set sram_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance 0
   foreach leaf $leaf_drivers {
@@ -112,6 +263,57 @@ foreach entry $sram_pins {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# Delay each SRAM's clock to the mean arrival of the registers within 40 um
+# of its clock pin, which hold its read and write data. The nearest leaf can
+# sit ahead of the clock gates, which clocked an SRAM 330 ps before its
+# registers (runs/r09). Add BUFx12f at the pin, one at a time, until the
+# arrival is within 12 ps of that mean.
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$clock_vt]
+foreach entry $sram_pins {
+  lassign $entry iterm original
+  set sram [$iterm getInst]
+  set name [$sram getName]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set radius [expr {40 * [$block getDbUnitsPerMicron]}]
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $radius} {
+      continue
+    }
+    lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  if {![llength $arrivals]} {
+    error "no registers within 40 um of the clock pin of $name"
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  for {set count 0} {$count < 12} {incr count} {
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    if {$arrival >= $target - 12.0} {
+      break
+    }
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_${count}_[regsub -all {[.]} $name _]]
+    set net [odb::dbNet_create $block clknet_sram_${count}_[regsub -all {[.]} $name _]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+  }
+  puts [format "clocked %s at %.1f ps, %d registers near it at %.1f ps, with %d added buffers" $name \
+    [get_property [get_pins $name/clk] arrival_max_rise] [llength $arrivals] $target $count]
+}
 detailed_placement
 estimate_parasitics -placement
 save 4_1_tree

@@ -10,6 +10,10 @@ check_constraints
 set_parasitics
 estimate_parasitics -placement
 
+# Buffer the input ports that feed logic
+buffer_logic_ports BUFx4_ASAP7_75t_[lindex [split $::env(TAP_CELL) _] end]
+estimate_parasitics -placement
+
 # Slew, capacitance and fanout, then setup at the slow corner
 repair_design
 repair_timing -setup -skip_last_gasp

@@ -36,9 +36,11 @@ set max_routing_layer M6
 # Scan
 set scan_chains 4
 
-# Clock tree
+# Clock tree: registers for each clock gate clone, and leaf clusters. A
+# 40 um leaf cluster keeps the leaf slew under 60 ps at TT (runs/r09).
+set clock_gate_sinks 40
 set cts_cluster_size 20
-set cts_cluster_diameter 60
+set cts_cluster_diameter 40
 
 # Repair margins in ps: hold keeps room for the top's flat timing, which
 # reads a block's hold some ps worse than the block alone
@@ -49,5 +51,5 @@ set hold_margin 12
 set layer_adjustment 0.25
 
 # Repair margins in ps on the routed level, against extracted wires
-set route_setup_margin 5
-set route_hold_margin 6
+set route_setup_margin 15
+set route_hold_margin 12

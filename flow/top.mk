@@ -17,8 +17,9 @@ TOP_THREADS ?= 3
 PIN_ORDER ?= flow/pin_order.txt
 SLICE_VIEWS ?= build/rop_slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/rop_slice.lef
-SLICE_LIB_SS ?= $(SLICE_VIEWS)/place/rop_slice_ss.lib
-SLICE_LIB_FF ?= $(SLICE_VIEWS)/place/rop_slice_ff.lib
+# Place against the routed slice's views where they exist, else the placed slice's
+SLICE_LIB_SS ?= $(firstword $(wildcard $(SLICE_VIEWS)/rop_slice_ss.lib) $(SLICE_VIEWS)/place/rop_slice_ss.lib)
+SLICE_LIB_FF ?= $(firstword $(wildcard $(SLICE_VIEWS)/rop_slice_ff.lib) $(SLICE_VIEWS)/place/rop_slice_ff.lib)
 
 # Planning power of one slice for the drop estimate, in mW
 SLICE_POWER_MW ?= 40
@@ -148,7 +149,7 @@ $(TOP_DIR)/slice_timing.stamp: FORCE
 TOP_SHIFT_SDC ?= constraints/jasper_rop.shift.sdc
 
 cts-top: $(TOP_DIR)/4_cts.odb
-$(TOP_DIR)/4_2_func.odb: $(TOP_DIR)/3_place.odb flow/cts.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/slice_timing.stamp
+$(TOP_DIR)/4_2_func.odb: $(TOP_DIR)/3_place.odb flow/cts.tcl flow/top_tree_balance.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/slice_timing.stamp
 	$(call top_route_run,4_cts,$(TOP_OPENROAD) flow/cts.tcl)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_2_func.odb flow/shift_hold.tcl $(TOP_SCRIPTS) $(TOP_SHIFT_SDC)
@@ -182,3 +183,9 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_GDS)
 # The slice's own rules build its GDS and views
 $(SLICE_GDS) $(SLICE_FINAL_SS) $(SLICE_FINAL_FF) $(SLICE_LATENCY_SS):
 	@echo "no $@: run make final-slice views-slice"; exit 1
+
+# Print the routed stages' environment, to run one stage by hand: eval "$(make -s -f flow/top.mk env-top)"
+TOP_ENV_NAMES = LEVEL SETTINGS BUILD_DIR REPORT_DIR LOG_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_FF \
+  DONT_USE TAP_CELL FLOP_CELL SCAN_CELL SDC TOP_NETLIST PIN_ORDER SLICE_POWER_MW SLICE_LATENCY_SS
+env-top:
+	@$(TOP_ROUTE_ENV) $(PYTHON) -c "import os, shlex; [print('export %s=%s' % (name, shlex.quote(os.environ[name]))) for name in '$(TOP_ENV_NAMES)'.split()]"

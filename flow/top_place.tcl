@@ -27,6 +27,10 @@ proc report_stage {name} {
   }
 }
 
+# Buffer the input ports that feed logic
+buffer_logic_ports BUFx4_ASAP7_75t_[lindex [split $::env(TAP_CELL) _] end]
+estimate_parasitics -placement
+
 # Slew, capacitance and fanout, then setup at the slow corner, capped in passes.
 # Case analysis hides the static test nets from repair_design, so their
 # values are lifted while it runs.

@@ -35,6 +35,7 @@ set max_routing_layer M7
 set setup_repair_passes 10
 
 # Clock tree
+set clock_gate_sinks 40
 set cts_cluster_size 20
 set cts_cluster_diameter 60
 

@@ -2,6 +2,10 @@ include = "signoff/jasper_rop.limits.toml"
 design = "designs/jasper_rop.json"
 patience = 4
 
+# The routed slice that the top was built on: signoff run ... -D slice=FOLDER
+[vars]
+slice = "build/rop_slice"
+
 [files]
 synth = "build/jasper_rop/synth/1_synth.v"
 odb = "build/jasper_rop/6_final.odb"
@@ -17,9 +21,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "rop_slice"
-lef = "build/rop_slice/views/rop_slice.lef"
-gds = "build/rop_slice/6_final.gds"
-lib = { slow = "build/rop_slice/views/rop_slice_ss.lib", typical = "build/rop_slice/views/rop_slice_tt.lib", fast = "build/rop_slice/views/rop_slice_ff.lib" }
+lef = "$slice/views/rop_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice/views/rop_slice_ss.lib", typical = "$slice/views/rop_slice_tt.lib", fast = "$slice/views/rop_slice_ff.lib" }
 
 [[mode]]
 name = "func"
@@ -61,3 +65,33 @@ reason = "With color_free zero every slot is valid or an expansion slot, and eac
 module = "slice_tags"
 text = ["if (fill_ready_q) begin"]
 reason = "fill_req_ready is req_ready_q of rop_l2_arb, which is low only while this slice's own request sits in req_valid_q or pending. The arbiter clears pending when it starts the fill, and the first beat follows the tile-status lookup, so ready is high again before the slice leaves FILL and reaches REQUEST once more. After a core reset the slice leaves reset two cycles after the arbiter (slice_stage and reset_q), and a quad needs more cycles than that to miss. fill_ready_q is high in every REQUEST cycle."
+
+# Register port between clk_reg and clk_core: a four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_request_reg", "u_regs.ack_core_q_reg", "u_regs.busy_q_reg"]
+reason = "request into clk_core, acknowledge and busy back into clk_reg, each through a two-stage rop_sync (u_request_sync, u_ack_sync, u_busy_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.addr_q[*]_reg", "u_regs.write_q_reg", "u_regs.command_value[*]_reg"]
+reason = "address, write flag and write data are loaded in clk_reg before the request rises and held until the acknowledge has come back; clk_core reads them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data[*]_reg"]
+to = ["reg_rdata[*]_reg"]
+reason = "clk_core sets the read data before it raises the acknowledge and holds it until the request falls; clk_reg captures it only while the synchronized acknowledge is high"
+
+# Resets, asynchronous at the pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.u_core_sync.stage1_reg"]
+reason = "the core reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reset_sync.u_reg_sync.stage1_reg"]
+reason = "the register-port reset is asserted asynchronously and released through its own two-stage synchronizer"
