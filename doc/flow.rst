@@ -259,24 +259,54 @@ stages of over 200 ps, and the report after global placement is dominated by
 it. After the chains are stitched, ``scripts/scan_enable.py`` takes those
 buffers out and builds a tree by location instead: clusters of at most 16
 loads under a BUFx4, then clusters of at most 10 under a BUFx12f, up to a
-BUFx12f at the pin, five levels in all. ``repair_design`` and ``repair_timing
--setup`` then run before detailed placement. Hold is not repaired here, since
+BUFx12f at the pin, five levels in all. Each input port that feeds anything
+but flip-flops and buffers then gets a BUFx4 at its pin, so that the port
+drives one known load (seven ports of the slice, among them ``quad_valid``
+and ``fill_rsp_valid``, which reach clock gate enables). ``repair_design`` and
+``repair_timing -setup`` then run before detailed placement. Hold is not repaired here, since
 the clocks are still ideal.
 
 Clock tree
 ----------
 
-``flow/cts.tcl`` builds the tree on the placed slice with BUFx4, BUFx8 and
-BUFx12f of the flops' Vt, clusters of at most 20 sinks within 60 um, and
-clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), the layer the
-tree is routed on, in place of the platform's average resistance. The SRAM
-clock pins are taken off the clock net before the tree is built, because the
-tree builder would otherwise give them a macro tree of their own ahead of the
-flops. Afterwards each one is hung on the nearest leaf buffer of the tree
-built on its own clock net, which is found by following each leaf buffer's
-input up to the net the tree was built on. The constraints are then read again
-with ``::clock_tree_built`` set, so that the port budgets count from the
-registers' mean clock arrival.
+``flow/cts.tcl`` first splits every clock gate whose registers are spread
+wide. A gate's registers are halved by location, across the longer side of
+their bounding box, until each group holds at most 40 (``clock_gate_sinks``),
+and every group but the first gets a clone of the gate with the same clock and
+enable, placed at the group's centre. The clone's test enable comes from the
+nearest leaf of the scan enable tree, since repair does not see the scan
+enable, which the constraints hold constant. In the slice the 587 gates of the
+netlist become 1,068. Without the split the largest gates (the blend stages'
+gates with up to 858 registers over 159 x 124 um, and each input FIFO entry's
+gate with 440) got subtrees four levels deep, the tree builder padded every
+other register to them with delay buffers, and the registers' mean clock
+arrival at SS was 649 ps. With it every gated register sits two levels under
+its gate and the mean is 542 ps (run r09, placement estimates).
+
+The tree is then built with BUFx4, BUFx8 and BUFx12f of the flops' Vt,
+clusters of at most 20 sinks within 40 um (60 um at the top), and clock wires
+estimated on M5 (``set_wire_rc -clock -layer M5``), the layer the tree is
+routed on, in place of the platform's average resistance. The SRAM clock pins
+are taken off the clock net before the tree is built, because the tree builder
+would otherwise give them a macro tree of their own ahead of the flops.
+Afterwards each one is hung on the leaf buffer nearest to its pin, of the tree
+built on its own clock net, and BUFx12f are added at the pin, one at a time,
+until its clock arrives within 12 ps of the mean arrival of the registers
+within 40 um of the pin. The nearest leaf alone can be a delay buffer ahead of
+the clock gates, which clocked an SRAM 330 ps early (run r09). The
+constraints are then read again with ``::clock_tree_built`` set, so that the
+port budgets count from the registers' mean clock arrival.
+
+At the top, every top register and clock gate is moved onto one head buffer
+(``clkbuf_top_registers``) before the tree is built, apart from the slices'
+clock pins. After the tree, ``flow/top_tree_balance.tcl`` compares the top
+registers' mean arrival at SS with the slices' registers, which is the mean
+arrival at their clock pins plus the latency written with the slice's view.
+The tree builder balances the top to the view's insertion delay instead
+(480 ps at SS for the r08 slice, whose registers' mean is 361 ps). The step
+takes out delay buffers or adds BUFx12f, at the head when the top registers
+are early and at the four slice pins when they are late, one at a time, until
+the two means meet.
 
 Repair follows at both corners: setup at SS with 10 ps of margin, hold with
 12 ps of margin, so that flat timing of the top, which reads a block's hold
@@ -300,10 +330,13 @@ LEF is seen. ``flow/detail_route.tcl`` runs the detailed router for up to 64
 iterations and stops the flow on any violation in the router's report.
 
 ``flow/route_repair.tcl`` repairs the routed level against its extracted
-wires: slew and capacitance, setup with 5 ps of margin, hold with the delay
-cells (6 ps of margin in the slice, 4 ps at the top). Nets whose pins changed
-or moved lose their wires and are routed again, incrementally for the global
-routes and then by the detailed router. The extraction annotates one corner
+wires: slew and capacitance, setup with 15 ps of margin in the slice and 5 ps
+at the top, hold with the delay cells (12 ps of margin in the slice, 4 ps at
+the top). Every signal net then loses its wires and the level is routed again,
+global and detailed. Routing only the nets that repair touched left the
+detailed router with pins outside their guides and broken nets (run r08), and
+the full reroute moved the r08 slice's setup by 42 ps and hold by 26 ps from
+what repair had seen, which the slice's margins now cover. The extraction annotates one corner
 only, so the SPEF is written and read back for each corner loaded
 (``read_routed_parasitics``); without this a report with SS and FF loaded
 timed SS without wires (run r07).

@@ -119,6 +119,36 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - 0 (router)
      - \-
+   * - r09
+     - b6b4df7
+     - rop_slice
+     - clock tree with gate clones (flow report, estimates)
+     - +12.1
+     - 0.0
+     - +5.3
+     - \-
+     - \-
+     - 4.7% hold cells
+   * - r09
+     - b6b4df7
+     - rop_slice
+     - global route (clock nets on M4 and up, trial)
+     - -98.0
+     - -8,302.9
+     - -72.6
+     - \-
+     - \-
+     - \-
+   * - r09
+     - b6b4df7
+     - jasper_rop
+     - clock tree against the r08 slice's views (flow report, estimates)
+     - +10.8
+     - 0.0
+     - +10.0
+     - \-
+     - \-
+     - 782 hold buffers
 
 Records
 -------
@@ -133,3 +163,4 @@ Records
    r06_slice_routing
    r07_slice_signoff
    r08_slice_outline
+   r09_clock_gates

@@ -2,10 +2,14 @@ include = "signoff/rop_slice.limits.toml"
 design = "designs/rop_slice.json"
 patience = 4
 
+# The slice's build folder: signoff run ... -D slice=FOLDER
+[vars]
+slice = "build/rop_slice"
+
 [files]
-synth = "build/rop_slice/1_synth.v"
-odb = "build/rop_slice/6_final.odb"
-gds = "build/rop_slice/6_final.gds"
+synth = "$slice/1_synth.v"
+odb = "$slice/6_final.odb"
+gds = "$slice/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

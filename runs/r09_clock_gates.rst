@@ -1,0 +1,144 @@
+r09: clock gate clones, SRAM clock balance and the first routed top
+====================================================================
+
+The r08 sign-off left clock slew at TT, hold at FF and the enable paths into
+clock gates as the slice's main misses, and the top's clock tree had not been
+built against a routed slice. This run changes the clock tree at both levels
+and takes the top through routing for the first time.
+
+Cause
+-----
+
+The slice's tree was measured on the r08 database after the tree, with
+placement parasitics at SS (own script, one line for each register clock
+pin, grouped by what drives it):
+
+==========================  ======  =========  ===========  ====================
+Clock pins                  Count   Mean (ps)  Range (ps)   Buffers from the pin
+==========================  ======  =========  ===========  ====================
+Registers under no gate     1,113   656        643 to 708   21
+Gated registers             17,797  649        573 to 712   2 to 4 under the gate
+Clock gates                 587     569        343 to 617   5 to 18
+SRAMs                       4       559        476 to 716   9 to 21
+==========================  ======  =========  ===========  ====================
+
+The largest gates drive wide groups: each stage gate of the blend datapath
+clocks one stage of all eight channels (``u_color.gen_gate[3]``: 858
+registers over 159 x 124 um), and each of the 20 input FIFO entries has one
+gate for its 440 bits, spread over 115 x 107 um, because each bit sits by the
+logic that reads it. Under an ICGx1 these got four levels of buffers. The
+tree builder balances every sink to the deepest gated tree, so the 1,113
+ungated registers got 21 buffers in series and the 512 pointer-array gates,
+with five registers each, 16 or 17. Each of these delay chains is exposed to
+OCV and scales differently from the wire-bound subtrees across corners, which
+showed as hold misses at FF. The path with the worst setup slack after repair
+in r08 ran between two stage gates' trees, launched at 739.6 ps and captured
+at 630.1 ps at SS.
+
+The SRAM clock pins were hung on the nearest leaf buffer, and the nearest one
+to a bank could be a delay buffer ahead of the clock gates, hundreds of ps
+before the registers around the bank.
+
+Changes
+-------
+
+* ``flow/cts.tcl`` splits each gate's registers by location into groups of at
+  most 40 and gives each group a clone of the gate (``clock_gate_sinks``).
+  The clone's test enable comes from the nearest leaf of the scan enable tree.
+  A first version took the original gate's test enable, and one enable leaf
+  then reached 1,053 ps of slew at the clones' SE pins, since repair does not
+  see ``scan_en``, which the constraints hold constant.
+* Each SRAM clock pin gets BUFx12f, one at a time, until it is within 12 ps
+  of the mean arrival of the registers within 40 um of its pin.
+* Leaf clusters are at most 40 um across in the slice (was 60 um), for the
+  60 ps clock slew limit at TT.
+* Input ports that feed anything but flip-flops and buffers get a BUFx4 at
+  the pin (seven in the slice).
+* The routed slice's repair margins are 15 ps for setup and 12 ps for hold
+  (was 5 and 6), since the full reroute after repair cost 42 ps of setup and
+  26 ps of hold in r08.
+* At the top, every top register and gate hangs on one head buffer apart from
+  the slices' clock pins, and ``flow/top_tree_balance.tcl`` moves the head or
+  the slices' pins until the top registers' mean meets the slices'.
+
+Slice clock tree
+----------------
+
+A trial with the gate split and 40 um clusters ran on the r08 placement
+(``build`` trial folder, four threads), then the slice flow from repair and
+detailed placement with all changes (six threads):
+
+=========================================  ============  ============  ============
+Figure, after the tree (estimates)         r08           trial         r09
+=========================================  ============  ============  ============
+Clock gates                                587           1,068         1,068
+Gated registers' mean arrival at SS        649 ps        542 ps        see below
+Gated registers' range at SS               573-712 ps    481-597 ps
+Setup endpoints failing before repair      461           262           184
+Hold endpoints failing before repair       11,479        8,647         8,775
+Hold WNS before repair (FF)                -137.5 ps     -111.8 ps
+Setup WNS after repair (SS)                +7.0 ps       +13.7 ps      +12.1 ps
+Hold WNS after repair (FF)                 -40.3 ps      +12.0 ps      +5.3 ps
+Hold cells added                           158 (+5.8%)   9,030 (+4.7%) 9,113 (+4.7%)
+=========================================  ============  ============  ============
+
+The r09 column is the run with the first SE wiring, which was stopped at
+global route for the slew above; the run was restarted from the tree.
+
+Top clock tree
+--------------
+
+Against the views of the r08 slice (its registers' mean latency 361.1 ps at
+SS), on the top placed again with its input ports buffered:
+
+=====================================  ===========================  ===========================
+Figure                                 r08 flow (stopped)           r09
+=====================================  ===========================  ===========================
+Clock gates                            53                           171 with clones
+Top registers and slices, SS           636.3 and 633.0 ps after     726.1 and 721.0 ps after
+                                       taking out four delay        four BUFx12f at each
+                                       buffers                      slice's pin
+Hold before repair (FF)                -473.4 ps, 8,167 endpoints   4,660 endpoints
+Hold repair                            stopped at 6,064 buffers     782 buffers, +10.0 ps
+                                       (RSZ-0060), -227.1 ps
+Setup after repair (SS)                -220.4 ps                    +10.8 ps
+=====================================  ===========================  ===========================
+
+In the r08 flow the balance step moved only the head of the tree builder's
+register tree, so the gated top registers stayed where the builder had put
+them, 120 ps behind the ungated ones at FF. Before the two-way balance, the
+first r09 tree left the top registers 95 ps behind the slices at SS, because
+the builder had delayed the top to the view's insertion delay (480 ps); that
+tree took 1,731 hold buffers.
+
+Slice global route
+------------------
+
+The slice went on from this tree to global route. Against the global routes
+(``estimate_parasitics -global_routing``), before any repair on the routed
+level:
+
+========================================  =============  =============  =============
+Figure                                    r08            r09            r09, clocks M4+
+========================================  =============  =============  =============
+Setup WNS / TNS at SS                     -79.3 ps /     -79.4 ps /     -98.0 ps /
+                                          -3.2 ns        -7.3 ns        -8.3 ns
+Hold WNS / TNS at FF                      -70.7 ps       -77.5 ps /     -72.6 ps /
+                                                         -7.2 ns        -7.6 ns
+========================================  =============  =============  =============
+
+The tree's gains did not survive global routing. The worst hold paths run
+between neighbouring blend stages, for example ``u_color.pixel_5[64]_reg`` to
+``pixel_6[64]_reg``, clocked at 253.5 and 405.8 ps at FF. The late one hangs
+on ``clkbuf_leaf_5_clk_core``, a BUFx8 whose two clock gate clones are 44 um
+away across the SRAM field; its guides are 196 um long and the buffer reads
+129.0 ps at FF, against about 20 ps for its load on a straight wire. The tree
+is built from Manhattan distances and the M5 estimate, but the banks block
+M1 to M4, so such nets detour.
+
+A trial gave clock nets the layers from M4 up (``set_routing_layers -clock``),
+on the hypothesis that the clock wires were slower on M2 and M3 than the
+tree's M5 estimate. The clock guides moved up (M4 and M5 guide length from
+18,372 to 50,494 um) but the skew stayed, and setup was 19 ps worse, so the
+setting was taken out again. The routed slice of this run was routed with that
+trial setting.
