@@ -99,9 +99,10 @@ Top registers and slices, SS           636.3 and 633.0 ps after     726.1 and 72
                                        taking out four delay        four BUFx12f at each
                                        buffers                      slice's pin
 Hold before repair (FF)                -473.4 ps, 8,167 endpoints   4,660 endpoints
-Hold repair                            stopped at 6,064 buffers     782 buffers, +10.0 ps
-                                       (RSZ-0060), -227.1 ps
-Setup after repair (SS)                -220.4 ps                    +10.8 ps
+Hold repair                            stopped at 6,064 buffers     782 buffers, +7.7 ps after
+                                       (RSZ-0060), -227.1 ps        detailed placement
+Setup after repair (SS)                -220.4 ps                    +13.0 ps
+Shift hold (FF)                        \-                           +4.9 ps
 =====================================  ===========================  ===========================
 
 In the r08 flow the balance step moved only the head of the tree builder's

@@ -143,9 +143,9 @@ hold is at FF. A dash means the stage was not reached.
      - b6b4df7
      - jasper_rop
      - clock tree against the r08 slice's views (flow report, estimates)
-     - +10.8
+     - +13.0
      - 0.0
-     - +10.0
+     - +7.7
      - \-
      - \-
      - 782 hold buffers
