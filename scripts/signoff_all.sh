@@ -50,7 +50,7 @@ flat() {
 
 # Build every level to GDS
 step build_slice make final-slice views-slice THREADS=$cores
-step build_top make final-top TOP_THREADS=$cores
+step build_top make synth-top final-top TOP_THREADS=$cores
 
 # Sign-off of each level, recorded
 step signoff_slice signoff_level signoff/rop_slice.toml

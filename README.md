@@ -15,19 +15,17 @@ the pointer array (lilac), hazard tracker (green) and input FIFO (light blue)
 in the 121 um left free by the pin edge on the right.
 
 **Status.** Both levels are synthesized and placed at 1.25 ns with scan. The
-first sign-off run of a routed slice (r07) failed with setup -1297.5 ps, from
-routes that detoured around the SRAMs, which block M1 to M4 over 84 um of the
-slice's 140 um height; the flow's own report of it (-56.9 ps) had timed the
-slow corner without its wires and is withdrawn. In run r08 the outline was
-derived from the post-tree area (287.820 x 140.400 um), placement made
-routability-driven, and both SRAM pairs moved to the far end of the slice.
-The routed slice of r08, before repair, reads SIGNOFF FAIL with 24 checks
-passing: setup -81.1 ps (26 endpoints), hold -79.5 ps, 76 slew and 70 clock
-slew misses; equivalence, crossings, mutants, port-register skew, IR drop,
-DRC and LVS pass. Repair with a full reroute brings the flow's report to
-setup -36.6 ps and hold -22.0 ps, not yet signed off. The top is placed around
-the new outline; its clock tree, routing and GDS wait for the routed slice.
-Nothing is signed off. The RTL is not frozen and the die outline is not fixed.
+routed slice of run r08 reads SIGNOFF FAIL with 24 checks passing: setup
+-81.1 ps (26 endpoints), hold -79.5 ps, 76 slew and 70 clock slew misses;
+equivalence, crossings, mutants, port-register skew, IR drop, DRC and LVS
+pass. In run r09 the clock tree splits wide clock gates into clones near their
+registers and clocks each SRAM with the registers around it: after the tree
+the slice reads setup +12.1 ps and hold +5.3 ps (r08: +7.0 and -40.3 ps), but
+against the global routes still -79 ps and -78 ps, because clock leaf nets
+across the SRAM field detour to four times their span. The top's clock tree
+was built for the first time against the routed slice's views (setup +13.0 ps,
+hold +7.7 ps, 782 hold buffers); its routing is the next step. Nothing is
+signed off. The RTL is not frozen and the die outline is not fixed.
 
 ## Targets
 
@@ -51,8 +49,9 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Mutants, top | 26 of 30 and 14 of 20 | passed, 10 survivors, 3 answered since | 5dd2d90, r02 |
 | Early sign-off (constraints, taps) | passes at each level | every judged check passes on both placed databases | d3d2a52, r03, r04 |
 | Channels | at most 12 um | 5.5 um between slices, 2.2 um at the edges | 5e7621a, r08 |
-| Slice after clock tree, 1.25 ns | no negative slack | setup +7.0 ps, hold -40.3 ps (func, FF), shift hold +11.4 ps | d197e69, r08 |
-| Slice global route, 1.25 ns | within 5% | setup -74.6 ps (was -683.6 ps with a bank pair at each end) | d197e69, r08 |
+| Slice after clock tree, 1.25 ns | no negative slack | setup +12.1 ps, hold +5.3 ps (func, FF), shift hold +10.1 ps, with 1,068 clock gates after cloning (r08: +7.0, -40.3, +11.4 ps) | b6b4df7, r09 |
+| Top after clock tree, 1.25 ns | no negative slack | setup +13.0 ps, hold +7.7 ps, shift hold +4.9 ps, against the r08 slice's views | b6b4df7, r09 |
+| Slice global route, 1.25 ns | within 5% | setup -79.4 ps, hold -77.5 ps (r09, gate clones); r08 -79.3 ps and -70.7 ps (-683.6 ps with a bank pair at each end) | b6b4df7 r09, d197e69 r08 |
 | Slice port-register skew | at most 62.5 ps | 43.6 ps at SS, 0 of 1,159 over (r07: 321 ps, 295 over) | 42d0374, r08 |
 | Slice clock slew at TT | at most 60 ps | 154.9 ps, 70 of 18,910 pins over | 42d0374, r08 |
 | Slice detailed route | no violation | 0 router violations after 7 iterations (41 min, 10 threads) | d197e69, r08 |
@@ -112,31 +111,26 @@ its inputs changes.
 
 ## Open items
 
-* No level has passed sign-off. The slice's first run (r07) failed on timing,
-  slew, clock slew, port-register skew and mutants; timing, slew and skew came
-  from the SRAM placement that r08 replaced. `signoff/pending` is written from
-  the sign-off run of the r08 slice.
-* The clock tree builder spreads register clock arrivals over about 150 ps at
-  SS: it pads the pointer array's 512 small clock gates with delay buffers
-  beyond the large gates' subtrees. Four trials (r07) did not narrow it, and
-  hold repair covers the spread with about 5% of area. Clock gates sit about
-  220 ps ahead of their registers, so the enable paths into them are the
-  slice's worst setup paths.
+* No level has passed sign-off. `signoff/pending` is written from the sign-off
+  run of the r08 slice; the r09 slice has not had a sign-off run.
+* The slice's clock tree meets setup and hold on placement estimates since
+  r09, but about 80 ps of skew returns at global route: leaf nets whose sinks
+  lie across the SRAM field (the blend datapath sits between the color banks)
+  detour around the banks, which block M1 to M4, and the tree is built from
+  straight-line distances. Routing clock nets on M4 and up did not help (r09).
 * The slice's repair on the routed database meets setup and hold on the wires
   it was judged on, but the full reroute that follows costs that margin back
-  (-36.6 ps and -22.0 ps, r08), and incremental rerouting broke nets. Clock
-  slew at TT (154.9 ps against 60 ps on 70 pins), two unbuffered input ports
-  and the scan enable tree's slews are open.
+  (-36.6 ps and -22.0 ps, r08), and incremental rerouting broke nets. The
+  margins are now 15 ps and 12 ps; no run has judged them yet.
 * Repair during global routing either ran for over 30 minutes (r06) or stopped
   the router (GRT-0228, r08); repair runs on the routed database instead.
-* The top's clock tree, routing and GDS wait for the routed slice's views. The
-  tree builder balances the top's registers to the insertion delay in the
-  slice's view, which is not the slice registers' mean arrival (r07). A
-  balancing step at the head of the top's register tree
-  (`flow/top_tree_balance.tcl`) has run once, against the views of the r06
-  slice, and has not been judged against a routed slice's views.
-* The crossing entries, flat timing, `scripts/targets.py` on routed data and
-  the static IR drop of both levels are not done. `make signoff` is written and
+* The top has a clock tree against the r08 slice's views (r09); its global
+  route had not finished after an hour on three threads, and it has no
+  detailed route, GDS or sign-off run yet.
+* The top's crossing entries pass on the placed top (7 of 7 items, run with
+  the placed database in place of the final one); flat timing,
+  `scripts/targets.py` on routed data and the static IR drop of both levels
+  are not done. `make signoff` is written and
   has not been run end to end.
 * The slice's power grid is the platform's M1-M2-M5-M6 recipe, not a grid of
   the project's own.
