@@ -91,7 +91,9 @@ covers it; an entry marked open is not covered yet.
      - serious
      - A spine of about 36 um, one evict bus merged from S0 and S1, the
        tile-status banks at the north end, pins on M3, M5 and M7.
-     - First top floorplan and global route: overflow and pin fit
+     - First top floorplan and global route: overflow and pin fit. The first
+       global route (run r09) overflowed by 185,647 at a 42.2 um spine, where
+       the broadcasts turn into the slices' pin fields; at 72 um, by 53.
    * - 10
      - The slice area left out the pointer array: 2,048 pointer bits and their
        multiplexers add about 4,500 cells and 1,050 um2.

@@ -18,10 +18,10 @@ with either until RTL freeze, when the outline is fixed.
 ==============  ==========================  ==================================================
 Region          Size                        Content
 ==============  ==========================  ==================================================
-Die             622.2 x 290.5 um (2.14:1)   Four slices, the spine and the channels
+Die             652.0 x 290.5 um (2.24:1)   Four slices, the spine and the channels
 Slices          4 x 287.82 x 140.40 um      S0 north-west and S2 south-west in R0, S1 and S3
                                             mirrored (MY), every pin edge facing the spine
-Spine           42.2 x 286.2 um             Distributor and L2 arbiter at the south end by
+Spine           72.0 x 286.2 um             Distributor and L2 arbiter at the south end by
                                             the pins, the evict merge of S0 and S1 beside
                                             them, tile-status banks and registers at the
                                             north end
@@ -60,9 +60,16 @@ the buffers and resizing of placement, and leaves 1% of the spine for taps::
     spine width = (1.14 x cell area + bank area) / ((0.55 - 0.01) x spine height)
 
 The current netlist gives 42.228 um on the 0.054 um site beside the taller
-slices, so area sets the spine today. After placement the spine holds 51.7%
-(run r08), below the 55% target, so the growth allowance of 14% is larger than
-placement needed and the spine is to be narrowed before the outline is fixed. The
+slices. After placement that spine held 51.7% (run r08), but the first global
+route of the top (run r09) overflowed by 185,647 on M2 to M7, 129,289 of it on
+M3. The count of wires across the S0/S2 line misses where the demand is: every
+bit of the broadcasts to the four slices (read data, the quad bus, the mode
+registers) turns from its trunk into four pins on the slices' edges, on M4
+and M6 only, and the overflow sits level with the slices' pin fields. With the
+spine at 72 um the same netlist overflowed by 53 after three iterations, so
+the wire width is now set to 72 um (``spine_target``). The spine's logic then
+fills about a quarter of it, and the 55% utilization target of the top is
+missed until the pin fields or the broadcasts change. The
 architecture's estimate of 460 x 208 um assumed slices of 210 x 99 um and
 13,000 top cells, and the measured slice is larger in both directions.
 

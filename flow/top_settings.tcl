@@ -5,7 +5,11 @@ set site_width 0.054
 set row_height 0.27
 set edge_width 2.16
 set channel_height 5.4
-set spine_target 36.0
+# The spine's width for its wires. At 42.2 um the global router overflowed
+# by 185,647 where the slices' broadcast buses turn into their pin fields;
+# at 72 um, 53 after three iterations (runs/r09). The spine's logic then
+# fills about a quarter of it, short of the 55% target.
+set spine_target 72.0
 set row_halo 1.08
 set utilization_target 0.55
 set tap_share 0.01

@@ -143,3 +143,45 @@ tree's M5 estimate. The clock guides moved up (M4 and M5 guide length from
 18,372 to 50,494 um) but the skew stayed, and setup was 19 ps worse, so the
 setting was taken out again. The routed slice of this run was routed with that
 trial setting.
+
+Top global route
+----------------
+
+``make -f flow/top.mk final-top`` on three threads, from the tree above: pin
+access took 11 minutes, and the global router then ran for 64 minutes without
+a line of output and was stopped. A diagnostic run on the same database with
+three congestion iterations and ``-allow_congestion`` (2.5 minutes, no pin
+access) gave::
+
+    Layer    Resource    Demand    Usage (%)    Max H / Max V / Total Overflow
+    M2         645217    160700       24.91%        8 /  2 /  13654
+    M3         802689    487450       60.73%        2 / 13 / 129289
+    M4         615714    182681       29.67%        7 /  2 /   6695
+    M5         609325    292571       48.02%        1 /  8 /  24845
+    M6         408932    109553       26.79%        5 /  2 /   2462
+    M7         417269    192275       46.08%        0 /  5 /   8702
+    Total     3499146   1425230       40.73%       23 / 32 / 185647
+
+Of the 20,000 congested cells in its report, all lie between x = 260 and
+370 um, the 42.2 um spine and the slices' pin fields on either side, and most
+at y = 100 to 130 and 200 to 230 um, level with the slices' pin fields. The
+nets are the broadcasts to all four slices: ``fill_rsp_data`` (15,856
+entries), the quad bus ``slice_bus`` (15,814), ``cfg_clear_color`` (3,573),
+``evict_data`` (3,170) and ``cfg_clear_depth`` (1,668). The spine's width was
+set by the wires that cross the line between S0 and S2 (36 um in the plan,
+42.2 um from the area), but each broadcast bit also turns from its trunk into
+four pins at the slices' edges, on M4 and M6 only, and those turns are where
+the overflow sits. Half of the overflow (32,145) is in cells of zero capacity,
+at the slices' edges, where the slices block M1 to M6.
+
+With the spine widened to 72.036 um (``spine_target``; die 652.0 x
+290.5 um, 2.24:1) the top was placed, given its tree and judged the same way:
+overflow 53 after three iterations (M3 33, M5 14, M6 3, M7 3), M3 at 41.0%
+and M5 at 39.7% of their derated tracks. The spine's cells, taps and banks
+fill 30.3% of it after placement (``make check-top``), against the 55%
+target. The flow's global route then finished in 12 minutes without overflow,
+at setup -56.4 ps (TNS -0.9 ns, inside the quad distributor's slice-select
+arithmetic) and hold -53.3 ps against the global routes. The wide top's tree
+needed five BUFx12f at each slice's pin (top registers 682.3 ps, slices'
+registers 690.6 ps at SS) and 1,436 hold buffers, and read setup +8.6 ps,
+hold +7.3 ps and shift hold +7.9 ps.

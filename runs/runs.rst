@@ -149,6 +149,16 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - \-
      - 782 hold buffers
+   * - r09
+     - this commit
+     - jasper_rop
+     - global route, spine 72 um (flow report)
+     - -56.4
+     - -893.8
+     - -53.3
+     - none (42.2 um spine: 185,647 after three iterations)
+     - \-
+     - spine 30.3% placed
 
 Records
 -------

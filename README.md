@@ -23,8 +23,11 @@ registers and clocks each SRAM with the registers around it: after the tree
 the slice reads setup +12.1 ps and hold +5.3 ps (r08: +7.0 and -40.3 ps), but
 against the global routes still -79 ps and -78 ps, because clock leaf nets
 across the SRAM field detour to four times their span. The top's clock tree
-was built for the first time against the routed slice's views (setup +13.0 ps,
-hold +7.7 ps, 782 hold buffers); its routing is the next step. Nothing is
+was built for the first time against the routed slice's views. Its first
+global route overflowed by 185,647 where the broadcasts to the four slices
+turn into their pin fields; with the spine widened from 42.2 to 72 um it
+routes globally without overflow (setup -56.4 ps, hold -53.3 ps), at the cost
+of the top's 55% utilization target (30.3%). Nothing is
 signed off. The RTL is not frozen and the die outline is not fixed.
 
 ## Targets
@@ -38,11 +41,11 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 75,354 placed, 89,726 after the tree | 5dd2d90 r01, d197e69 r08 |
 | Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 24,619 at synthesis | 5dd2d90 r01 |
 | Slice placed WNS / TNS, 1.25 ns | within 5% (-62 ps) | -0.4 ps / -0.4 ps (both bank pairs at the far end) | d197e69, r08 |
-| Top placed WNS / TNS, 1.25 ns | within 5% (-62 ps) | 0.0 ps / 0.0 ps, hold -6.2 ps at FF (around the r08 slice) | 5e7621a, r08 |
+| Top placed WNS / TNS, 1.25 ns | within 5% (-62 ps) | 0.0 ps / 0.0 ps, hold -6.4 ps at FF (72 um spine, around the r08 slice) | this commit, r09 |
 | Slice utilization | 53% | 47.9% placed, 52.7% after the tree, of 38,873 um2 (287.8 x 140.4 um) | d197e69, r08 |
-| Top logic utilization | 55% | 51.7% of a 42.2 um spine | 5e7621a, r08 |
-| Die | about 2.2:1, fixed at RTL freeze | 622.2 x 290.5 um (2.14:1), not frozen | 5e7621a, r08 |
-| South pin fit | about 1,050 pins on the spine's south edge | 1,048 pins on 1,279 slots of M3, M5, M7 | 5e7621a, r08 |
+| Top logic utilization | 55% | 30.3% of a 72.0 um spine, widened for routing (51.7% of 42.2 um overflowed by 185,647 at global route) | this commit, r09 |
+| Die | about 2.2:1, fixed at RTL freeze | 652.0 x 290.5 um (2.24:1), not frozen | this commit, r09 |
+| South pin fit | about 1,050 pins on the spine's south edge | 1,048 pins on 2,200 slots of M3, M5, M7 | this commit, r09 |
 | SLVT share | at most 25% per level | 0% at both levels | d3d2a52, r03 and r04 |
 | Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`) | f9b7341, r02 |
 | Bench on RTL | every run passes | 12 of 12 | dc2a291 |
@@ -61,7 +64,8 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Scan shift through every chain | every chain | slice: 4 chains of 4,727 or 4,728 flops pass (r05 database); top: 3 chains of 4,010, 4,011 and 86 pass | 8442810, 95c371c (tests/scan) |
 | Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | 8442810 (doc/verification.rst) |
 | Slice after repair and full reroute | no negative slack | setup -36.6 ps, hold -22.0 ps (flow's report, not signed off) | 42d0374, r08 |
-| Top setup and hold, routed, both modes | no negative slack | top not routed yet | |
+| Top global route, 1.25 ns | within 5% | setup -56.4 ps, hold -53.3 ps, no overflow (72 um spine) | this commit, r09 |
+| Top setup and hold, routed, both modes | no negative slack | no routed top yet | |
 | Static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.55% VDD, 0.49% VSS (sign-off, fed over its M6 pins); top estimate only, see r04 | 42d0374 r08, r04 |
 | DRC, LVS | clean | slice: drc and lvs checks pass (87 of 435 windows drawn); top not routed | 42d0374, r08 |
 | 833 MHz ECO (B0) | within 4% of instances | not started | |
@@ -124,9 +128,11 @@ its inputs changes.
   margins are now 15 ps and 12 ps; no run has judged them yet.
 * Repair during global routing either ran for over 30 minutes (r06) or stopped
   the router (GRT-0228, r08); repair runs on the routed database instead.
-* The top has a clock tree against the r08 slice's views (r09); its global
-  route had not finished after an hour on three threads, and it has no
-  detailed route, GDS or sign-off run yet.
+* The top's spine is 72 um wide so that it routes (r09), which leaves the
+  spine's logic at 30.3% against the 55% target. Narrowing it again needs the
+  broadcasts to the slices (read data, quad bus, mode registers) to reach the
+  pin fields on more layers or in fewer bits.
+* The top has no detailed route, GDS or sign-off run yet.
 * The top's crossing entries pass on the placed top (7 of 7 items, run with
   the placed database in place of the final one); flat timing,
   `scripts/targets.py` on routed data and the static IR drop of both levels
