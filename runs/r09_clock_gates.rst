@@ -144,6 +144,27 @@ tree's M5 estimate. The clock guides moved up (M4 and M5 guide length from
 setting was taken out again. The routed slice of this run was routed with that
 trial setting.
 
+The slice was routed from these guides, 0 violations after seven iterations
+(31,270, 4,205, 2,759, 88, 12, 12, 0) in 76 minutes on six threads, and
+filled in a folder of its own without the repair stage. The flow's report
+against the extracted wires (SPEF read for each corner):
+
+========================================  ======================  ======================
+Figure, routed, before repair             r08                     r09
+========================================  ======================  ======================
+Setup WNS / TNS at SS                     -81.1 ps / -0.5 ns      -93.9 ps / -5.8 ns
+Hold WNS / TNS at FF                      -79.5 ps / -9.4 ns      -75.0 ps / -7.5 ns
+Slew misses (report's list, SS and FF)    76 at sign-off          169 in the report
+========================================  ======================  ======================
+
+The worst setup paths run from ``u_tags.state[3]_reg`` into the SRAMs' write
+data, through three BUFx5 that carry the tag sequencer's state across the
+bank field. The worst slews are clock gate enables that now reach several
+clones (``u_issue.u_pixel_gate``: 553.9 ps at the first clone's ENA). The
+gains of the tree did not survive routing: the leaf nets across the banks
+detour as at global route. The repair stage was not run on this database,
+and it had no sign-off run.
+
 Top global route
 ----------------
 

@@ -140,6 +140,16 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - \-
    * - r09
+     - 2579f38
+     - rop_slice
+     - detailed route and fill, before repair (flow report)
+     - -93.9
+     - -5,808.2
+     - -75.0
+     - \-
+     - 0 (router)
+     - \-
+   * - r09
      - b6b4df7
      - jasper_rop
      - clock tree against the r08 slice's views (flow report, estimates)
