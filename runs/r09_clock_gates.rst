@@ -206,3 +206,23 @@ arithmetic) and hold -53.3 ps against the global routes. The wide top's tree
 needed five BUFx12f at each slice's pin (top registers 682.3 ps, slices'
 registers 690.6 ps at SS) and 1,436 hold buffers, and read setup +8.6 ps,
 hold +7.3 ps and shift hold +7.9 ps.
+
+Top detailed route and GDS
+--------------------------
+
+The wide top was routed by ``flow/detail_route.tcl`` on six threads: 0
+violations after seven iterations (14,145, 2,299, 1,597, 34, 3, 3, 0) in 48
+minutes. The repair stage on the routed top was not run, for time:
+``5_3_repair.odb`` is a copy of ``5_2_route.odb``, and ``flow/final.tcl`` and
+the GDS merge with the r08 slice's GDS followed. The flow's report against the
+extracted wires::
+
+    worst slack max -108.6   (TNS -4.94 ns; u_l2_arb.u_evict_queue.read_pointer[0]_reg to l2_wr_data[170]_reg)
+    worst slack min -82.6    (TNS -1.47 ns)
+
+with 932 lines of violations in its report, among them the enables of the
+performance counters' clock gate clones, reached from the core reset
+synchronizer. These are the first routed database and GDS of the top. They
+were built in a worktree of commit 2579f38 with the r08 slice's views and GDS
+(``SLICE_VIEWS`` and ``SLICE_GDS``), since the slice's own build folder held
+the r09 slice by then.

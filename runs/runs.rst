@@ -169,6 +169,26 @@ hold is at FF. A dash means the stage was not reached.
      - none (42.2 um spine: 185,647 after three iterations)
      - \-
      - spine 30.3% placed
+   * - r09
+     - 2579f38
+     - jasper_rop
+     - detailed route and GDS, no repair (flow report)
+     - -108.6
+     - -4,938.6
+     - -82.6
+     - \-
+     - 0 (router)
+     - \-
+   * - r10
+     - 32e7108
+     - rop_slice
+     - make signoff from a clean checkout: repaired r08 slice, sign-off OPEN
+     - -36.6
+     - -553.0
+     - -22.0
+     - \-
+     - 0 (router), drc check passes
+     - 14,932
 
 Records
 -------
@@ -184,3 +204,4 @@ Records
    r07_slice_signoff
    r08_slice_outline
    r09_clock_gates
+   r10_make_signoff

@@ -14,21 +14,23 @@ is to reach 833 MHz by a timing ECO on the routed A0 database.
 the pointer array (lilac), hazard tracker (green) and input FIFO (light blue)
 in the 121 um left free by the pin edge on the right.
 
-**Status.** Both levels are synthesized and placed at 1.25 ns with scan. The
-routed slice of run r08 reads SIGNOFF FAIL with 24 checks passing: setup
--81.1 ps (26 endpoints), hold -79.5 ps, 76 slew and 70 clock slew misses;
-equivalence, crossings, mutants, port-register skew, IR drop, DRC and LVS
-pass. In run r09 the clock tree splits wide clock gates into clones near their
-registers and clocks each SRAM with the registers around it: after the tree
-the slice reads setup +12.1 ps and hold +5.3 ps (r08: +7.0 and -40.3 ps), but
-against the global routes still -79 ps and -78 ps, because clock leaf nets
-across the SRAM field detour to four times their span. The top's clock tree
-was built for the first time against the routed slice's views. Its first
+**Status.** `make signoff` ran from a clean checkout for the first time (run
+r10): it rebuilt the slice to GDS, reproducing the r08 slice exactly, and its
+sign-off reads SIGNOFF OPEN with 24 checks passing and three open on the
+pending list: setup -36.6 ps and hold -22.0 ps after repair, clock slew at TT
+(143.8 ps on 62 pins) and 22 slews on the scan enable tree; equivalence,
+crossings, mutants, port-register skew, IR drop, DRC and LVS pass. The same
+run stopped at the top, which it did not synthesize (fixed). In run r09 the
+clock tree splits wide clock gates into clones near their registers: after
+the tree the slice reads setup +12.1 ps and hold +5.3 ps (r08: +7.0 and
+-40.3 ps), but the gain is lost at routing, because clock leaf nets across the
+SRAM field detour. The top was routed for the first time (r09): its first
 global route overflowed by 185,647 where the broadcasts to the four slices
-turn into their pin fields; with the spine widened from 42.2 to 72 um it
-routes globally without overflow (setup -56.4 ps, hold -53.3 ps), at the cost
-of the top's 55% utilization target (30.3%). Nothing is
-signed off. The RTL is not frozen and the die outline is not fixed.
+turn into their pin fields, so the spine is now 72 um wide, which misses the
+top's 55% utilization target (30.3%). The routed top has 0 router violations
+and a GDS, and reads setup -108.6 ps and hold -82.6 ps in the flow's report,
+without the repair stage. Nothing is signed off. The RTL is not frozen and the
+die outline is not fixed.
 
 ## Targets
 
@@ -55,20 +57,23 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Slice after clock tree, 1.25 ns | no negative slack | setup +12.1 ps, hold +5.3 ps (func, FF), shift hold +10.1 ps, with 1,068 clock gates after cloning (r08: +7.0, -40.3, +11.4 ps) | b6b4df7, r09 |
 | Top after clock tree, 1.25 ns | no negative slack | setup +13.0 ps, hold +7.7 ps, shift hold +4.9 ps, against the r08 slice's views | b6b4df7, r09 |
 | Slice global route, 1.25 ns | within 5% | setup -79.4 ps, hold -77.5 ps (r09, gate clones); r08 -79.3 ps and -70.7 ps (-683.6 ps with a bank pair at each end) | b6b4df7 r09, d197e69 r08 |
-| Slice port-register skew | at most 62.5 ps | 43.6 ps at SS, 0 of 1,159 over (r07: 321 ps, 295 over) | 42d0374, r08 |
-| Slice clock slew at TT | at most 60 ps | 154.9 ps, 70 of 18,910 pins over | 42d0374, r08 |
+| Slice port-register skew | at most 62.5 ps | 46.0 ps at SS, 0 of 1,159 over (r07: 321 ps, 295 over) | 32e7108, r10 |
+| Slice clock slew at TT | at most 60 ps | 143.8 ps, 62 of 18,910 pins over (r09's 40 um leaf clusters not yet signed off) | 32e7108, r10 |
 | Slice detailed route | no violation | 0 router violations after 7 iterations (41 min, 10 threads) | d197e69, r08 |
-| Slice routed, sign-off, 1.25 ns | no negative slack | r08: setup -81.1 ps at SS (26 endpoints), hold -79.5 ps at FF (723), before repair; r07: -1297.5 ps and -358.7 ps | 42d0374 r08, 32fde2b r07 |
-| Slice sign-off verdict | SIGNOFF PASS | FAIL: 24 checks pass, slack, electrical, clocks (clock slew) and structure fail; structure passes since | 42d0374, r08 |
+| Slice routed, sign-off, 1.25 ns (r10: after repair) | no negative slack | r10: setup -36.6 ps at SS (56 endpoints), hold -22.0 ps at FF (281), from a clean checkout | 32e7108, r10 |
+| Slice routed, sign-off, 1.25 ns, before repair | no negative slack | r08: setup -81.1 ps at SS (26 endpoints), hold -79.5 ps at FF (723), before repair; r07: -1297.5 ps and -358.7 ps | 42d0374 r08, 32fde2b r07 |
+| Slice sign-off verdict | SIGNOFF PASS | OPEN: 24 checks pass; slack, clocks (clock slew 143.8 ps at TT) and electrical (22 slews, 2 port buffers) open | 32e7108, r10 |
+| Slice sign-off verdict, earlier | SIGNOFF PASS | FAIL: 24 checks pass, slack, electrical, clocks (clock slew) and structure fail; structure passes since | 42d0374, r08 |
 | Slice mutants | 85% and 70% caught | 27 of 30 (90%) and 16 of 20 (80%); was 23 of 30 in r07 | 42d0374, r08 |
 | Scan shift through every chain | every chain | slice: 4 chains of 4,727 or 4,728 flops pass (r05 database); top: 3 chains of 4,010, 4,011 and 86 pass | 8442810, 95c371c (tests/scan) |
 | Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | 8442810 (doc/verification.rst) |
 | Slice routed, flow report, before repair | no negative slack | r09: setup -93.9 ps, hold -75.0 ps (r08: -81.1 ps, -79.5 ps); 0 router violations | 2579f38, r09 |
-| Slice after repair and full reroute | no negative slack | setup -36.6 ps, hold -22.0 ps (flow's report, not signed off) | 42d0374, r08 |
+| Slice after repair and full reroute | no negative slack | setup -36.6 ps, hold -22.0 ps (flow's report, equal to sign-off in r10) | 32e7108, r10 |
 | Top global route, 1.25 ns | within 5% | setup -56.4 ps, hold -53.3 ps, no overflow (72 um spine) | this commit, r09 |
-| Top setup and hold, routed, both modes | no negative slack | no routed top yet | |
-| Static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.55% VDD, 0.49% VSS (sign-off, fed over its M6 pins); top estimate only, see r04 | 42d0374 r08, r04 |
-| DRC, LVS | clean | slice: drc and lvs checks pass (87 of 435 windows drawn); top not routed | 42d0374, r08 |
+| Top setup and hold, routed, both modes | no negative slack | flow report: setup -108.6 ps, hold -82.6 ps (routed, no repair, against the r08 slice's views); no sign-off run yet | 2579f38, r09 |
+| Top detailed route | no violation | 0 router violations after 7 iterations (48 min, 6 threads), GDS written | 2579f38, r09 |
+| Static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.60% VDD, 0.50% VSS (sign-off, fed over its M6 pins); top estimate only, see r04 | 32e7108 r10, r04 |
+| DRC, LVS | clean | slice: drc and lvs checks pass (87 of 435 windows drawn, LVS 0 shorts, 0 opens); top: GDS written, not yet checked | 32e7108 r10, 2579f38 r09 |
 | 833 MHz ECO (B0) | within 4% of instances | not started | |
 
 ## Layout of the repository
@@ -133,12 +138,19 @@ its inputs changes.
   spine's logic at 30.3% against the 55% target. Narrowing it again needs the
   broadcasts to the slices (read data, quad bus, mode registers) to reach the
   pin fields on more layers or in fewer bits.
-* The top has no detailed route, GDS or sign-off run yet.
+* The top is routed and has a GDS (r09), built against the r08 slice's views
+  and GDS, without the repair stage on the routed database, and has had no
+  sign-off run yet. Setup misses by 108.6 ps and hold by 82.6 ps in the flow's
+  report.
+* `make signoff` (run r10) stopped at the top's build, since it did not
+  synthesize the top; it now does, and has not run again. With the spine at
+  72 um the top's flow is expected to route, but the repair stage's full
+  reroute of the top has not been tried.
 * The top's crossing entries pass on the placed top (7 of 7 items, run with
   the placed database in place of the final one); flat timing,
   `scripts/targets.py` on routed data and the static IR drop of both levels
-  are not done. `make signoff` is written and
-  has not been run end to end.
+  are not done. `make signoff` has run once from a
+  clean checkout (r10, above).
 * The slice's power grid is the platform's M1-M2-M5-M6 recipe, not a grid of
   the project's own.
 * The slice is 2.7 times and the top 1.9 times the planned cell count, mostly
