@@ -226,3 +226,8 @@ synchronizer. These are the first routed database and GDS of the top. They
 were built in a worktree of commit 2579f38 with the r08 slice's views and GDS
 (``SLICE_VIEWS`` and ``SLICE_GDS``), since the slice's own build folder held
 the r09 slice by then.
+
+``tests/scan/run.sh`` on the routed top: 8,107 of 8,107 scan flops on three
+chains (4,010, 4,011 and 86 flops), SCAN SHIFT PASS in 376 s. The top's
+sign-off run found 24 unread reserved quad bits (447:424) that its
+configuration did not yet list; they are listed now, as in the slice's.

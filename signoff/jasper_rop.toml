@@ -66,6 +66,11 @@ module = "slice_tags"
 text = ["if (fill_ready_q) begin"]
 reason = "fill_req_ready is req_ready_q of rop_l2_arb, which is low only while this slice's own request sits in req_valid_q or pending. The arbiter clears pending when it starts the fill, and the first beat follows the tile-status lookup, so ready is high again before the slice leaves FILL and reaches REQUEST once more. After a core reset the slice leaves reset two cycles after the arbiter (slice_stage and reset_q), and a quad needs more cycles than that to miss. fill_ready_q is high in every REQUEST cycle."
 
+[[allow]]
+what = "unread_input"
+names = ["quad_data[424]", "quad_data[425]", "quad_data[426]", "quad_data[427]", "quad_data[428]", "quad_data[429]", "quad_data[430]", "quad_data[431]", "quad_data[432]", "quad_data[433]", "quad_data[434]", "quad_data[435]", "quad_data[436]", "quad_data[437]", "quad_data[438]", "quad_data[439]", "quad_data[440]", "quad_data[441]", "quad_data[442]", "quad_data[443]", "quad_data[444]", "quad_data[445]", "quad_data[446]", "quad_data[447]"]
+reason = "Bits 447:424 of a quad are reserved, must be zero and are ignored (interface specification, section Quad input); the distributor's input register keeps bits 423:0 only."
+
 # Register port between clk_reg and clk_core: a four-phase handshake
 [[crossing]]
 scheme = "synchroniser"

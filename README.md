@@ -65,7 +65,7 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Slice sign-off verdict | SIGNOFF PASS | OPEN: 24 checks pass; slack, clocks (clock slew 143.8 ps at TT) and electrical (22 slews, 2 port buffers) open | 32e7108, r10 |
 | Slice sign-off verdict, earlier | SIGNOFF PASS | FAIL: 24 checks pass, slack, electrical, clocks (clock slew) and structure fail; structure passes since | 42d0374, r08 |
 | Slice mutants | 85% and 70% caught | 27 of 30 (90%) and 16 of 20 (80%); was 23 of 30 in r07 | 42d0374, r08 |
-| Scan shift through every chain | every chain | slice: 4 chains of 4,727 or 4,728 flops pass (r05 database); top: 3 chains of 4,010, 4,011 and 86 pass | 8442810, 95c371c (tests/scan) |
+| Scan shift through every chain | every chain | slice: 4 chains of 4,727 or 4,728 flops pass (r05 database); top: 3 chains of 4,010, 4,011 and 86 pass on the routed top (r09) | 8442810, 2579f38 r09 (tests/scan) |
 | Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | 8442810 (doc/verification.rst) |
 | Slice routed, flow report, before repair | no negative slack | r09: setup -93.9 ps, hold -75.0 ps (r08: -81.1 ps, -79.5 ps); 0 router violations | 2579f38, r09 |
 | Slice after repair and full reroute | no negative slack | setup -36.6 ps, hold -22.0 ps (flow's report, equal to sign-off in r10) | 32e7108, r10 |
