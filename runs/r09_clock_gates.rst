@@ -231,3 +231,21 @@ the r09 slice by then.
 chains (4,010, 4,011 and 86 flops), SCAN SHIFT PASS in 376 s. The top's
 sign-off run found 24 unread reserved quad bits (447:424) that its
 configuration did not yet list; they are listed now, as in the slice's.
+
+Flat timing of the routed top with the r08 slice (``scripts/flat_timing.tcl``
+in sta, both netlists, the slice's SPEF read for each of the four copies),
+func mode:
+
+======  ==================  ===================  ======================
+Corner  Setup WNS           Hold WNS             Unannotated drivers
+======  ==================  ===================  ======================
+SS      -108.6 ps           -120.6 ps            49
+FF      +242.6 ps           -104.5 ps (TNS       49
+                            -74.4 ns)
+======  ==================  ===================  ======================
+
+The script reports FLAT TIMING FAIL on both, for the slack and for the 49
+drivers that no SPEF annotates, which are not yet traced. It was first run
+with the top's SPEF missing and failed on that. The worst hold paths at FF run
+from the ``l2_wr_data`` port registers to their ports. The shift mode was not
+run.
