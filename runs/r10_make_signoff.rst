@@ -59,5 +59,21 @@ The top's build stopped in its third second::
 
 ``scripts/signoff_all.sh`` built the top without synthesizing it first. It
 now runs ``make synth-top final-top`` (commit 57f9be5). The top's sign-off run
-and the checks that read a routed top (scan of the top, flat timing, targets)
-had no database to read; their verdicts follow below.
+then read only what needs no layout::
+
+    SIGNOFF FAIL jasper_rop (not signed off): 6 passed; failed: gatesim, size, equiv, rtl, structure, ...
+
+design, bench (16 of 16), coverage, mutants, goals and the reset fault passed;
+every check that reads the top's netlist or database failed on the missing
+file (``files.odb: there is no file build/jasper_rop/6_final.odb``). The
+four-state reset simulation passed (442 s), and the scan shift of the
+rebuilt slice passed every chain (2,060 s). The checks that read a routed top
+failed on the missing database: the top's scan, flat timing in both modes at
+SS and FF, and ``scripts/targets.py``, which crashed in ``read_db``. The
+run's last line::
+
+    signoff: 4 passed, 8 failed: build_top signoff_top scan_top flat_func_ss flat_func_ff flat_shift_ss flat_shift_ff targets
+
+Its summary of the levels printed the slice's exit status and nothing for the
+top, since it read the wrong log's last line; it now prints each level's
+verdict line.

@@ -67,8 +67,8 @@ for mode in func shift; do
 done
 step targets openroad -python -exit scripts/targets.py
 
-for level in rop_slice jasper_rop; do
-  echo "signoff: $level: $(tail -1 build/signoff_all/signoff_${level#*_}.log 2>/dev/null)"
+for entry in rop_slice:slice jasper_rop:top; do
+  echo "signoff: ${entry%:*}: $(grep '^SIGNOFF' build/signoff_all/signoff_${entry#*:}.log 2>/dev/null | tail -1)"
 done
 echo "signoff: $passed passed, $failed failed${failures:+: ${failures[*]}}"
 [ "$failed" -eq 0 ]

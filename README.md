@@ -71,6 +71,7 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Slice after repair and full reroute | no negative slack | setup -36.6 ps, hold -22.0 ps (flow's report, equal to sign-off in r10) | 32e7108, r10 |
 | Top global route, 1.25 ns | within 5% | setup -56.4 ps, hold -53.3 ps, no overflow (72 um spine) | this commit, r09 |
 | Top setup and hold, routed, both modes | no negative slack | flow report: setup -108.6 ps, hold -82.6 ps (routed, no repair, against the r08 slice's views); no sign-off run yet | 2579f38, r09 |
+| Top sign-off verdict | SIGNOFF PASS | FAIL: slack, electrical (924 slews, 15 unbuffered ports), clocks (clock slew 85.5 ps at TT), rtl (52 u_tile_status registers differ from the RTL) and structure (reserved quad bits, listed since) fail; equiv, crossings, gatesim, bench, coverage, IR, LVS, routing, placement, grid and power pass (routed r09 top, r08 slice) | 2579f38, r09 |
 | Top detailed route | no violation | 0 router violations after 7 iterations (48 min, 6 threads), GDS written | 2579f38, r09 |
 | Static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.60% VDD, 0.50% VSS (sign-off, fed over its M6 pins); top estimate only, see r04 | 32e7108 r10, r04 |
 | DRC, LVS | clean | slice: drc and lvs checks pass (87 of 435 windows drawn, LVS 0 shorts, 0 opens); top: GDS written, not yet checked | 32e7108 r10, 2579f38 r09 |
@@ -139,9 +140,11 @@ its inputs changes.
   broadcasts to the slices (read data, quad bus, mode registers) to reach the
   pin fields on more layers or in fewer bits.
 * The top is routed and has a GDS (r09), built against the r08 slice's views
-  and GDS, without the repair stage on the routed database, and has had no
-  sign-off run yet. Setup misses by 108.6 ps and hold by 82.6 ps in the flow's
-  report.
+  and GDS, without the repair stage on the routed database. Its first sign-off
+  run fails on slack (setup -108.6 ps, hold -82.6 ps), slews, clock slew and
+  15 unbuffered ports, and the rtl check finds 52 registers of the tile-status
+  cache whose next state differs from the RTL while equivalence with the
+  synthesized netlist passes; that difference is not yet traced.
 * `make signoff` (run r10) stopped at the top's build, since it did not
   synthesize the top; it now does, and has not run again. With the spine at
   72 um the top's flow is expected to route, but the repair stage's full
