@@ -249,3 +249,40 @@ drivers that no SPEF annotates, which are not yet traced. It was first run
 with the top's SPEF missing and failed on that. The worst hold paths at FF run
 from the ``l2_wr_data`` port registers to their ports. The shift mode was not
 run.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/jasper_rop.toml -D slice=build/slice_r08 -j 5
+--record`` in the worktree of the routed top. When this record was written,
+after 95 minutes, drc and mutants were still running:
+
+=============  ========  ======================================================
+Check          Result    What it read
+=============  ========  ======================================================
+slack          fail      setup -108.6 ps at SS (147 endpoints, TNS -4.94 ns);
+                         hold -82.6 ps at SS (59), -49.3 ps at TT (34), -36.9
+                         ps at FF (99), evict queue scan inputs; both modes
+electrical     fail      924 slew misses at SS, 7 at TT (worst 540 ps);
+                         15 ports meet logic with no buffer, among them
+                         ``rst_core_n``, ``rst_reg_n`` and slices' scan outputs
+clocks         fail      clock slew at TT 85.5 ps, 79 of 8,107 pins over 60 ps
+rtl            fail      52 of 8,110 registers differ from the RTL, all in
+                         ``u_tile_status``; 18 more undecided in the
+                         distributor's slice-select products
+structure      fail      reserved quad bits 447:424 unread (listed since)
+equiv          pass      against the synthesized top netlist
+crossings      pass      7 of 7
+ir             pass      1.21% on VDD, 1.05% on VSS over the 60 M9 pin shapes
+                         (limit 2.0% for the top)
+lvs, gatesim,  pass
+routing,
+placement,
+grid, power,
+bench,
+coverage
+=============  ========  ======================================================
+
+Since equivalence with the synthesized netlist passes, the 52 tile-status
+registers that the rtl check finds differ between the RTL and its synthesis;
+the cause is not yet traced.

@@ -71,10 +71,10 @@ run it comes from (runs are described in `runs/runs.rst`).
 | Slice after repair and full reroute | no negative slack | setup -36.6 ps, hold -22.0 ps (flow's report, equal to sign-off in r10) | 32e7108, r10 |
 | Top global route, 1.25 ns | within 5% | setup -56.4 ps, hold -53.3 ps, no overflow (72 um spine) | this commit, r09 |
 | Top setup and hold, routed, both modes | no negative slack | flow report: setup -108.6 ps, hold -82.6 ps (routed, no repair, against the r08 slice's views); no sign-off run yet | 2579f38, r09 |
-| Top sign-off verdict | SIGNOFF PASS | FAIL: slack, electrical (924 slews, 15 unbuffered ports), clocks (clock slew 85.5 ps at TT), rtl (52 u_tile_status registers differ from the RTL) and structure (reserved quad bits, listed since) fail; equiv, crossings, gatesim, bench, coverage, IR, LVS, routing, placement, grid and power pass (routed r09 top, r08 slice) | 2579f38, r09 |
+| Top sign-off verdict | SIGNOFF PASS | FAIL: slack, electrical (924 slews, 15 unbuffered ports), clocks (clock slew 85.5 ps at TT), rtl (52 u_tile_status registers differ from the RTL) and structure (reserved quad bits, listed since) fail; equiv, crossings, gatesim, bench, coverage, IR, LVS, routing, placement, grid and power pass; drc and mutants not finished (routed r09 top, r08 slice) | 2579f38, r09 |
 | Top detailed route | no violation | 0 router violations after 7 iterations (48 min, 6 threads), GDS written | 2579f38, r09 |
-| Static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.60% VDD, 0.50% VSS (sign-off, fed over its M6 pins); top estimate only, see r04 | 32e7108 r10, r04 |
-| DRC, LVS | clean | slice: drc and lvs checks pass (87 of 435 windows drawn, LVS 0 shorts, 0 opens); top: GDS written, not yet checked | 32e7108 r10, 2579f38 r09 |
+| Static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.60% VDD, 0.50% VSS (sign-off, fed over its M6 pins); top 1.21% VDD, 1.05% VSS (sign-off, over its M9 pins); 1.81% summed | 32e7108 r10, 2579f38 r09 |
+| DRC, LVS | clean | slice: drc and lvs checks pass (87 of 435 windows drawn, LVS 0 shorts, 0 opens); top: lvs passes, drc not finished in r09 | 32e7108 r10, 2579f38 r09 |
 | 833 MHz ECO (B0) | within 4% of instances | not started | |
 
 ## Layout of the repository
