@@ -259,10 +259,15 @@ stages of over 200 ps, and the report after global placement is dominated by
 it. After the chains are stitched, ``scripts/scan_enable.py`` takes those
 buffers out and builds a tree by location instead: clusters of at most 16
 loads under a BUFx4, then clusters of at most 10 under a BUFx12f, up to a
-BUFx12f at the pin, five levels in all. Each input port that feeds anything
-but flip-flops and buffers then gets a BUFx4 at its pin, so that the port
-drives one known load (seven ports of the slice, among them ``quad_valid``
-and ``fill_rsp_valid``, which reach clock gate enables). ``repair_design`` and
+BUFx12f at the pin, five levels in all. Every switching port then gets a
+BUFx4 at its pin, unless only buffers or inverters load it (an input) or a buffer
+or inverter already drives it (an output), so that each port drives or sees
+one known cell. The clock ports are left to the tree and ``scan_en`` and
+``test_mode`` to their own trees. The first version buffered only inputs
+that fed logic, and the top's sign-off (run r09) then found 15 ports without
+a buffer: both resets, which feed a synchronizer's first stage directly, and
+the slices' scan outputs, which the top passes straight to its pins.
+``repair_design`` and
 ``repair_timing -setup`` then run before detailed placement. Hold is not repaired here, since
 the clocks are still ideal.
 

@@ -85,47 +85,63 @@ proc read_routed_parasitics {corners spef} {
   }
 }
 
-# Buffer each input port that feeds anything but registers and buffers, so
-# that the port drives one known load. Clock ports are left to the tree.
-proc buffer_logic_ports {buffer_cell} {
+# Put a buffer between every switching port and the logic behind it, so that
+# each port drives or sees one known cell. Clock ports are left to the tree,
+# and the static test ports to their own buffer trees.
+proc buffer_ports_all {buffer_cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
-  set clock_ports {}
+  set skipped {scan_en test_mode}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
+      lappend skipped [get_full_name $source]
     }
   }
   set count 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    set direction [$bterm getIoType]
+    if {$net eq "NULL" || [$bterm getName] in $skipped || $direction ni {INPUT OUTPUT}} {
       continue
     }
-    set loads [$net getITerms]
-    set logic 0
-    foreach iterm $loads {
-      if {![regexp {^(DFF|SDF|BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set logic 1
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+
+    # Inputs need every load to be a buffer, outputs a buffer as driver
+    set buffered 1
+    foreach iterm $iterms {
+      if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
       }
     }
-    if {!$logic} {
+    if {$buffered} {
       continue
     }
+
+    # Move every other pin to a new net behind the buffer
     set name [regsub -all {[][]} [$bterm getName] _]
     set buffer [odb::dbInst_create $block $master port_buffer_$name]
-    set buffered [odb::dbNet_create $block ${name}_buffered]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    foreach iterm $loads {
+    set inner [odb::dbNet_create $block ${name}_port]
+    foreach iterm $iterms {
       $iterm disconnect
-      $iterm connect $buffered
+      $iterm connect $inner
+    }
+    if {$direction eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
     set box [$bterm getBBox]
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
-    puts "buffered input port [$bterm getName]"
     incr count
   }
-  puts "buffered $count input ports that feed logic"
+  puts "buffered $count ports"
 }

@@ -10,8 +10,8 @@ check_constraints
 set_parasitics
 estimate_parasitics -placement
 
-# Buffer the input ports that feed logic
-buffer_logic_ports BUFx4_ASAP7_75t_[lindex [split $::env(TAP_CELL) _] end]
+# Buffer every switching port
+buffer_ports_all BUFx4_ASAP7_75t_[lindex [split $::env(TAP_CELL) _] end]
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout, then setup at the slow corner

@@ -27,8 +27,8 @@ proc report_stage {name} {
   }
 }
 
-# Buffer the input ports that feed logic
-buffer_logic_ports BUFx4_ASAP7_75t_[lindex [split $::env(TAP_CELL) _] end]
+# Buffer every switching port
+buffer_ports_all BUFx4_ASAP7_75t_[lindex [split $::env(TAP_CELL) _] end]
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout, then setup at the slow corner, capped in passes.

@@ -101,7 +101,6 @@ module jasper_rop (
   logic          status_op_done;
   logic [1:0]    status_op_result;
   logic          status_cmd_valid;
-  logic [1:0]    status_cmd_kind;
   logic          status_cmd_done;
   logic          status_read_request;
   logic [32:0]   status_read_address;
@@ -225,7 +224,7 @@ module jasper_rop (
     .op_done           (status_op_done),
     .op_result         (status_op_result),
     .command_valid     (status_cmd_valid),
-    .command_kind      (status_cmd_kind),
+    .command_kind      (cmd_kind),
     .command_done      (status_cmd_done),
     .read_request      (status_read_request),
     .read_address      (status_read_address),
@@ -267,7 +266,6 @@ module jasper_rop (
     .cmd_valid         (cmd_valid),
     .cmd_kind          (cmd_kind),
     .status_cmd_valid  (status_cmd_valid),
-    .status_cmd_kind   (status_cmd_kind),
     .status_cmd_done   (status_cmd_done),
     .cfg_blend         (cfg_blend),
     .cfg_depth         (cfg_depth),

@@ -29,7 +29,6 @@ module rop_regs (
   output logic [1:0]   cmd_kind,
 
   output logic         status_cmd_valid,
-  output logic [1:0]   status_cmd_kind,
   input  logic         status_cmd_done,
 
   output logic [12:0]  cfg_blend,
@@ -189,7 +188,6 @@ module rop_regs (
   logic        cmd_valid_q;
   logic [1:0]  cmd_kind_q;
   logic        status_cmd_valid_q;
-  logic [1:0]  status_cmd_kind_q;
 
   logic [12:0] blend_q;
   logic [24:0] depth_q;
@@ -269,7 +267,6 @@ module rop_regs (
       cmd_valid_q <= 1'b0;
       cmd_kind_q <= 2'd0;
       status_cmd_valid_q <= 1'b0;
-      status_cmd_kind_q <= 2'd0;
     end
     else begin
       busy_q <= (core_state != CORE_IDLE) | request_sync | ack_core_q;
@@ -296,17 +293,14 @@ module rop_regs (
             if (flush_first || (is_command && (command_value == 32'd1))) begin
               core_state <= CORE_SLICE_CMD;
               cmd_kind_q <= 2'd2;
-              status_cmd_kind_q <= 2'd0;
             end
             else if (is_command && (command_value == 32'd2)) begin
               core_state <= CORE_SLICE_CMD;
               cmd_kind_q <= 2'd0;
-              status_cmd_kind_q <= 2'd1;
             end
             else if (is_command && (command_value == 32'd3)) begin
               core_state <= CORE_SLICE_CMD;
               cmd_kind_q <= 2'd1;
-              status_cmd_kind_q <= 2'd2;
             end
             else begin
               core_state <= CORE_WRITE;
@@ -358,7 +352,6 @@ module rop_regs (
   assign cmd_valid = cmd_valid_q;
   assign cmd_kind = cmd_kind_q;
   assign status_cmd_valid = status_cmd_valid_q;
-  assign status_cmd_kind = status_cmd_kind_q;
 
   // Write the mode registers, one clock gate each
   logic [11:0] mode_write;

@@ -130,17 +130,17 @@ module rop_tile_status (
       case (state)
         STATE_IDLE: begin
           if (command_valid) begin
-            if (command_kind == 2'd0) begin
+            if (command_kind == 2'd2) begin
               state <= STATE_FLUSH;
               flush_index <= 5'd0;
             end
             else begin
               state <= STATE_CLEAR;
               clear_wait <= 2'd0;
-              bank_q <= command_kind[1];
+              bank_q <= command_kind[0];
               clear_line <= 9'd0;
               clear_beat <= 2'd0;
-              if (command_kind[1]) begin
+              if (command_kind[0]) begin
                 valid_q[31:16] <= 16'd0;
               end
               else begin
