@@ -85,6 +85,34 @@ proc read_routed_parasitics {corners spef} {
   }
 }
 
+# Remove buffers and inverters whose output reaches nothing, which repair
+# leaves behind now and then, until none is left
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "removed $removed buffers that drive nothing"
+}
+
 # Put a buffer between every switching port and the logic behind it, so that
 # each port drives or sees one known cell. Clock ports are left to the tree,
 # and the static test ports to their own buffer trees.

@@ -17,6 +17,7 @@ estimate_parasitics -placement
 # Slew, capacitance and fanout, then setup at the slow corner
 repair_design
 repair_timing -setup -skip_last_gasp
+remove_unloaded_buffers
 save 3_4_repaired
 
 # Legalize and hold every cell, tap and macro to the rows

@@ -43,6 +43,7 @@ puts "repair_design took [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 repair_timing -setup -skip_last_gasp -max_passes $setup_repair_passes
 puts "repair_timing took [expr {[clock seconds] - $start}] s"
+remove_unloaded_buffers
 save 3_3_repaired
 
 # Legalize every cell to the spine's rows

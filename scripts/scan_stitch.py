@@ -40,6 +40,23 @@ def order_chain(flops, count):
     return chains
 
 
+def remove_tie(net):
+    """Remove a net that only a tie cell drives, through any buffers that synthesis put after it."""
+    if net.getBTerms() or not all(term.isOutputSignal() for term in net.getITerms()):
+        return
+    for term in list(net.getITerms()):
+        driver = term.getInst()
+        name = driver.getMaster().getName()
+        if name.startswith("TIE"):
+            odb.dbInst.destroy(driver)
+        elif name.startswith("BUF"):
+            source = driver.findITerm("A").getNet()
+            odb.dbInst.destroy(driver)
+            if source is not None:
+                remove_tie(source)
+    odb.dbNet.destroy(net)
+
+
 def find_port(block, name):
     bterm = block.findBTerm(name)
     if bterm is None:
@@ -124,12 +141,8 @@ def main():
             out_port = find_port(block, scan_out)
             old = out_port.getNet()
             out_port.disconnect()
-            if old is not None and not old.getBTerms() and all(term.isOutputSignal() for term in old.getITerms()):
-                for term in list(old.getITerms()):
-                    driver = term.getInst()
-                    if driver.getMaster().getName().startswith("TIE"):
-                        odb.dbInst.destroy(driver)
-                odb.dbNet.destroy(old)
+            if old is not None:
+                remove_tie(old)
             tag = re.sub(r"\W", "_", scan_out).strip("_")
             net = odb.dbNet.create(block, f"{tag}_chain")
             out_port.connect(net)
