@@ -58,7 +58,11 @@ proc check_constraints {} {
 # Wire parasitics for estimates before routing
 proc set_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_routing_layer-$::max_routing_layer
+  set clock_layer $::min_routing_layer
+  if {[info exists ::clock_min_routing_layer]} {
+    set clock_layer $::clock_min_routing_layer
+  }
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $clock_layer-$::max_routing_layer
 }
 
 # Write a database and say so

@@ -43,6 +43,11 @@ set clock_gate_sinks 40
 set cts_cluster_size 20
 set cts_cluster_diameter 60
 
+# Clock wires from M4 up, as the tree is estimated on M5. On M2 and M3 the
+# spine's long register tree came out 110 ps later than the gated trees at
+# global route (runs/r11).
+set clock_min_routing_layer M4
+
 # Repair margins in ps
 set setup_margin 10
 set hold_margin 10

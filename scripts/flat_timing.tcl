@@ -47,13 +47,33 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_propagated_clock [all_clocks]
 
-# Count the drivers that no SPEF annotates
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# Count the drivers that no SPEF annotates. An input port that reaches no
+# pin (the reserved quad bits) has no wire to annotate and is listed apart.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   puts "FLAT TIMING FAIL: cannot read the parasitic annotation report"
   puts $annotation
   exit 1
 }
+set unannotated {}
+set unused_ports {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set net [get_nets -quiet $name]
+  if {[llength [get_ports -quiet $name]] && ([llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] == 0)} {
+    lappend unused_ports $name
+  } else {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated] + [llength $unused_ports] != $listed} {
+  puts "FLAT TIMING FAIL: $listed unannotated drivers reported, [expr {[llength $unannotated] + [llength $unused_ports]}] read"
+  exit 1
+}
+puts "flat timing: [llength $unused_ports] input ports reach no pin, [llength $unannotated] drivers without parasitics"
 
 # Setup is judged at SS and hold at FF
 set setup [worst_slack -max]
@@ -63,7 +83,8 @@ set out [open $report w]
 puts $out "flat timing, mode $mode, corner $corner"
 puts $out [format "setup WNS %.1f ps, TNS %.1f ps" $setup [total_negative_slack -max]]
 puts $out [format "hold WNS %.1f ps, TNS %.1f ps" $hold [total_negative_slack -min]]
-puts $out "unannotated drivers: $unannotated"
+puts $out "unannotated drivers: [llength $unannotated] [lrange $unannotated 0 19]"
+puts $out "input ports that reach no pin: [llength $unused_ports]"
 with_output_to_variable paths {
   report_checks -path_delay max -group_path_count 5 -digits 1
   report_checks -path_delay min -group_path_count 5 -digits 1
@@ -72,8 +93,8 @@ puts $out $paths
 close $out
 
 set failures {}
-if {$unannotated > 0} {
-  lappend failures "$unannotated drivers without parasitics"
+if {[llength $unannotated] > 0} {
+  lappend failures "[llength $unannotated] drivers without parasitics"
 }
 if {$corner eq "ss" && $setup < 0} {
   lappend failures [format "setup WNS %.1f ps" $setup]
