@@ -2,25 +2,27 @@
 # Full build to GDS and sign-off of every level
 set -uo pipefail
 cd "$(dirname "$0")/.."
-cores=${SIGNOFF_CORES:-8}
-passed=0
-failed=0
-failures=()
-mkdir -p build/signoff_all
+cores=${SIGNOFF_CORES:-14}
+status_dir=build/signoff_all
+rm -rf "$status_dir"
+mkdir -p "$status_dir"
 
-# Run one step and count its verdict
+# Split the cores while the top builds beside the slice's checks
+side_cores=4
+main_cores=$((cores > side_cores + 2 ? cores - side_cores : 2))
+
+# Run one step and write its verdict, so that steps can run side by side
 step() {
   local name=$1
   shift
-  local log=build/signoff_all/$name.log
+  local log=$status_dir/$name.log
   echo "signoff: $name: $*"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "$status_dir/$name.status"
     echo "signoff: $name: PASS ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail > "$status_dir/$name.status"
     echo "signoff: $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
     tail -15 "$log"
   fi
@@ -30,7 +32,7 @@ step() {
 signoff_level() {
   local config=$1
   shift
-  signoff run "$config" -j "$cores" --record "$@"
+  signoff run "$config" --record "$@"
   local status=$?
   echo "signoff: $config: exit $status"
   return $status
@@ -48,17 +50,19 @@ flat() {
     sta -no_init -no_splash -exit scripts/flat_timing.tcl
 }
 
-# Build every level to GDS
-step build_slice make final-slice views-slice THREADS=$cores
-step build_top make synth-top final-top TOP_THREADS=$cores
+# Four-state reset simulation beside the slice build
+step reset_xcheck tests/reset/run.sh &
+step build_slice make final-slice views-slice THREADS=$((cores - 1))
+wait
 
-# Sign-off of each level, recorded
-step signoff_slice signoff_level signoff/rop_slice.toml
-step signoff_top signoff_level signoff/jasper_rop.toml
-
-# The project's own checks
-step reset_xcheck tests/reset/run.sh
+# Top build beside the slice's sign-off and scan
+step build_top make synth-top final-top TOP_THREADS=$main_cores &
+step signoff_slice signoff_level signoff/rop_slice.toml -j $side_cores
 step scan_slice tests/scan/run.sh build/rop_slice/6_final.odb
+wait
+
+# Top sign-off beside the project's own checks of the whole hierarchy
+step signoff_top signoff_level signoff/jasper_rop.toml -j $main_cores &
 step scan_top tests/scan/run.sh build/jasper_rop/6_final.odb
 for mode in func shift; do
   for corner in ss ff; do
@@ -66,9 +70,14 @@ for mode in func shift; do
   done
 done
 step targets openroad -python -exit scripts/targets.py
+wait
 
+# Summary of every step and level
 for entry in rop_slice:slice jasper_rop:top; do
-  echo "signoff: ${entry%:*}: $(grep '^SIGNOFF' build/signoff_all/signoff_${entry#*:}.log 2>/dev/null | tail -1)"
+  echo "signoff: ${entry%:*}: $(grep '^SIGNOFF' $status_dir/signoff_${entry#*:}.log 2>/dev/null | tail -1)"
 done
-echo "signoff: $passed passed, $failed failed${failures:+: ${failures[*]}}"
-[ "$failed" -eq 0 ]
+passed=$(grep -l '^pass$' $status_dir/*.status | wc -l)
+failures=$(grep -l '^fail$' $status_dir/*.status | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
+failed=$(grep -l '^fail$' $status_dir/*.status | wc -l)
+echo "signoff: $passed passed, $failed failed${failures:+: $failures}"
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
