@@ -326,7 +326,13 @@ Routing
 
 ``flow/global_route.tcl`` routes with a quarter of each layer's tracks kept
 back (layer adjustment 0.25), from M2 to M6 in the slice and M2 to M7 at the
-top. It does not repair: on the slice one pass of setup repair against the
+top. The top's clock nets take M4 to M7 only. Routed from M2 up, most of
+their wire went onto M2 and M3, which are twice as resistive as the M5 that
+the tree was estimated on, and the spine's long register tree came out
+152 ps later than the gated trees beside it; from M4 up the difference was
+119 ps and hold at global route went from -82.8 to -29.0 ps (run r11). The
+slice keeps M2 up for its clocks, where a trial with M4 up moved the wire but
+not the skew (run r09). Global route does not repair: on the slice one pass of setup repair against the
 global routes ran for over 30 minutes without finishing (run r06), and with
 incremental routing during repair the router stopped on GRT-0228 (run r08).
 The routed level gets its own repair stage instead. The kit has no antenna

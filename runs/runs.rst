@@ -189,6 +189,16 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - 0 (router), drc check passes
      - 14,932
+   * - r11
+     - db566fb
+     - jasper_rop
+     - detailed route and repair against the r10 slice (flow log; the reroute after repair was cut off)
+     - -93.5 routed, +5.5 after repair
+     - \-
+     - -65.3 routed, +4.0 after repair
+     - none (clocks on M4 to M7)
+     - 0 (router, before repair)
+     - 761 port buffers, 329 repair buffers, 590 hold buffers
 
 Records
 -------
@@ -205,3 +215,4 @@ Records
    r08_slice_outline
    r09_clock_gates
    r10_make_signoff
+   r11_rtl_check_and_top_repair
