@@ -278,9 +278,14 @@ Clock tree
 wide. A gate's registers are halved by location, across the longer side of
 their bounding box, until each group holds at most 40 (``clock_gate_sinks``),
 and every group but the first gets a clone of the gate with the same clock and
-enable, placed at the group's centre. The clone's test enable comes from the
-nearest leaf of the scan enable tree, since repair does not see the scan
-enable, which the constraints hold constant. In the slice the 587 gates of the
+enable, placed at the group's centre. The gate itself moves to the centre of
+the first group. Left where placement put it, near its enable logic, each of
+the quad distributor's gates drove its subtree's first buffer across the
+spine, with 421 ps of slew after the tree and 649 ps after routing, and two
+scan neighbours under one such gate were 197 ps apart (run r12). Each gate's
+and clone's test enable comes from the nearest leaf of the scan enable tree,
+since repair does not see the scan enable, which the constraints hold
+constant. In the slice the 587 gates of the
 netlist become 1,068. Without the split the largest gates (the blend stages'
 gates with up to 858 registers over 159 x 124 um, and each input FIFO entry's
 gate with 440) got subtrees four levels deep, the tree builder padded every
@@ -341,16 +346,22 @@ LEF is seen. ``flow/detail_route.tcl`` runs the detailed router for up to 64
 iterations and stops the flow on any violation in the router's report.
 
 ``flow/route_repair.tcl`` repairs the routed level against its extracted
-wires: slew and capacitance, setup with 15 ps of margin in the slice and 5 ps
-at the top, hold with the delay cells (12 ps of margin in the slice, 4 ps at
-the top). Every signal net then loses its wires and the level is routed again,
-global and detailed. Routing only the nets that repair touched left the
-detailed router with pins outside their guides and broken nets (run r08), and
-the full reroute moved the r08 slice's setup by 42 ps and hold by 26 ps from
-what repair had seen, which the slice's margins now cover. The extraction annotates one corner
-only, so the SPEF is written and read back for each corner loaded
-(``read_routed_parasitics``); without this a report with SS and FF loaded
-timed SS without wires (run r07).
+wires: slew and capacitance with 30% of slew margin, setup with 15 ps of
+margin in the slice and 5 ps at the top, hold
+with the delay cells (12 ps of margin in the slice, 4 ps at the top). Every
+signal net then loses its wires and the level is routed again, global and
+detailed. Routing only the nets that repair touched left the detailed router
+with pins outside their guides and broken nets (run r08). The full reroute
+costs part of the margin that repair left: 41 ps of setup and 22 ps of hold
+in the slice, 28 ps of setup at the top (run r12), and it left slews up to
+40% over the limit on nets repaired with 10% of margin (runs r12, r13). So the stage ends
+with one more setup pass against the new routes that may only swap a cell's
+Vt (``repair_timing -sequence vt_swap``). A swapped cell keeps its footprint
+and its pin shapes, so every route stays valid, and on the top of run r13 it took
+setup from -26.8 ps to +0.7 ps with 12 swaps. Hold has no such move. The
+extraction annotates one corner only, so the SPEF is written and read back
+for each corner loaded (``read_routed_parasitics``); without this a report
+with SS and FF loaded timed SS without wires (run r07).
 
 ``flow/final.tcl`` fills every empty site, decap cells first, connects the
 supplies, and writes ``6_final.odb``, the DEF, the netlist and the extracted
@@ -361,7 +372,12 @@ layout and stay empty cells in it.
 Views
 -----
 
-``write_abstract_lef`` gives the abstract after the floorplan.
+``write_abstract_lef`` gives the abstract after the floorplan, and
+``flow/abstract.tcl`` then stretches each layer's obstruction from M1 to M6
+over the whole outline. Bloated from the floorplan's shapes alone, the
+obstructions stopped at the grid, 2.1 um short of the north and south edges,
+and the top's router ran wires in those strips that shorted to the slice's
+own routing there (run r12).
 ``write_timing_model`` writes the Liberty views, one corner for each session
 and from the SDC without its driving cells (``SDC_NO_DRIVER=1``), since the
 model would otherwise count the driver into every arc. ``views/place/`` holds

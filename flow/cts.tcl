@@ -108,6 +108,29 @@ foreach gate $gates {
     }
   }
   set groups [split_sinks $sinks $clock_gate_sinks]
+
+  # Move the gate itself to the middle of the group that it keeps. Left where
+  # placement put it, a quad distributor gate drove its tree's first buffer
+  # across the spine with 421 ps of slew after the tree and 649 ps after
+  # routing (runs/r12).
+  set x 0
+  set y 0
+  foreach sink [lindex $groups 0] {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  if {[llength [lindex $groups 0]]} {
+    set x [expr {$x / [llength [lindex $groups 0]]}]
+    set y [expr {$y / [llength [lindex $groups 0]]}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set enable_net [[$gate findITerm SE] getNet]
+    if {$enable_net ne "NULL" && [dict size $enable_leaves]} {
+      [$gate findITerm SE] disconnect
+      [$gate findITerm SE] connect [nearest_enable $enable_leaves $x $y]
+    }
+  }
+
   set count 0
   foreach group [lrange $groups 1 end] {
     incr count

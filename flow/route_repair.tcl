@@ -25,7 +25,7 @@ report_to 5_3_before.txt {
 
 # Repair slew and capacitance, then setup, then hold with the kit's delay
 # cells, as after the tree
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $route_slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
@@ -49,7 +49,6 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/5_3_congestion.rpt
 
 detailed_route -output_drc $::env(REPORT_DIR)/5_3_repair_drc.rpt -droute_end_iter 64 -verbose 1
-save 5_3_repair
 
 # Stop on any violation that the router reports at its end
 set report [open $::env(REPORT_DIR)/5_3_repair_drc.rpt]
@@ -59,3 +58,21 @@ puts "router violations left: $violations"
 if {$violations} {
   error "detailed route left $violations violations, see $::env(REPORT_DIR)/5_3_repair_drc.rpt"
 }
+
+# Win back the setup that the new routes cost by Vt swaps alone. A swapped
+# cell keeps its footprint and pin shapes, so every route stays valid.
+read_routed_parasitics {ss ff} $::env(BUILD_DIR)/5_3_rerouted.spef
+report_to 5_3_rerouted.txt {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp
+report_to 5_3_swapped.txt {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+save 5_3_repair

@@ -50,6 +50,10 @@ set hold_margin 12
 # Routing
 set layer_adjustment 0.25
 
-# Repair margins in ps on the routed level, against extracted wires
+# Repair margins on the routed level, against extracted wires. The full
+# reroute after repair left slews up to 36% over the limit on nets repaired
+# with a 10% margin (runs/r12). The setup that the reroute costs is won back
+# by Vt swaps after it.
 set route_setup_margin 15
 set route_hold_margin 12
+set route_slew_margin 30

@@ -58,3 +58,7 @@ set layer_adjustment 0.25
 # Repair margins in ps on the routed level, against extracted wires
 set route_setup_margin 5
 set route_hold_margin 4
+
+# The reroute after repair left 291 slews over the limit at SS, up to 40%
+# over, on nets repaired with a 10% margin (runs/r13)
+set route_slew_margin 30
