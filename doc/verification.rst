@@ -332,6 +332,26 @@ Chain                               Clock     Flops   Buffers  Polarity
 ``scan_in[2]`` to ``scan_out[2]``   clk_reg   86      1        true
 ==================================  ========  ======  =======  ========
 
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` times the whole hierarchy in OpenSTA: the routed
+top's netlist and SPEF, and the routed slice's netlist with its SPEF read
+into each of the four instances (``read_spef -path``), under the top's SDC of
+one mode, with propagated clocks and the SRAMs' 10% derate. ``make signoff``
+runs it for ``func`` and ``shift`` at SS and FF. It judges paths from
+register to register, which include every path between the top and a slice,
+and fails on negative setup slack at SS, negative hold slack at SS or FF, a
+driver that no SPEF annotates (input ports that reach no pin are listed
+apart) or an empty path report. Port paths are listed but not judged: their
+budgets count from the mean clock arrival of the top's own registers, which
+the top's sign-off times, while in one flat netlist the mean takes in every
+slice register as well.
+
+The check failed on the r09 top, whose 25 unloaded buffers had no
+parasitics, and on the r12 top, whose hold at SS was -75.0 ps between two
+scan neighbours under one clock gate.
+
 Not checked
 -----------
 

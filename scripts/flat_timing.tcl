@@ -75,23 +75,46 @@ if {[llength $unannotated] + [llength $unused_ports] != $listed} {
 }
 puts "flat timing: [llength $unused_ports] input ports reach no pin, [llength $unannotated] drivers without parasitics"
 
-# Setup is judged at SS and hold at FF
-set setup [worst_slack -max]
-set hold [worst_slack -min]
+# Port budgets count from the mean clock arrival of the top's own
+# registers, and the top's sign-off times the port paths against it. In one
+# flat netlist that mean takes in every slice register as well, so here
+# register-to-register paths are judged and port paths are only listed.
+proc worst_between {side from to} {
+  set ends [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    puts "FLAT TIMING FAIL: no $side path found between registers"
+    exit 1
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+set launch [all_registers -clock_pins]
+set capture [all_registers -data_pins]
+set setup [worst_between max $launch $capture]
+set hold [worst_between min $launch $capture]
+set port_setup [worst_slack -max]
+set port_hold [worst_slack -min]
 set report $::env(FLAT_REPORT)
 set out [open $report w]
 puts $out "flat timing, mode $mode, corner $corner"
-puts $out [format "setup WNS %.1f ps, TNS %.1f ps" $setup [total_negative_slack -max]]
-puts $out [format "hold WNS %.1f ps, TNS %.1f ps" $hold [total_negative_slack -min]]
+puts $out [format "between registers: setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
+puts $out [format "all paths, ports counted from the mean of every register: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+  $port_setup [total_negative_slack -max] $port_hold [total_negative_slack -min]]
 puts $out "unannotated drivers: [llength $unannotated] [lrange $unannotated 0 19]"
 puts $out "input ports that reach no pin: [llength $unused_ports]"
 with_output_to_variable paths {
-  report_checks -path_delay max -group_path_count 5 -digits 1
-  report_checks -path_delay min -group_path_count 5 -digits 1
+  report_checks -path_delay max -from $::launch -to $::capture -group_path_count 5 -digits 1
+  report_checks -path_delay min -from $::launch -to $::capture -group_path_count 5 -digits 1
+  report_checks -path_delay max -group_path_count 3 -digits 1
+  report_checks -path_delay min -group_path_count 3 -digits 1
 }
 puts $out $paths
 close $out
+if {![string match "*Startpoint*" $paths]} {
+  puts "FLAT TIMING FAIL: the path report is empty"
+  exit 1
+}
 
+# Setup is judged at SS, hold at SS and FF
 set failures {}
 if {[llength $unannotated] > 0} {
   lappend failures "[llength $unannotated] drivers without parasitics"
@@ -99,7 +122,7 @@ if {[llength $unannotated] > 0} {
 if {$corner eq "ss" && $setup < 0} {
   lappend failures [format "setup WNS %.1f ps" $setup]
 }
-if {$corner eq "ff" && $hold < 0} {
+if {$hold < 0} {
   lappend failures [format "hold WNS %.1f ps" $hold]
 }
 puts [format "flat timing, mode %s, corner %s: setup WNS %.1f ps, hold WNS %.1f ps, report in %s" $mode $corner $setup $hold $report]

@@ -69,8 +69,10 @@ for mode in func shift; do
     step flat_${mode}_${corner} flat $mode $corner
   done
 done
-step targets openroad -python -exit scripts/targets.py
 wait
+
+# The targets read both levels' sign-off reports
+step targets openroad -python -exit scripts/targets.py
 
 # Summary of every step and level
 for entry in rop_slice:slice jasper_rop:top; do
