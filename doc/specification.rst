@@ -187,7 +187,20 @@ Floorplan
 ---------
 
 The die is wide, about 2.2:1, and its outline is fixed at RTL freeze for both
-revisions. Slices S0 (north-west) and S2 (south-west) stand in R0, and S1 and
+revisions. The RTL froze with the outline below, which holds for A0 and B0.
+
+=============  =============================
+Die outline    Value
+=============  =============================
+Width          651.996 um
+Height         290.520 um
+Area           189,418 um2 (2.24:1)
+Slice          287.820 x 140.400 um, four
+Spine          72.036 um wide, full height
+=============  =============================
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, written in its commit. Slices S0 (north-west) and S2 (south-west) stand in R0, and S1 and
 S3 are mirrored (MY), so that every slice's pin edge faces the central spine.
 Quad input, L2 read and L2 write sit on the spine's south edge in the L2
 crossbar's pin order, which the project writes from its port list. The

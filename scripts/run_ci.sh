@@ -36,8 +36,8 @@ signoff_step() {
 mkdir -p build/ci
 
 step lock signoff lock
-step function_top signoff_step signoff/jasper_rop.toml --only lock,design,bench,mutants -j "$cores" --out build/ci/jasper_rop
-step function_slice signoff_step signoff/rop_slice.toml --only lock,design,bench -j "$cores" --out build/ci/rop_slice
+step function_top signoff_step signoff/jasper_rop.toml --only lock,design,bench,mutants,coverage -j "$cores" --out build/ci/jasper_rop
+step function_slice signoff_step signoff/rop_slice.toml --only lock,design,bench,coverage -j "$cores" --out build/ci/rop_slice
 step reset_xcheck tests/reset/run.sh
 step place_slice make place-slice
 step floorplan_slice make check-slice
