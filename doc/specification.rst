@@ -47,24 +47,24 @@ clock sets the modes and starts flush and fast clear.
 Units
 -----
 
-=================  ==========================================================
-Unit               Job
-=================  ==========================================================
-``rop_quad_dist``  Input register and skid buffer, tile index and slice
-                   select, one registered 448-bit broadcast to the slices
-``rop_l2_arb``     Fills and evictions turned into line requests, round robin,
-                   credits, write-ordering hold, read data broadcast
-``rop_tile_status`` Tile-status cache, two banks of 256x64
-``rop_regs``       Register port, clock crossing, mode registers, commands,
-                   performance counters
-``rop_reset_sync`` Reset synchronizers and the slice reset registers
-``slice_input``    Quad FIFO at the slice boundary
-``slice_coverage`` Alpha-to-coverage dither and coverage merge
-``slice_hazard``   In-flight quad positions, one-cycle compare and issue enable
-``slice_tags``     Tags, dirty bits, fill and evict sequencer
-``slice_depth``    Depth and stencil test and update, four samples a cycle
-``slice_color``    Decompress, FP16 blend, recompress
-=================  ==========================================================
+===================  ==========================================================
+Unit                 Job
+===================  ==========================================================
+``rop_quad_dist``    Input register and skid buffer, tile index and slice
+                     select, one registered 448-bit broadcast to the slices
+``rop_l2_arb``       Fills and evictions turned into line requests, round robin,
+                     credits, write-ordering hold, read data broadcast
+``rop_tile_status``  Tile-status cache, two banks of 256x64
+``rop_regs``         Register port, clock crossing, mode registers, commands,
+                     performance counters
+``rop_reset_sync``   Reset synchronizers and the slice reset registers
+``slice_input``      Quad FIFO at the slice boundary
+``slice_coverage``   Alpha-to-coverage dither and coverage merge
+``slice_hazard``     In-flight quad positions, one-cycle compare and issue enable
+``slice_tags``       Tags, dirty bits, fill and evict sequencer
+``slice_depth``      Depth and stencil test and update, four samples a cycle
+``slice_color``      Decompress, FP16 blend, recompress
+===================  ==========================================================
 
 Memories
 --------
@@ -73,13 +73,13 @@ Every SRAM is a single-port fakeram macro behind a wrapper. The macros have
 typical timing only, so every SRAM timing figure is an estimate, and sign-off
 adds a 10% derate to them.
 
-=====================================  ==================  ===========================
-Instance                               Macro               Content
-=====================================  ==================  ===========================
-``u_slice*/u_color_bank0``, ``1``      fakeram_256x128     Color words, one pixel a word
-``u_slice*/u_depth_bank0``, ``1``      fakeram_256x128     Depth words, four samples a word
-``u_tile_status/u_bank0``, ``u_bank1`` fakeram_256x64      Color and depth tile status
-=====================================  ==================  ===========================
+======================================  ===============  ================================
+Instance                                Macro            Content
+======================================  ===============  ================================
+``u_slice*/u_color_bank0``, ``1``       fakeram_256x128  Color words, one pixel a word
+``u_slice*/u_depth_bank0``, ``1``       fakeram_256x128  Depth words, four samples a word
+``u_tile_status/u_bank0``, ``u_bank1``  fakeram_256x64   Color and depth tile status
+======================================  ===============  ================================
 
 A tile is 8x8 pixels, and the bank of a pixel is its x parity, so each cache
 holds eight tile slots and a pixel pipeline that alternates x reads one bank
@@ -149,15 +149,15 @@ stage. Scan ports are declared in the RTL and listed as inserted.
 Timing budgets
 --------------
 
-============================  =============================================
-Interface                     Budget in ``func``
-============================  =============================================
-Quad input and ``quad_ready`` 45% of the ``clk_core`` period, both ways
-L2 read and write             600 ps both ways
-Register port                 40% of the ``clk_reg`` period, both ways
-Scan ports                    40% of 10 ns in ``shift``, and of the
-                              ``clk_core`` period for ``scan_*`` in ``func``
-============================  =============================================
+=============================  =============================================
+Interface                      Budget in ``func``
+=============================  =============================================
+Quad input and ``quad_ready``  45% of the ``clk_core`` period, both ways
+L2 read and write              600 ps both ways
+Register port                  40% of the ``clk_reg`` period, both ways
+Scan ports                     40% of 10 ns in ``shift``, and of the
+                               ``clk_core`` period for ``scan_*`` in ``func``
+=============================  =============================================
 
 Setup uncertainty is 36 ps and hold uncertainty 8 ps, with 5% OCV, at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold. Every top port is
