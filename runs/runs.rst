@@ -199,6 +199,46 @@ hold is at FF. A dash means the stage was not reached.
      - none (clocks on M4 to M7)
      - 0 (router, before repair)
      - 761 port buffers, 329 repair buffers, 590 hold buffers
+   * - r12
+     - b0e97c4
+     - rop_slice
+     - make signoff from a clean checkout: sign-off OPEN
+     - -26.1
+     - -68.6
+     - -10.3
+     - \-
+     - 0 (router), drc check passes
+     - 53.8% utilization
+   * - r12
+     - b0e97c4
+     - jasper_rop
+     - make signoff from a clean checkout: sign-off FAIL (3 LVS shorts)
+     - -22.1
+     - -113.7
+     - -75.0 (SS)
+     - none
+     - 0 (router), drc check passes
+     - 34.9% spine utilization
+   * - r13
+     - b6e8086
+     - jasper_rop
+     - r12 top from placement with gates moved and Vt swaps; slack, clocks, electrical only
+     - met
+     - 0.0
+     - -5.1 (FF)
+     - none
+     - 0 (router)
+     - \-
+   * - r13
+     - b6e8086
+     - rop_slice
+     - r12 slice from its routed database with Vt swaps; slack, clocks, electrical only
+     - met
+     - 0.0
+     - -17.6
+     - \-
+     - 0 (router)
+     - \-
 
 Records
 -------
@@ -216,3 +256,5 @@ Records
    r09_clock_gates
    r10_make_signoff
    r11_rtl_check_and_top_repair
+   r12_clean_build
+   r13_gate_move_and_vt_swaps

@@ -7,74 +7,67 @@ from the L2. The top level `jasper_rop` holds four copies of the hardened
 partition `rop_slice` and 18 SRAMs. Revision A0 targets 800 MHz; revision B0
 is to reach 833 MHz by a timing ECO on the routed A0 database.
 
-![rop_slice after detailed routing, cells coloured by unit, SRAMs dark](runs/rop_slice_route.png)
+![jasper_rop after routing, the four slices dark, spine cells coloured by unit](runs/jasper_rop_route.png)
 
-`rop_slice` after detailed routing (run r08): both SRAM pairs at the far
-(west) end, the depth pair outermost, the blend datapath (red) around them, and
-the pointer array (lilac), hazard tracker (green) and input FIFO (light blue)
-in the 121 um left free by the pin edge on the right.
+`jasper_rop` after routing (run r12): the four slices (dark), S1 and S3
+mirrored so that every pin edge faces the 72 um spine. In the spine the quad
+distributor (blue) sits at the south pins, the L2 arbiter (red) and the
+tile-status cache (lilac) above it, the register port (green) further north,
+and the two tile-status banks at the north end.
 
-**Status.** `make signoff` ran from a clean checkout for the first time (run
-r10): it rebuilt the slice to GDS, reproducing the r08 slice exactly, and its
-sign-off reads SIGNOFF OPEN with 24 checks passing and three open on the
-pending list: setup -36.6 ps and hold -22.0 ps after repair, clock slew at TT
-(143.8 ps on 62 pins) and 22 slews on the scan enable tree; equivalence,
-crossings, mutants, port-register skew, IR drop, DRC and LVS pass. The same
-run stopped at the top, which it did not synthesize (fixed). In run r09 the
-clock tree splits wide clock gates into clones near their registers: after
-the tree the slice reads setup +12.1 ps and hold +5.3 ps (r08: +7.0 and
--40.3 ps), but the gain is lost at routing, because clock leaf nets across the
-SRAM field detour. The top was routed for the first time (r09): its first
-global route overflowed by 185,647 where the broadcasts to the four slices
-turn into their pin fields, so the spine is now 72 um wide, which misses the
-top's 55% utilization target (30.3%). The routed top has 0 router violations
-and a GDS, and reads setup -108.6 ps and hold -82.6 ps in the flow's report,
-without the repair stage. Nothing is signed off. The RTL is not frozen and the
-die outline is not fixed.
+**Status.** The RTL is frozen, with the die outline 651.996 x 290.520 um
+(189,418 um2, 2.24:1) for both revisions. `make signoff` ran from a clean
+checkout of b0e97c4 in about 3.6 hours (run r12): both levels were rebuilt
+from RTL to routed databases and GDS and went through sign-off. The slice reads SIGNOFF
+OPEN, with 24 checks passing and slack (setup -26.1 ps, hold -10.3 ps), clock
+slew and 14 data slews open. The top reads SIGNOFF FAIL: the rtl and structure
+checks now pass but still had pending rows, and LVS found 3 shorts where the
+top routed in strips along the slices' north and south edges that the slice
+abstract left open (fixed, not yet rerun); slack (setup -22.1 ps, hold
+-75.0 ps), slews and port-register skew are open. DRC, IR drop (2.18% summed
+on VDD), equivalence, crossings, coverage and mutants pass at both levels.
+Two flow fixes found in r12 were tried on its databases (run r13): moving each
+clock gate to the middle of its registers and Vt swaps after the last reroute
+took the top from setup -22.1 ps and hold -75.0 ps to setup met and hold
+-5.1 ps (partial sign-off run), and the Vt swaps closed the slice's setup,
+while its hold after the reroute stays open (-17.6 ps). Nothing is signed
+off yet, and the top's logic utilization (34.9%) misses the 55% target.
 
 ## Targets
 
-Figures at SS (0.63 V, 100 C) with 5% OCV and 36 ps setup uncertainty, before
-clock tree synthesis (ideal clocks), unless stated. Each names the commit and
-run it comes from (runs are described in `runs/runs.rst`).
+Figures at SS (0.63 V, 100 C) with 5% OCV and 36 ps setup uncertainty at
+1.25 ns; hold at SS and FF. Each names the commit and run it comes from (runs
+are described in `runs/runs.rst`). Sign-off figures are from the `signoff`
+command; flow figures are the flow's own reports.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 75,354 placed, 89,726 after the tree | 5dd2d90 r01, d197e69 r08 |
-| Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 24,619 at synthesis | 5dd2d90 r01 |
-| Slice placed WNS / TNS, 1.25 ns | within 5% (-62 ps) | -0.4 ps / -0.4 ps (both bank pairs at the far end) | d197e69, r08 |
-| Top placed WNS / TNS, 1.25 ns | within 5% (-62 ps) | 0.0 ps / 0.0 ps, hold -6.4 ps at FF (72 um spine, around the r08 slice) | this commit, r09 |
-| Slice utilization | 53% | 47.9% placed, 52.7% after the tree, of 38,873 um2 (287.8 x 140.4 um) | d197e69, r08 |
-| Top logic utilization | 55% | 30.3% of a 72.0 um spine, widened for routing (51.7% of 42.2 um overflowed by 185,647 at global route) | this commit, r09 |
-| Die | about 2.2:1, fixed at RTL freeze | 652.0 x 290.5 um (2.24:1), not frozen | this commit, r09 |
-| South pin fit | about 1,050 pins on the spine's south edge | 1,048 pins on 2,200 slots of M3, M5, M7 | this commit, r09 |
-| SLVT share | at most 25% per level | 0% at both levels | d3d2a52, r03 and r04 |
-| Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`) | f9b7341, r02 |
-| Bench on RTL | every run passes | 12 of 12 | dc2a291 |
-| Mutants, top | 26 of 30 and 14 of 20 | passed, 10 survivors, 3 answered since | 5dd2d90, r02 |
-| Early sign-off (constraints, taps) | passes at each level | every judged check passes on both placed databases | d3d2a52, r03, r04 |
-| Channels | at most 12 um | 5.5 um between slices, 2.2 um at the edges | 5e7621a, r08 |
-| Slice after clock tree, 1.25 ns | no negative slack | setup +12.1 ps, hold +5.3 ps (func, FF), shift hold +10.1 ps, with 1,068 clock gates after cloning (r08: +7.0, -40.3, +11.4 ps) | b6b4df7, r09 |
-| Top after clock tree, 1.25 ns | no negative slack | setup +13.0 ps, hold +7.7 ps, shift hold +4.9 ps, against the r08 slice's views | b6b4df7, r09 |
-| Slice global route, 1.25 ns | within 5% | setup -79.4 ps, hold -77.5 ps (r09, gate clones); r08 -79.3 ps and -70.7 ps (-683.6 ps with a bank pair at each end) | b6b4df7 r09, d197e69 r08 |
-| Slice port-register skew | at most 62.5 ps | 46.0 ps at SS, 0 of 1,159 over (r07: 321 ps, 295 over) | 32e7108, r10 |
-| Slice clock slew at TT | at most 60 ps | 143.8 ps, 62 of 18,910 pins over (r09's 40 um leaf clusters not yet signed off) | 32e7108, r10 |
-| Slice detailed route | no violation | 0 router violations after 7 iterations (41 min, 10 threads) | d197e69, r08 |
-| Slice routed, sign-off, 1.25 ns (r10: after repair) | no negative slack | r10: setup -36.6 ps at SS (56 endpoints), hold -22.0 ps at FF (281), from a clean checkout | 32e7108, r10 |
-| Slice routed, sign-off, 1.25 ns, before repair | no negative slack | r08: setup -81.1 ps at SS (26 endpoints), hold -79.5 ps at FF (723), before repair; r07: -1297.5 ps and -358.7 ps | 42d0374 r08, 32fde2b r07 |
-| Slice sign-off verdict | SIGNOFF PASS | OPEN: 24 checks pass; slack, clocks (clock slew 143.8 ps at TT) and electrical (22 slews, 2 port buffers) open | 32e7108, r10 |
-| Slice sign-off verdict, earlier | SIGNOFF PASS | FAIL: 24 checks pass, slack, electrical, clocks (clock slew) and structure fail; structure passes since | 42d0374, r08 |
-| Slice mutants | 85% and 70% caught | 27 of 30 (90%) and 16 of 20 (80%); was 23 of 30 in r07 | 42d0374, r08 |
-| Scan shift through every chain | every chain | slice: 4 chains of 4,727 or 4,728 flops pass (r05 database); top: 3 chains of 4,010, 4,011 and 86 pass on the routed top (r09) | 8442810, 2579f38 r09 (tests/scan) |
-| Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | 8442810 (doc/verification.rst) |
-| Slice routed, flow report, before repair | no negative slack | r09: setup -93.9 ps, hold -75.0 ps (r08: -81.1 ps, -79.5 ps); 0 router violations | 2579f38, r09 |
-| Slice after repair and full reroute | no negative slack | setup -36.6 ps, hold -22.0 ps (flow's report, equal to sign-off in r10) | 32e7108, r10 |
-| Top global route, 1.25 ns | within 5% | setup -56.4 ps, hold -53.3 ps, no overflow (72 um spine) | this commit, r09 |
-| Top setup and hold, routed, both modes | no negative slack | flow report: setup -108.6 ps, hold -82.6 ps (routed, no repair, against the r08 slice's views); no sign-off run yet | 2579f38, r09 |
-| Top sign-off verdict | SIGNOFF PASS | FAIL: slack, electrical (924 slews, 15 unbuffered ports), clocks (clock slew 85.5 ps at TT), rtl (52 u_tile_status registers differ from the RTL) and structure (reserved quad bits, listed since) fail; equiv, crossings, gatesim, bench, coverage, IR, LVS, routing, placement, grid and power pass; drc and mutants not finished (routed r09 top, r08 slice) | 2579f38, r09 |
-| Top detailed route | no violation | 0 router violations after 7 iterations (48 min, 6 threads), GDS written | 2579f38, r09 |
-| Static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.60% VDD, 0.50% VSS (sign-off, fed over its M6 pins); top 1.21% VDD, 1.05% VSS (sign-off, over its M9 pins); 1.81% summed | 32e7108 r10, 2579f38 r09 |
-| DRC, LVS | clean | slice: drc and lvs checks pass (87 of 435 windows drawn, LVS 0 shorts, 0 opens); top: lvs passes, drc not finished in r09 | 32e7108 r10, 2579f38 r09 |
+| Slice sign-off verdict | SIGNOFF PASS | OPEN: 24 checks pass; slack, clocks and electrical open | b0e97c4, r12 |
+| Top sign-off verdict | SIGNOFF PASS | FAIL: lvs (3 shorts, slice abstract), rtl and structure (pass, but pending rows left); slack, clocks, electrical and levels open; 22 checks pass | b0e97c4, r12 |
+| Slice setup / hold, routed, sign-off | no negative slack | setup -26.1 ps (5 endpoints), hold -10.3 ps at FF (42), -6.0 ps at SS (1) | b0e97c4, r12 |
+| Top setup / hold, routed, sign-off | no negative slack | setup -22.1 ps (9 endpoints, evict queue read pointer to `l2_wr_data`), hold -75.0 ps at SS (60), -19.2 ps at FF (22) | b0e97c4, r12 |
+| Top setup / hold, partial sign-off with the gate move and Vt swaps | no negative slack | setup met; hold -5.1 ps at FF (3 endpoints); port skew passes (r12 database from placement on) | b6e8086, r13 |
+| Slice setup / hold, partial sign-off after Vt swaps | no negative slack | setup met; hold -17.6 ps at FF (52 endpoints), -2.3 ps at SS (1) | b6e8086, r13 |
+| Flat timing, register to register | no negative slack | func SS setup -32.4 ps, hold -75.0 ps; func FF hold -44.1 ps (top `slice_bus` to slice input registers) | b0e97c4 databases, r12 |
+| Slice data slew | 320 ps | 14 pins over at SS, worst 434 ps | b0e97c4, r12 |
+| Top data slew | 320 ps | 266 pins over at SS, worst 649 ps (quad distributor gate outputs) | b0e97c4, r12 |
+| Clock slew at TT | 60 ps | slice 171.4 ps (49 of 18,910 pins over); top 93.0 ps (32 of 8,106) | b0e97c4, r12 |
+| Port-register skew | 5% of the period (62.5 ps) | slice 36.9 ps; top 65.5 ps (26 of 1,450 over) | b0e97c4, r12 |
+| Static IR drop | 3% summed (2.0% top, 1.0% slice) | VDD 0.76% + 1.42% = 2.18%, VSS 0.62% + 0.87% = 1.50% | b0e97c4, r12 |
+| DRC, LVS | clean | DRC passes at both levels; LVS passes on the slice, 3 shorts at the top | b0e97c4, r12 |
+| Utilization | slice 53%, top logic 55% | slice 53.8%, top 34.9% (72 um spine, widened for routing) | b0e97c4, r12 |
+| Channels | at most 12 um | 5.52 um between slices, 2.09 to 2.16 um at the edges | b0e97c4, r12 |
+| SLVT share | at most 25% per level | 0% at both levels (0 of 95,250 and 0 of 38,066 cells) | b0e97c4, r12 |
+| Die | about 2.2:1, fixed at RTL freeze | 651.996 x 290.520 um (2.24:1), frozen | this commit |
+| Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 95,250 kit cells routed (fill and decap excluded) | b0e97c4, r12 |
+| Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 24,662 at synthesis, 38,066 kit cells routed (fill and decap excluded) | b0e97c4, r12 |
+| Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`) | b0e97c4, r12 |
+| Bench on RTL and netlists | every run passes | 16 of 16 at the top, gate-level runs pass at both levels | b0e97c4, r12 |
+| Coverage, lines and branches | 90% at each level | passes at both levels | b0e97c4, r12 |
+| Mutants | as the limits require | pass at both levels; survivors listed in doc/verification.rst | b0e97c4, r12 |
+| Scan shift through every chain | every chain | pass on the routed slice and the routed top | b0e97c4, r12 |
+| Four-state reset simulation | no control output unknown | pass | b0e97c4, r12 |
+| Power on the workload at TT | estimate | slice 32.7 mW, top 149.8 mW | b0e97c4, r12 |
 | 833 MHz ECO (B0) | within 4% of instances | not started | |
 
 ## Layout of the repository
@@ -111,49 +104,49 @@ sign-off. `make model` also needs Debian's `rumur`.
     tests/reset/run.sh           # four-state reset simulation in Icarus
     tests/scan/run.sh DB.odb     # scan shift through every chain of a database
 
-`bash .ci/run` passed all ten of its steps from a fresh clone with an empty
-HOME at commit 8442810, in 76 minutes with `CI_CORES=4` on a machine loaded by
-a routing run; the mutants took 32 minutes and the slice placement 28. An
-earlier run on eight cores of an idle machine took 41 minutes (commit
-ee42702).
+`bash .ci/run` passed all ten of its steps from a fresh clone of b0e97c4
+with an empty HOME in 49 minutes, with `CI_CORES=4` at low priority beside a
+`make signoff` run; the top's bench and mutants took 26 minutes of it. The
+coverage steps that CI runs since the RTL freeze have not yet run in CI.
 
-Build outputs go to `build/`. Every stage runs again only when the content of
-its inputs changes.
+Build outputs go to `build/`. A slice stage runs again only when the content
+of its inputs changes; the top's stages follow file dates, so a fresh
+checkout rebuilds the top.
 
 ## Open items
 
-* No level has passed sign-off. `signoff/pending` is written from the sign-off
-  run of the r08 slice; the r09 slice has not had a sign-off run.
-* The slice's clock tree meets setup and hold on placement estimates since
-  r09, but about 80 ps of skew returns at global route: leaf nets whose sinks
-  lie across the SRAM field (the blend datapath sits between the color banks)
-  detour around the banks, which block M1 to M4, and the tree is built from
-  straight-line distances. Routing clock nets on M4 and up did not help (r09).
-* The slice's repair on the routed database meets setup and hold on the wires
-  it was judged on, but the full reroute that follows costs that margin back
-  (-36.6 ps and -22.0 ps, r08), and incremental rerouting broke nets. The
-  margins are now 15 ps and 12 ps; no run has judged them yet.
-* Repair during global routing either ran for over 30 minutes (r06) or stopped
-  the router (GRT-0228, r08); repair runs on the routed database instead.
+* No level has passed sign-off. `signoff/pending` lists every miss of run r12
+  with its figure.
+* The fixes of r12 are in the flow but no clean `make signoff` has run with
+  them: the slice abstract's obstructions now cover the whole outline (the
+  top's LVS shorts), each clock gate moves to the middle of its registers,
+  and the routed repair ends with Vt swaps. Run r13 tried the last two on the
+  r12 databases only.
+* The full reroute after the routed repair costs the margin that repair
+  leaves (r12: slice 41 ps setup and 22 ps hold, top 28 ps setup). Vt swaps
+  after the reroute win setup back without touching a route; hold has no such
+  move, and the hold that the reroute costs is still open in the slice. A
+  hold margin of 30 ps instead of 12 ps hit the repair's buffer limit (5.6%
+  more area) and left the worst hold slack before the reroute at +9.5 ps,
+  lower than the +12.0 ps of the 12 ps margin; that trial ran out of memory
+  during the reroute and was killed, and the margin went back to 12 ps (r13).
+* The slice's clock slew at TT (171 ps, 49 pins) and its worst setup path (a
+  tag-sequencer select driven through a chain of three buffers into the write
+  data of a depth bank, whose clock arrives 74 ps early) are open.
+* Flat timing finds hold misses between the top's `slice_bus` registers and
+  the slices' input registers at FF (-44.1 ps) that the top's own timing with
+  the slice's views does not show; the cause is not yet traced. Flat timing
+  in `shift` mode has not run with the current script.
 * The top's spine is 72 um wide so that it routes (r09), which leaves the
-  spine's logic at 30.3% against the 55% target. Narrowing it again needs the
+  spine's logic at 34.9% against the 55% target. Narrowing it again needs the
   broadcasts to the slices (read data, quad bus, mode registers) to reach the
   pin fields on more layers or in fewer bits.
-* The top is routed and has a GDS (r09), built against the r08 slice's views
-  and GDS, without the repair stage on the routed database. Its first sign-off
-  run fails on slack (setup -108.6 ps, hold -82.6 ps), slews, clock slew and
-  15 unbuffered ports, and the rtl check finds 52 registers of the tile-status
-  cache whose next state differs from the RTL while equivalence with the
-  synthesized netlist passes; that difference is not yet traced.
-* `make signoff` (run r10) stopped at the top's build, since it did not
-  synthesize the top; it now does, and has not run again. With the spine at
-  72 um the top's flow is expected to route, but the repair stage's full
-  reroute of the top has not been tried.
-* The top's crossing entries pass on the placed top (7 of 7 items, run with
-  the placed database in place of the final one); flat timing,
-  `scripts/targets.py` on routed data and the static IR drop of both levels
-  are not done. `make signoff` has run once from a
-  clean checkout (r10, above).
+* The top's worst setup path in r12 starts at the evict queue's read
+  pointer, which selects each of the 256 data bits of a write beat. A trial
+  that split the quad distributor's read pointer into eight copies (53 bits
+  each) did not survive synthesis: Yosys merged the copies, which share their
+  next state, even with the keep attribute on them. The select stays one
+  register, and the repair stage buffers it.
 * The slice's power grid is the platform's M1-M2-M5-M6 recipe, not a grid of
   the project's own.
 * The slice is 2.7 times and the top 1.9 times the planned cell count, mostly
