@@ -25,8 +25,10 @@ View                                   Content
 ``eco/``                               The B0 ECO scripts
 =====================================  ==========================================
 
-Until sign-off passes at every level, the README's table says which views
-carry open items.
+The slice abstract blocks M1 to M6 over the slice's whole outline and leaves
+only its pin shapes open, so the top crosses a slice on M7 alone. Until
+sign-off passes at every level, the README's table says which views carry
+open items.
 
 Connecting the block
 --------------------
