@@ -108,12 +108,14 @@ Hold           -10.3 ps at FF (42), -6.0 ps    -17.6 ps at FF (52, TNS
                at SS (1)                       -177 ps), -2.3 ps at SS (1)
 Data slew      14 pins at SS, worst 434 ps;    18 pins at SS, worst 402 ps;
                2 at TT and FF                  none at TT and FF
+Clock slew TT  171.4 ps, 49 pins over          211.1 ps, 48 pins over
 =============  ==============================  ==============================
 
 Setup is closed by the Vt swaps. Hold is not: each full reroute moves the
 skew between neighbouring gated registers and between the SRAMs and the
 registers that feed them by some 20 ps either way, and this one left the
-write data of ``u_color_bank0`` 17.6 ps short at FF. Hold needs either a
+write data of ``u_color_bank0`` 17.6 ps short at FF. The clock slew at TT
+moves with it, from 171.4 to 211.1 ps at the worst leaf pin. Hold needs either a
 reroute that keeps the clock nets as repaired or a last hold pass whose delay
 cells are routed without touching the rest, and neither is in the flow yet.
 
