@@ -425,6 +425,13 @@ Number  Change                                Why no port behaviour changes
                                               expansion state, which always loads it first.
 ======  ====================================  ===============================================
 
+Run r12 drew the top's mutants again after the RTL change of 6c55fcc and
+caught 26 of 30 (86.7%) and 18 of 20 in control logic (90%). Its survivors
+5, 33 and 94 are the rows above, and 30 and 99 make the changes of rows 29
+and 98. Survivor 8, ``above_sum[12]`` stuck at 0 in the one-minus of blend
+source 1 of ``u_slice0`` (``rtl/slice_fp16_one_minus.sv``, line 129), is new
+and no test answers it yet.
+
 The check of ``rop_slice`` places its mutants in ``u_slice0`` and runs the
 slice runs. Before the factor passes it caught 23 of 30 mutants over all
 modules. Its last run caught 27 of 30 (90%, at least 85% needed) and 16 of 20
