@@ -119,6 +119,23 @@ moves with it, from 171.4 to 211.1 ps at the worst leaf pin. Hold needs either a
 reroute that keeps the clock nets as repaired or a last hold pass whose delay
 cells are routed without touching the rest, and neither is in the flow yet.
 
+The gate move in the slice
+--------------------------
+
+A clean ``make signoff`` of dfe19a0, which has every fix above, started at the
+end of this run. It was in the slice's routed repair when this record was
+written, and the end of the session stops it there. With the gates moved,
+its slice read:
+
+=========================  ==========================  ==========================
+Stage                      r12                         dfe19a0
+=========================  ==========================  ==========================
+Clock tree                 +13.2, +5.3 ps              +6.3, +5.3 ps
+Global route               -91.4 / -7,420, -81.4 /     -86.2 / -4,859, -43.8 /
+                           -6,970 ps                   -3,072 ps
+Routed, before repair      -74.2, -67.8 ps             -72.8, -44.1 ps
+=========================  ==========================  ==========================
+
 What was not checked
 --------------------
 

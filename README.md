@@ -104,10 +104,10 @@ sign-off. `make model` also needs Debian's `rumur`.
     tests/reset/run.sh           # four-state reset simulation in Icarus
     tests/scan/run.sh DB.odb     # scan shift through every chain of a database
 
-`bash .ci/run` passed all ten of its steps from a fresh clone of b0e97c4
-with an empty HOME in 49 minutes, with `CI_CORES=4` at low priority beside a
-`make signoff` run; the top's bench and mutants took 26 minutes of it. The
-coverage steps that CI runs since the RTL freeze have not yet run in CI.
+`bash .ci/run` passed all ten of its steps, coverage at both levels
+included, from a fresh clone of 56b5f18 with an empty HOME in 45 minutes,
+with `CI_CORES=4` at low priority beside a `make signoff` run; the top's
+bench, mutants and coverage took 25 minutes of it and the slice placement 13.
 
 Build outputs go to `build/`. A slice stage runs again only when the content
 of its inputs changes; the top's stages follow file dates, so a fresh
