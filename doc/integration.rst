@@ -11,19 +11,19 @@ Hand-off views
 ``make handoff`` builds every view from a clean checkout into
 ``build/handoff/``.
 
-=====================================  ==========================================
-View                                   Content
-=====================================  ==========================================
-``jasper_rop_a0.odb``, ``_b0.odb``     Routed databases of both revisions
-``jasper_rop_a0.gds``, ``_b0.gds``     GDS of both revisions
-``rop_slice.lef``, ``rop_slice_*.lib`` Slice abstract and its timing views
-``jasper_rop.lef``, ``jasper_rop_*.lib`` Top abstract and its timing views
-``jasper_rop.v``                       Final netlist
-``jasper_rop_*.spef``                  Parasitics of each corner
-``constraints/*.sdc``                  Constraints by level and mode
-``flow/pin_order.txt``                 South-edge pin order
-``eco/``                               The B0 ECO scripts
-=====================================  ==========================================
+========================================  ===================================
+View                                      Content
+========================================  ===================================
+``jasper_rop_a0.odb``, ``_b0.odb``        Routed databases of both revisions
+``jasper_rop_a0.gds``, ``_b0.gds``        GDS of both revisions
+``rop_slice.lef``, ``rop_slice_*.lib``    Slice abstract and its timing views
+``jasper_rop.lef``, ``jasper_rop_*.lib``  Top abstract and its timing views
+``jasper_rop.v``                          Final netlist
+``jasper_rop_*.spef``                     Parasitics of each corner
+``constraints/*.sdc``                     Constraints by level and mode
+``flow/pin_order.txt``                    South-edge pin order
+``eco/``                                  The B0 ECO scripts
+========================================  ===================================
 
 The slice abstract blocks M1 to M6 over the slice's whole outline and leaves
 only its pin shapes open, so the top crosses a slice on M7 alone. Until
