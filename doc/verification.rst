@@ -116,7 +116,7 @@ Run                 What it adds
                     after a flush, surfaces moved, read-back of every
                     register, writes to read-only and unlisted addresses, and
                     ``PERF_QUADS`` against the quads sent while counting.
-                    Then three factor passes over four tiles of slice 0, each
+                    Then four factor passes over four tiles of slice 0, each
                     blending every pixel once (see below)
 ``stencil_alpha``   The same with alpha-to-coverage and the stencil test in
                     most segments
@@ -179,8 +179,10 @@ colors from a palette whose color channels lie in [2^-6, 0.5) and whose alpha
 lies in [0.25, 1), so one minus a stored value takes the short path of the
 one-minus unit for small operands in both color lanes. In the second pass the
 source red lies in [2048, 4096) with an odd mantissa, where one minus it
-borrows through the low bits. The L2 image is loaded again before each pass,
-and each pass ends with a flush and an image check.
+borrows through the low bits. In the fourth pass the source green lies
+between -2^k and 1 - 2^k for k from 1 to 10, so one minus it carries into the
+next binade. The L2 image is loaded again before each pass, and each pass
+ends with a flush and an image check.
 
 The workload run prints ``FIGURE quad_rate``, ``FIGURE fragment_rate`` (the
 least slice) and ``FIGURE depth_rate`` (the least slice, in samples) from
@@ -428,9 +430,23 @@ Number  Change                                Why no port behaviour changes
 Run r12 drew the top's mutants again after the RTL change of 6c55fcc and
 caught 26 of 30 (86.7%) and 18 of 20 in control logic (90%). Its survivors
 5, 33 and 94 are the rows above, and 30 and 99 make the changes of rows 29
-and 98. Survivor 8, ``above_sum[12]`` stuck at 0 in the one-minus of blend
-source 1 of ``u_slice0`` (``rtl/slice_fp16_one_minus.sv``, line 129), is new
-and no test answers it yet.
+and 98. Survivor 8 ties ``above_sum[12]`` to 0 in the select of
+``above_kept`` in the one-minus unit of the source green of ``u_slice0``
+(``rtl/slice_fp16_one_minus.sv``, line 129). It changes one minus a negative
+green only where the sum carries into the next binade and is not a power of
+two. This holds for the 2,036 values between -2^k and 1 - 2^k for k from 1
+to 10, and for -1.5 the unit then gives 3.0 instead of 2.5. No run drew such
+a green under factor 3 in slice 0, so the fourth factor pass of
+``random_modes`` was added. It draws only such greens and blends under the
+destination factor one minus the source color. The run passes on the RTL.
+With the select tied low in a copy of the RTL, in ``u_slice0`` only, it fails
+with 256 pixel mismatches at the image check of that pass, and it still
+passes with the case file from before the pass. The top's mutation check has
+not been run again since. You repeat the run from the repository root:
+
+.. code-block:: sh
+
+   make -f tb/bench.mk bench BENCH_RUNS=random_modes
 
 The check of ``rop_slice`` places its mutants in ``u_slice0`` and runs the
 slice runs. Before the factor passes it caught 23 of 30 mutants over all

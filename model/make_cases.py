@@ -52,6 +52,13 @@ def half_in(rng, lowest, highest, odd=False):
     return (rng.randint(lowest, highest) << 10) | mantissa
 
 
+def carrying_negative_half(rng):
+    """A half in (-1024, -1) whose one minus carries into the next binade, short of a power of two."""
+    exponent = rng.randint(15, 24)
+    mantissa = 1023 - rng.randrange((1024 >> (exponent - 15)) - 1)
+    return 0x8000 | (exponent << 10) | mantissa
+
+
 def random_depth(rng):
     return (0x800000 + rng.randint(-2000, 2000)) & 0xFFFFFF
 
@@ -434,10 +441,13 @@ def standard_setup(case, surface, blend=None, depth=None, stencil_ops=None, clea
 # Factor codes that random blends seldom draw. Stored channels stay below 0.5
 # so that one minus them takes the short path for small operands, and a large
 # source red has an odd mantissa so that one minus it borrows through bit 1.
+# One minus a negative source green carries into the next binade, where the
+# one-minus unit shifts its sum one place further before rounding.
 FACTOR_PASSES = (
-    ("one minus destination color and alpha", 1 | (7 << 1) | (9 << 5), False),
-    ("one minus a large source red", 1 | (3 << 5), True),
-    ("one minus source alpha less one minus destination color", 1 | (5 << 1) | (7 << 5) | (1 << 9), False),
+    ("one minus destination color and alpha", 1 | (7 << 1) | (9 << 5), "small"),
+    ("one minus a large source red", 1 | (3 << 5), "large red"),
+    ("one minus source alpha less one minus destination color", 1 | (5 << 1) | (7 << 5) | (1 << 9), "small"),
+    ("one minus a negative source green", 1 | (3 << 5), "negative green"),
 )
 
 
@@ -447,7 +457,7 @@ def factor_passes(case, line_base):
     tiles = [(0, 0), (4, 0), (2, 1), (6, 1)]
     surface = grid_surface(line_base, 8, 0, tiles=tiles)
     case.model.forget()
-    for number, (label, blend, large_red) in enumerate(FACTOR_PASSES):
+    for number, (label, blend, source) in enumerate(FACTOR_PASSES):
         case.progress("factor pass %d: %s" % (number, label))
         palette = [half_in(rng, 9, 13) | (half_in(rng, 9, 13) << 16) | (half_in(rng, 9, 13) << 32) |
                    (half_in(rng, 13, 14) << 48) for _ in range(6)]
@@ -459,8 +469,9 @@ def factor_passes(case, line_base):
             for position in range(16):
                 colors = []
                 for _ in range(4):
-                    red = half_in(rng, 26, 26, odd=True) if large_red else half_in(rng, 9, 14)
-                    colors.append(red | (half_in(rng, 9, 15) << 16) | (half_in(rng, 9, 15) << 32) |
+                    red = half_in(rng, 26, 26, odd=True) if source == "large red" else half_in(rng, 9, 14)
+                    green = carrying_negative_half(rng) if source == "negative green" else half_in(rng, 9, 15)
+                    colors.append(red | (green << 16) | (half_in(rng, 9, 15) << 32) |
                                   (half_in(rng, 12, 14) << 48))
                 bits = make_quad(colors, [0] * 4, [0] * 4, [0xF] * 4,
                                  4 * tx + (position & 3), 4 * ty + (position >> 2))

@@ -64,7 +64,7 @@ command; flow figures are the flow's own reports.
 | Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`) | b0e97c4, r12 |
 | Bench on RTL and netlists | every run passes | 16 of 16 at the top, gate-level runs pass at both levels | b0e97c4, r12 |
 | Coverage, lines and branches | 90% at each level | passes at both levels | b0e97c4, r12 |
-| Mutants | as the limits require | slice 27 of 30 and 16 of 20, top 26 of 30 and 18 of 20; one top survivor not yet answered | b0e97c4, r12 |
+| Mutants | as the limits require | slice 27 of 30 and 16 of 20, top 26 of 30 and 18 of 20; the top's new survivor is answered by a fourth factor pass of `random_modes` since (not yet redrawn) | b0e97c4, r12 |
 | Scan shift through every chain | every chain | pass on the routed slice and the routed top | b0e97c4, r12 |
 | Four-state reset simulation | no control output unknown | pass | b0e97c4, r12 |
 | Power on the workload at TT | estimate | slice 32.7 mW, top 149.8 mW | b0e97c4, r12 |
