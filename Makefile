@@ -21,7 +21,9 @@ help:
 	@echo "make final-slice         rop_slice through routing to GDS"
 	@echo "make place-top           jasper_rop through placement"
 	@echo "make final-top           jasper_rop through routing to GDS"
-	@echo "make signoff             every level to GDS, sign-off and the own checks"
+	@echo "make b0                  revision B0: the timing round on both routed A0 levels"
+	@echo "make handoff             hand-off views of both revisions in build/handoff"
+	@echo "make signoff             every level to GDS, both revisions, sign-off and the own checks"
 	@echo "make ci                  the checks that CI runs"
 
 # Slice partition
@@ -64,3 +66,12 @@ final-top:
 
 check-top:
 	$(TOP_MAKE) check-top
+
+# Revision B0 on the routed A0 levels
+.PHONY: b0 handoff
+b0:
+	$(MAKE) --no-print-directory -f eco/b0.mk b0
+
+# Hand-off views of both revisions under build/handoff
+handoff:
+	scripts/handoff.sh

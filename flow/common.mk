@@ -43,6 +43,16 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) $(EXTRA_LIBS)
 MACRO_LEFS = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef) $(EXTRA_LEFS)
 CELL_LEFS = $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
+# The kit's SRAM Vt, slower than RVT, which only the hold swaps on a routed
+# level use; no other stage reads it
+HOLD_LEF = $(LEF_DIR)/asap7sc7p5t_28_SRAM_1x_220121a.lef
+HOLD_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
+hold_libs = $(LIB_DIR)/asap7sc7p5t_AO_SRAM_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_SRAM_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_SRAM_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_SRAM_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_SRAM_$(1)_nldm_220123.lib
+HOLD_LIBS_SS = $(call hold_libs,SS)
+HOLD_LIBS_FF = $(call hold_libs,FF)
+
 # Kit cells come first, so that the session's units are the kit's ps and fF
 LIBS_SS = $(call corner_logic_libs,SS) $(call corner_seq_lib,SS) $(MACRO_LIBS)
 LIBS_FF = $(call corner_logic_libs,FF) $(call corner_seq_lib,FF) $(MACRO_LIBS)
@@ -73,6 +83,7 @@ SYNTH_BLACKBOXES ?=
 
 export LEVEL CORE_PERIOD PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
 export LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS DONT_USE TAP_CELL
+export HOLD_LEF HOLD_LIBS_SS HOLD_LIBS_FF
 export TIEHI_CELL TIELO_CELL BUFFER_CELL ABC_DRIVER ABC_LOAD
 export FLOP_CELL SCAN_CELL SDC SETTINGS BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
 
@@ -230,16 +241,20 @@ CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_
 PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
 
+# Merge the cells' and blocks' GDS into a routed DEF: $(call gds_merge,FOLDER,DESIGN,LEF files,GDS files)
+define gds_merge
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(abspath $(3)) --reference-dir $(abspath $(1))
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def \
+	  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$(1)/6_final.part.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/6_gds.log
+	mv $(1)/6_final.part.gds $(1)/6_final.gds
+endef
+
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(CELL_GDS) $(EXTRA_GDS)
 	@echo "== GDS of $(LEVEL)"
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) \
-	  --reference-dir $(abspath $(BUILD_DIR))
-	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD_DIR)/6_final.def \
-	  -rd in_files="$(CELL_GDS) $(EXTRA_GDS)" -rd seal_file="" -rd out_file=$(basename $@).part.gds \
-	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
-	mv $(basename $@).part.gds $@
+	$(call gds_merge,$(BUILD_DIR),$(LEVEL),$(TECH_LEF) $(CELL_LEFS) $(HOLD_LEF) $(MACRO_LEFS),$(CELL_GDS) $(HOLD_GDS) $(EXTRA_GDS))
 
 # Views for the level above: the abstract from the floorplan, timing from
 # placement for the top's placement, and from the routed level for the rest
@@ -278,6 +293,6 @@ clean-stamps:
 
 # Print the stages' environment, to run one stage by hand: eval "$(make -s -f flow/slice.mk env)"
 ENV_NAMES = LEVEL CORE_PERIOD PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS \
-  DONT_USE TAP_CELL FLOP_CELL SCAN_CELL SDC SETTINGS BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR PDN_TCL
+  DONT_USE TAP_CELL FLOP_CELL SCAN_CELL SDC SETTINGS BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR PDN_TCL HOLD_LEF HOLD_LIBS_SS HOLD_LIBS_FF
 env:
 	@$(foreach name,$(ENV_NAMES),echo "export $(name)='$(strip $($(name)))'";)

@@ -22,6 +22,19 @@ proc read_timing {corners} {
   }
 }
 
+# Add the SRAM Vt cells of the hold swaps, after the design and the corners.
+# A level that has them keeps their LEF library in its database.
+proc read_hold_vt {corners} {
+  if {[[ord::get_db] findLib [file rootname [file tail $::env(HOLD_LEF)]]] eq "NULL"} {
+    read_lef $::env(HOLD_LEF)
+  }
+  foreach corner $corners {
+    foreach lib $::env(HOLD_LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # Keep the platform's and the flow's cells out of repair, once a design is loaded
 proc apply_dont_use {} {
   set_dont_use $::env(DONT_USE)
@@ -176,4 +189,115 @@ proc buffer_ports_all {buffer_cell} {
     incr count
   }
   puts "buffered $count ports"
+}
+
+# Slow the cells on the worst hold paths, the launching flops included, by
+# one Vt (RVT to the kit's SRAM Vt, LVT to RVT) where their setup slack allows. A swapped cell keeps its
+# footprint and pin shapes, so a routed level needs no new wires. Paths are
+# taken from every corner loaded; a swap that leaves its output pin with less
+# than setup_floor ps of setup slack is taken back.
+proc hold_vt_swap {setup_floor max_rounds} {
+  set slower {_R _SRAM _L _R _SL _L}
+  set swapped 0
+  set tried [dict create]
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+    if {[llength $ends] == 0} {
+      break
+    }
+
+    # Collect the driving pins first, since a swap frees the paths found
+    set candidates {}
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set name [get_full_name $pin]
+        if {![dict exists $tried $name]} {
+          dict set tried $name 1
+          lappend candidates $name
+        }
+      }
+    }
+    set end_count [llength $ends]
+
+    set round_swaps 0
+    foreach name $candidates {
+      set pin [get_pins $name]
+      set inst [$pin instance]
+      set cell [get_property $inst ref_name]
+      if {[regexp {^(DFF|ICG|fakeram|rop_slice)} $cell]} {
+        continue
+      }
+      if {![regexp {^(.*)(_R|_L|_SL)$} $cell -> base vt]} {
+        continue
+      }
+      set lib_cell [lindex [get_lib_cells -quiet */$base[dict get $slower $vt]] 0]
+      if {$lib_cell eq ""} {
+        continue
+      }
+
+      # A slower flop also captures later and needs more hold at its inputs
+      set inputs {}
+      if {[regexp {^SDF} $cell]} {
+        set flop [get_full_name $inst]
+        foreach input [get_pins -quiet [list $flop/D $flop/SI $flop/SE]] {
+          lappend inputs $input [expr {min(0.0, [get_property $input slack_min])}]
+        }
+      }
+      replace_cell $inst $lib_cell
+      set keep [expr {[get_property $pin slack_max] >= $setup_floor}]
+      foreach {input floor} $inputs {
+        if {[get_property $input slack_min] < $floor || [get_property $input slack_max] < $setup_floor} {
+          set keep 0
+        }
+      }
+      if {$keep} {
+        incr round_swaps
+      } else {
+        replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      }
+    }
+    puts "hold Vt swap round $round: $end_count hold endpoints, $round_swaps cells slowed"
+    incr swapped $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  puts "hold Vt swap: $swapped cells slowed"
+  return $swapped
+}
+
+# Swap Vt for setup until a fresh extraction meets it. Repair estimates the
+# nets that it touches from placement, so each round is judged again against
+# the extracted wires. Returns the last setup slack in ps.
+proc setup_vt_swap_rounds {spef_prefix margin max_rounds} {
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    repair_timing -setup -sequence vt_swap -setup_margin $margin -skip_last_gasp
+    read_routed_parasitics {ss ff} ${spef_prefix}_setup$round.spef
+    set slack [sta::worst_slack -max]
+    puts [format "setup Vt swap round %d: setup %.1f ps against the extracted wires" $round $slack]
+    if {$slack >= 0} {
+      break
+    }
+  }
+  return $slack
+}
+
+# Slow the hold paths by Vt until a fresh extraction meets hold or no cell
+# is left to slow. Returns the last hold slack in ps.
+proc hold_vt_swap_rounds {spef_prefix setup_floor max_rounds} {
+  set slack [sta::worst_slack -min]
+  for {set round 1} {$round <= $max_rounds && $slack < 0} {incr round} {
+    if {[hold_vt_swap $setup_floor 10] == 0} {
+      break
+    }
+    read_routed_parasitics {ss ff} ${spef_prefix}_hold$round.spef
+    set slack [sta::worst_slack -min]
+    puts [format "hold Vt swap round %d: setup %.1f ps, hold %.1f ps against the extracted wires" \
+      $round [sta::worst_slack -max] $slack]
+  }
+  return $slack
 }

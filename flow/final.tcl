@@ -24,6 +24,7 @@ puts "wrote $::env(BUILD_DIR)/6_final.def and 6_final.v"
 
 # Parasitics and timing as the flow sees them
 read_timing {ss ff}
+read_hold_vt {ss ff}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

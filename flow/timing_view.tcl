@@ -9,6 +9,7 @@ set source $::env(VIEW_SOURCE)
 set ::env(SDC_NO_DRIVER) 1
 read_db $::env(BUILD_DIR)/$source.odb
 read_timing $corner
+read_hold_vt $corner
 
 # A routed level is timed from its extracted wires and its built tree
 if {$source eq "6_final"} {

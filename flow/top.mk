@@ -126,11 +126,13 @@ clean-top:
 # Clock tree, routing and hand-off files, against the routed slice's views
 SLICE_FINAL_SS ?= $(SLICE_VIEWS)/rop_slice_ss.lib
 SLICE_FINAL_FF ?= $(SLICE_VIEWS)/rop_slice_ff.lib
+SLICE_FINAL_TT ?= $(SLICE_VIEWS)/rop_slice_tt.lib
 SLICE_GDS ?= build/rop_slice/6_final.gds
 SLICE_LATENCY_SS ?= $(SLICE_VIEWS)/rop_slice_ss.latency
 TOP_ROUTE_ENV = $(TOP_ENV) SLICE_LATENCY_SS=$(SLICE_LATENCY_SS) \
   LIBS_SS="$(call corner_logic_libs,SS) $(call corner_seq_lib,SS) $(TOP_MACRO_LIBS) $(SLICE_FINAL_SS)" \
-  LIBS_FF="$(call corner_logic_libs,FF) $(call corner_seq_lib,FF) $(TOP_MACRO_LIBS) $(SLICE_FINAL_FF)"
+  LIBS_FF="$(call corner_logic_libs,FF) $(call corner_seq_lib,FF) $(TOP_MACRO_LIBS) $(SLICE_FINAL_FF)" \
+  LIBS_TT="$(call corner_logic_libs,TT) $(call corner_seq_lib,TT) $(TOP_MACRO_LIBS) $(SLICE_FINAL_TT)"
 TOP_CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 define top_route_run
@@ -171,21 +173,15 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_repair.odb flow/final.tcl $(TOP_SCRIPTS) 
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_GDS)
 	@echo "== GDS of jasper_rop"
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(TOP_DIR)/klayout.lyt --lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(SLICE_LEF)) \
-	  --reference-dir $(abspath $(TOP_DIR))
-	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=jasper_rop -rd in_def=$(TOP_DIR)/6_final.def \
-	  -rd in_files="$(TOP_CELL_GDS) $(SLICE_GDS)" -rd seal_file="" -rd out_file=$(basename $@).part.gds \
-	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/logs/6_gds.log
-	mv $(basename $@).part.gds $@
+	$(call gds_merge,$(TOP_DIR),jasper_rop,$(TECH_LEF) $(CELL_LEFS) $(HOLD_LEF) $(LEF_DIR)/fakeram_256x64.lef $(SLICE_LEF),$(TOP_CELL_GDS) $(HOLD_GDS) $(SLICE_GDS))
 
 # The slice's own rules build its GDS and views
 $(SLICE_GDS) $(SLICE_FINAL_SS) $(SLICE_FINAL_FF) $(SLICE_LATENCY_SS):
 	@echo "no $@: run make final-slice views-slice"; exit 1
 
 # Print the routed stages' environment, to run one stage by hand: eval "$(make -s -f flow/top.mk env-top)"
-TOP_ENV_NAMES = LEVEL SETTINGS BUILD_DIR REPORT_DIR LOG_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_FF \
+TOP_ENV_NAMES = LEVEL SETTINGS BUILD_DIR REPORT_DIR LOG_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_FF LIBS_TT \
+  HOLD_LEF HOLD_LIBS_SS HOLD_LIBS_FF \
   DONT_USE TAP_CELL FLOP_CELL SCAN_CELL SDC TOP_NETLIST PIN_ORDER SLICE_POWER_MW SLICE_LATENCY_SS
 env-top:
 	@$(TOP_ROUTE_ENV) $(PYTHON) -c "import os, shlex; [print('export %s=%s' % (name, shlex.quote(os.environ[name]))) for name in '$(TOP_ENV_NAMES)'.split()]"

@@ -38,15 +38,19 @@ signoff_level() {
   return $status
 }
 
-# Flat timing of one mode and corner
+# Flat timing of one mode and corner, of A0 or of B0 (a suffix _b0)
 flat() {
-  local mode=$1 corner=$2
+  local mode=$1 corner=$2 revision=${3:-}
   eval "$(make -s -f flow/slice.mk env)"
   local libs_name=LIBS_${corner^^}
-  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS="${!libs_name} $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib" \
-  FLAT_TOP_NETLIST=build/jasper_rop/6_final.v FLAT_TOP_SPEF=build/jasper_rop/6_final.spef \
-  FLAT_SLICE_NETLIST=build/rop_slice/6_final.v FLAT_SLICE_SPEF=build/rop_slice/6_final.spef \
-  FLAT_REPORT=build/signoff_all/flat_${mode}_${corner}.txt \
+  local period=1250
+  [ -n "$revision" ] && period=1200
+  local hold_name=HOLD_LIBS_${corner^^}
+  CORE_PERIOD=$period FLAT_MODE=$mode FLAT_CORNER=$corner \
+  FLAT_LIBS="${!libs_name} ${!hold_name} $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib" \
+  FLAT_TOP_NETLIST=build/jasper_rop$revision/6_final.v FLAT_TOP_SPEF=build/jasper_rop$revision/6_final.spef \
+  FLAT_SLICE_NETLIST=build/rop_slice$revision/6_final.v FLAT_SLICE_SPEF=build/rop_slice$revision/6_final.spef \
+  FLAT_REPORT=build/signoff_all/flat_${mode}_${corner}$revision.txt \
     sta -no_init -no_splash -exit scripts/flat_timing.tcl
 }
 
@@ -61,8 +65,9 @@ step signoff_slice signoff_level signoff/rop_slice.toml -j $side_cores
 step scan_slice tests/scan/run.sh build/rop_slice/6_final.odb
 wait
 
-# Top sign-off beside the project's own checks of the whole hierarchy
+# Top sign-off beside the B0 round and the project's own checks of the whole hierarchy
 step signoff_top signoff_level signoff/jasper_rop.toml -j $main_cores &
+step build_b0 make b0 THREADS=$side_cores &
 step scan_top tests/scan/run.sh build/jasper_rop/6_final.odb
 for mode in func shift; do
   for corner in ss ff; do
@@ -71,15 +76,27 @@ for mode in func shift; do
 done
 wait
 
-# The targets read both levels' sign-off reports
+# The A0 targets read both levels' sign-off reports
 step targets openroad -python -exit scripts/targets.py
 
+# Revision B0: both levels' sign-off beside its flat timing and the hand-off views, then its targets
+step signoff_slice_b0 signoff_level signoff/rop_slice_b0.toml -j $side_cores &
+step signoff_top_b0 signoff_level signoff/jasper_rop_b0.toml -j $main_cores &
+for corner in ss ff; do
+  step flat_func_${corner}_b0 flat func $corner _b0
+done
+step handoff make handoff THREADS=2
+wait
+step targets_b0 openroad -python -exit scripts/targets.py --slice build/rop_slice_b0/6_final.odb \
+  --top build/jasper_rop_b0/6_final.odb --slice-report build/signoff/rop_slice_b0/report.json \
+  --top-report build/signoff/jasper_rop_b0/report.json
+
 # Summary of every step and level
-for entry in rop_slice:slice jasper_rop:top; do
+for entry in rop_slice:slice jasper_rop:top rop_slice_b0:slice_b0 jasper_rop_b0:top_b0; do
   echo "signoff: ${entry%:*}: $(grep '^SIGNOFF' $status_dir/signoff_${entry#*:}.log 2>/dev/null | tail -1)"
 done
 passed=$(grep -l '^pass$' $status_dir/*.status | wc -l)
 failures=$(grep -l '^fail$' $status_dir/*.status | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
 failed=$(grep -l '^fail$' $status_dir/*.status | wc -l)
 echo "signoff: $passed passed, $failed failed${failures:+: $failures}"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]

@@ -13,7 +13,7 @@ CHANNEL_LIMIT_UM = 12.0
 SLVT_LIMIT = 0.25
 DROP_LIMIT_PCT = 3.0
 FILL = re.compile(r"^(FILLER|DECAP)")
-VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+VT = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
 
 
 def fail(message):
@@ -34,7 +34,7 @@ def area(master, dbu):
 
 
 def vt_counts(block):
-    counts = {"SL": 0, "L": 0, "R": 0}
+    counts = {"SL": 0, "L": 0, "R": 0, "SRAM": 0}
     for inst in block.getInsts():
         name = inst.getMaster().getName()
         match = VT.search(name)

@@ -1,0 +1,83 @@
+# Revision B0 timing round on a routed A0 level
+
+source flow/common.tcl
+
+set eco_dir $::env(ECO_DIR)
+set ::env(BUILD_DIR) $eco_dir
+set ::env(REPORT_DIR) $eco_dir/reports
+file mkdir $eco_dir/reports
+read_db $::env(ECO_START)
+read_timing {ss ff}
+read_hold_vt {ss ff}
+apply_dont_use
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics
+estimate_parasitics -placement
+read_routed_parasitics {ss ff} $eco_dir/eco_before.spef
+report_to eco_before.txt {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+# Note each cell's master, to count what the round touches
+set block [ord::get_db_block]
+set start_masters [dict create]
+set counted 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set start_masters [$inst getName] [$master getName]
+  if {[$master isCore] && ![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
+    incr counted
+  }
+}
+
+# Swap Vt on the failing paths, for setup and then for hold. A swapped cell
+# keeps its footprint and pin shapes, so every route and the fill stay as
+# they are.
+setup_vt_swap_rounds $eco_dir/eco 5 4
+report_to eco_setup.txt {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1
+}
+hold_vt_swap_rounds $eco_dir/eco 20 3
+report_to eco_hold.txt {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1
+}
+
+# Hold the round to its share of the level's cells
+set max_share 4.0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+set share [expr {100.0 * $changed / $counted}]
+puts [format "cells touched: %d of %d (%.2f%%, at most %.1f%%)" $changed $counted $share $max_share]
+if {$share > $max_share} {
+  error "the round touches more than $max_share% of the cells"
+}
+
+save 6_final
+write_def $eco_dir/6_final.def
+write_verilog $eco_dir/6_final.v
+read_routed_parasitics {ss ff} $eco_dir/6_final.spef
+report_to 6_final_timing.txt {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap slew} -digits 1
+  report_checks -path_delay min -scenes ff -group_path_count 3 -digits 1
+}

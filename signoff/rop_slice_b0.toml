@@ -1,0 +1,37 @@
+include = ["signoff/rop_slice.limits.toml", "signoff/rop_slice.common.toml"]
+design = "designs/rop_slice.json"
+patience = 4
+
+# Revision B0: the timing round on the routed A0 slice, at 833 MHz
+[vars]
+slice = "build/rop_slice_b0"
+
+[files]
+synth = "build/rop_slice/1_synth.v"
+odb = "$slice/6_final.odb"
+gds = "$slice/6_final.gds"
+
+[frozen]
+start = "build/rop_slice/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "After netlist freeze a round may only resize cells, swap Vt, add or remove buffers and move cells; outline, pins, macros, grid and clock tree stay as in A0."
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rop_slice.func.sdc"]
+vars = { CORE_PERIOD = "1200" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rop_slice.shift.sdc"]
+
+# B0 runs clk_core at 1.20 ns
+[[goal]]
+figure = "period_ns"
+max = 1.2
+
+# A round touches at most 4% of the level's cells
+[[goal]]
+figure = "eco_touched_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max = 4.0
