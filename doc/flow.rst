@@ -26,7 +26,8 @@ Command                                     Result
 ``make -f flow/slice.mk`` (``all``)         placement, views and the check
 ==========================================  ==========================================================
 
-``CORE_PERIOD=1200`` retargets every stage and the constraints to revision B0.
+``make b0`` builds revision B0 from the routed A0 levels (see below), and
+``make handoff`` collects the hand-off views of both revisions.
 ``SLICE_RTL`` replaces the list of slice sources, and ``eval "$(make -s -f
 flow/slice.mk env)"`` sets up a shell to run one stage's script by hand.
 
@@ -354,11 +355,26 @@ detailed. Routing only the nets that repair touched left the detailed router
 with pins outside their guides and broken nets (run r08). The full reroute
 costs part of the margin that repair left: 41 ps of setup and 22 ps of hold
 in the slice, 28 ps of setup at the top (run r12), and it left slews up to
-40% over the limit on nets repaired with 10% of margin (runs r12, r13). So the stage ends
-with one more setup pass against the new routes that may only swap a cell's
-Vt (``repair_timing -sequence vt_swap``). A swapped cell keeps its footprint
-and its pin shapes, so every route stays valid, and on the top of run r13 it took
-setup from -26.8 ps to +0.7 ps with 12 swaps. Hold has no such move. The
+40% over the limit on nets repaired with 10% of margin (runs r12, r13). The
+stage therefore ends with two passes that change only a cell's Vt. A swapped
+cell keeps its footprint and its pin shapes, so every route stays valid.
+Setup swaps (``setup_vt_swap`` in ``flow/common.tcl``) speed the cells on the
+failing setup paths by one Vt step, RVT to LVT, where hold allows. The
+stage first used ``repair_timing -sequence vt_swap`` here, but on the slice
+of run r13 that call also inserted 7 buffers and upsized 10 cells, and the
+routed slice was left with 247 nets without wires (65 at the top), which
+sign-off's LVS reads as opens (run r14). The stage now stops on any net
+without wires (``check_wires``). Hold swaps (``hold_vt_swap`` in ``flow/common.tcl``) slow the cells
+on the failing hold paths by one Vt step, RVT to the kit's SRAM Vt and LVT to
+RVT, the launching flop included, and take a swap back when the cell's output
+is left with less than 20 ps of setup slack. Repair estimates the nets that it
+touches from placement, so each pass is judged again against a fresh
+extraction and repeats until that extraction meets its check. On the routed
+slice of run r13 the hold swaps took hold from -17.6 ps to +0.1 ps with 118
+cells and left setup at +0.5 ps (run r14). Delay cells with new wires for only
+the touched nets were tried first: the detailed router then routed the whole
+slice again and reported 1.5 million violations in its first pass (run r14),
+as incremental global routing had broken 3,610 nets in run r08. The
 extraction annotates one corner only, so the SPEF is written and read back
 for each corner loaded (``read_routed_parasitics``); without this a report
 with SS and FF loaded timed SS without wires (run r07).
@@ -386,6 +402,36 @@ placement reads. ``views/`` holds SS, TT and FF views of the routed slice,
 with its built tree and extracted wires, which the top's clock tree, routing
 and sign-off read. A view from an earlier stage would give the top a slice
 insertion delay that the routed slice does not have.
+
+Revision B0
+-----------
+
+Revision B0 runs ``clk_core`` at 1.20 ns. It is made by one round of
+``eco/b0_timing.tcl`` on each routed A0 level, which ``make b0``
+(``eco/b0.mk``) runs on ``build/rop_slice/6_final.odb`` and then on
+``build/jasper_rop/6_final.odb`` against the B0 slice's views. The results go
+to ``build/rop_slice_b0/`` and ``build/jasper_rop_b0/``. The round applies the
+setup and hold swaps of the routed repair at the new period. It changes no
+footprint, pin, route, fill cell, clock buffer or grid shape, so only the GDS
+is merged again, and it stops with an error if it touches more than 4% of a
+level's cells. The B0 slice's timing views are written from its database as
+for A0, and its abstract is A0's.
+
+``signoff/rop_slice_b0.toml`` and ``signoff/jasper_rop_b0.toml`` include the
+same limits and shared settings (``*.common.toml``) as A0. Their functional
+mode sets ``CORE_PERIOD=1200``, their ``[frozen]`` table holds ports, logic,
+clock tree, pins, pin order and outline to the A0 database, and their goals
+bound the period to 1.20 ns and the touched cells to 4% of the placed cells.
+
+On the routed databases of run r13, one pass of setup swaps at 1.20 ns took
+the slice from -49.5 ps to +3.2 ps as repair saw it, with 291 swaps (0.32% of
+its cells), but to -10.5 ps against a fresh extraction. The round therefore
+repeats its swaps against each new extraction; so run, it took the top from
+-48.6 ps to +0.9 ps in two passes with 133 swaps (0.42%, run r14).
+
+``make handoff`` (``scripts/handoff.sh``) writes the top's abstract and timing
+views of both revisions and collects every hand-off file under
+``build/handoff/``.
 
 Results
 -------

@@ -68,6 +68,7 @@ if {$share > $max_share} {
   error "the round touches more than $max_share% of the cells"
 }
 
+check_wires
 save 6_final
 write_def $eco_dir/6_final.def
 write_verilog $eco_dir/6_final.v

@@ -191,6 +191,27 @@ proc buffer_ports_all {buffer_cell} {
   puts "buffered $count ports"
 }
 
+# Stop if a signal net with two pins or more has no wire, which a routed
+# level must never have after a repair
+proc check_wires {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets without wires, such as [lrange $unrouted 0 4]"
+  }
+  puts "every signal net has its wires"
+}
+
 # Slow the cells on the worst hold paths, the launching flops included, by
 # one Vt (RVT to the kit's SRAM Vt, LVT to RVT) where their setup slack allows. A swapped cell keeps its
 # footprint and pin shapes, so a routed level needs no new wires. Paths are
@@ -270,18 +291,92 @@ proc hold_vt_swap {setup_floor max_rounds} {
   return $swapped
 }
 
-# Swap Vt for setup until a fresh extraction meets it. Repair estimates the
-# nets that it touches from placement, so each round is judged again against
-# the extracted wires. Returns the last setup slack in ps.
-proc setup_vt_swap_rounds {spef_prefix margin max_rounds} {
+# Speed the cells on the failing setup paths by one Vt step (RVT to LVT)
+# where their hold slack allows. Like the hold swaps this replaces cells one
+# by one and nothing else: repair_timing -sequence vt_swap also inserted 7
+# buffers and upsized 10 cells on the routed slice of run r13, which left 247
+# nets without wires (run r14).
+proc setup_vt_swap {margin max_rounds} {
+  set swapped 0
+  set tried [dict create]
   for {set round 1} {$round <= $max_rounds} {incr round} {
-    repair_timing -setup -sequence vt_swap -setup_margin $margin -skip_last_gasp
-    read_routed_parasitics {ss ff} ${spef_prefix}_setup$round.spef
-    set slack [sta::worst_slack -max]
-    puts [format "setup Vt swap round %d: setup %.1f ps against the extracted wires" $round $slack]
-    if {$slack >= 0} {
+    set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+    if {[llength $ends] == 0} {
       break
     }
+
+    # Collect each endpoint's driving pins first, since a swap frees the paths found
+    set paths {}
+    foreach end $ends {
+      set drivers {}
+      set endpoint ""
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set endpoint [get_full_name $pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend drivers $endpoint
+        }
+      }
+      lappend paths $endpoint $drivers
+    }
+    set end_count [llength $ends]
+
+    # Swap along each path until its endpoint meets the margin
+    set round_swaps 0
+    foreach {endpoint drivers} $paths {
+      foreach name $drivers {
+        if {[get_property [get_pins $endpoint] slack_max] >= $margin} {
+          break
+        }
+        if {[dict exists $tried $name]} {
+          continue
+        }
+        dict set tried $name 1
+        set pin [get_pins $name]
+        set inst [$pin instance]
+        set cell [get_property $inst ref_name]
+        if {[regexp {^(SDF|DFF|ICG|fakeram|rop_slice)} $cell]} {
+          continue
+        }
+        if {![regexp {^(.*)_R$} $cell -> base]} {
+          continue
+        }
+        set lib_cell [lindex [get_lib_cells -quiet */${base}_L] 0]
+        if {$lib_cell eq ""} {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        set hold [expr {min(0.0, [get_property $pin slack_min])}]
+        replace_cell $inst $lib_cell
+        if {[get_property $pin slack_max] > $setup && [get_property $pin slack_min] >= $hold} {
+          incr round_swaps
+        } else {
+          replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+        }
+      }
+    }
+    puts "setup Vt swap round $round: $end_count setup endpoints under $margin ps, $round_swaps cells sped up"
+    incr swapped $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  puts "setup Vt swap: $swapped cells sped up"
+  return $swapped
+}
+
+# Speed the setup paths by Vt until a fresh extraction meets setup or no cell
+# is left to swap. Returns the last setup slack in ps.
+proc setup_vt_swap_rounds {spef_prefix margin max_rounds} {
+  set slack [sta::worst_slack -max]
+  for {set round 1} {$round <= $max_rounds && $slack < 0} {incr round} {
+    if {[setup_vt_swap $margin 10] == 0} {
+      break
+    }
+    read_routed_parasitics {ss ff} ${spef_prefix}_setup$round.spef
+    set slack [sta::worst_slack -max]
+    puts [format "setup Vt swap round %d: setup %.1f ps, hold %.1f ps against the extracted wires" \
+      $round $slack [sta::worst_slack -min]]
   }
   return $slack
 }

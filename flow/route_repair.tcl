@@ -79,4 +79,5 @@ report_to 5_3_swapped.txt {
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
 }
+check_wires
 save 5_3_repair
