@@ -377,7 +377,12 @@ slice again and reported 1.5 million violations in its first pass (run r14),
 as incremental global routing had broken 3,610 nets in run r08. The
 extraction annotates one corner only, so the SPEF is written and read back
 for each corner loaded (``read_routed_parasitics``); without this a report
-with SS and FF loaded timed SS without wires (run r07).
+with SS and FF loaded timed SS without wires (run r07). The extraction runs
+in an OpenROAD session of its own on a copy of the database, because OpenRCX
+rewrites the wires of the database that it reads. A DEF written after an
+extraction in the same session held 1,183 ``RECT`` statements instead of
+156,181, and the GDS merged from it lacked 18 to 20 M2 shapes of the
+database, which sign-off's LVS reports (run r14).
 
 ``flow/final.tcl`` fills every empty site, decap cells first, connects the
 supplies, and writes ``6_final.odb``, the DEF, the netlist and the extracted

@@ -94,9 +94,19 @@ proc report_to {name script} {
 # Extract the routed wires and give them to every corner loaded. Extraction
 # annotates one corner only, so the SPEF is read back for each; a report with
 # several corners otherwise timed the slow corner without wires (runs/r07).
+# The extraction runs in a session of its own on a copy of the database: it
+# rewrites the wires of the database that it reads, and a DEF written from
+# such a database lost M2 shapes that the GDS then lacked (runs/r14).
 proc read_routed_parasitics {corners spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  set base [file rootname $spef]
+  write_db $base.extract.odb
+  set stream [open $base.extract.tcl w]
+  puts $stream "read_db $base.extract.odb"
+  puts $stream "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+  puts $stream "write_spef $spef"
+  close $stream
+  exec openroad -exit -no_init -threads [thread_count] $base.extract.tcl >@ stdout 2>@ stderr
+  file delete $base.extract.odb $base.extract.tcl
   foreach corner $corners {
     read_spef -corner $corner $spef
   }

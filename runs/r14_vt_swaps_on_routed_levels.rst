@@ -107,6 +107,33 @@ was clocked at 549.7 ps. A clock buffer at the slice's ``clk_core`` pin,
 ahead of its tree, would put that wire inside the slice's own latency. It is
 not built yet; the flat check stays a listed miss.
 
+Extraction rewrites the wires
+-----------------------------
+
+The B0 round on the r12 slice (setup -76.1 ps at 1.20 ns) passed ``frozen``
+in ``signoff run signoff/rop_slice_b0.toml --only frozen,goals,timing,lvs``
+but failed LVS::
+
+    PASS  frozen       6 of 6 items passed, 199 s
+    FAIL  lvs          6 of 7 items passed, 244 s
+            fail gds/wires: 18 wires, vias or pins of the database are missing from the GDS: on M2 at 224.574 3.123 um, ...
+
+The r13 slice fails the same item with 20 shapes at many of the same places,
+and the r12 slice's own DEF, merged in the same way with the SRAM Vt cells'
+LEF and GDS added, passes LVS. The r12 slice's DEF holds 156,181 ``RECT``
+statements; the DEF of the B0 round and that of r13 hold 1,183. Reading the
+r12 database, writing a DEF, extracting and writing a DEF again gives the
+same: 156,181 before and 1,183 after the extraction. OpenRCX rewrites the
+wires of the database that it reads, and a database saved after an
+extraction in the same session (the routed repair since run r13, and the B0
+round) leads to a DEF whose GDS lacks those M2 shapes. The extraction now
+runs in a session of its own on a copy of the database
+(``read_routed_parasitics`` in ``flow/common.tcl``).
+
+On that B0 database the own setup swaps took the r12 slice from -76.1 ps to
++5.0 ps against a fresh extraction with 672 cells, and the hold swaps from
+-10.3 ps to 0.0 ps with 111 cells, 783 cells in all (0.86%).
+
 What was not checked
 --------------------
 
