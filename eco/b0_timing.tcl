@@ -44,7 +44,7 @@ report_to eco_setup.txt {
   report_tns -max -digits 1
   report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1
 }
-hold_vt_swap_rounds $eco_dir/eco 20 3
+hold_vt_swap_rounds $eco_dir/eco 20 5 3
 report_to eco_hold.txt {
   report_worst_slack -max -digits 1
   report_tns -max -digits 1

@@ -227,12 +227,12 @@ proc check_wires {} {
 # footprint and pin shapes, so a routed level needs no new wires. Paths are
 # taken from every corner loaded; a swap that leaves its output pin with less
 # than setup_floor ps of setup slack is taken back.
-proc hold_vt_swap {setup_floor max_rounds} {
+proc hold_vt_swap {setup_floor hold_margin max_rounds} {
   set slower {_R _SRAM _L _R _SL _L}
   set swapped 0
   set tried [dict create]
   for {set round 1} {$round <= $max_rounds} {incr round} {
-    set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+    set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin]
     if {[llength $ends] == 0} {
       break
     }
@@ -375,11 +375,11 @@ proc setup_vt_swap {margin max_rounds} {
   return $swapped
 }
 
-# Speed the setup paths by Vt until a fresh extraction meets setup or no cell
-# is left to swap. Returns the last setup slack in ps.
+# Speed the setup paths by Vt until a fresh extraction meets the margin or no
+# cell is left to swap. Returns the last setup slack in ps.
 proc setup_vt_swap_rounds {spef_prefix margin max_rounds} {
   set slack [sta::worst_slack -max]
-  for {set round 1} {$round <= $max_rounds && $slack < 0} {incr round} {
+  for {set round 1} {$round <= $max_rounds && $slack < $margin} {incr round} {
     if {[setup_vt_swap $margin 10] == 0} {
       break
     }
@@ -391,12 +391,12 @@ proc setup_vt_swap_rounds {spef_prefix margin max_rounds} {
   return $slack
 }
 
-# Slow the hold paths by Vt until a fresh extraction meets hold or no cell
-# is left to slow. Returns the last hold slack in ps.
-proc hold_vt_swap_rounds {spef_prefix setup_floor max_rounds} {
+# Slow the hold paths by Vt until a fresh extraction meets the hold margin
+# or no cell is left to slow. Returns the last hold slack in ps.
+proc hold_vt_swap_rounds {spef_prefix setup_floor hold_margin max_rounds} {
   set slack [sta::worst_slack -min]
-  for {set round 1} {$round <= $max_rounds && $slack < 0} {incr round} {
-    if {[hold_vt_swap $setup_floor 10] == 0} {
+  for {set round 1} {$round <= $max_rounds && $slack < $hold_margin} {incr round} {
+    if {[hold_vt_swap $setup_floor $hold_margin 10] == 0} {
       break
     }
     read_routed_parasitics {ss ff} ${spef_prefix}_hold$round.spef

@@ -72,7 +72,7 @@ report_to 5_3_rerouted.txt {
 }
 read_hold_vt {ss ff}
 setup_vt_swap_rounds $::env(BUILD_DIR)/5_3 5 4
-hold_vt_swap_rounds $::env(BUILD_DIR)/5_3 20 3
+hold_vt_swap_rounds $::env(BUILD_DIR)/5_3 20 5 3
 report_to 5_3_swapped.txt {
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
