@@ -8,27 +8,34 @@ chip's clocks, resets and power, and what you must hold on your side.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``.
+``make handoff`` collects every view of both revisions into
+``build/handoff/`` once ``make signoff`` (or the A0 flow and ``make b0``) has
+built them. It writes the top's abstract and timing views itself.
 
-========================================  ===================================
-View                                      Content
-========================================  ===================================
-``jasper_rop_a0.odb``, ``_b0.odb``        Routed databases of both revisions
-``jasper_rop_a0.gds``, ``_b0.gds``        GDS of both revisions
-``rop_slice.lef``, ``rop_slice_*.lib``    Slice abstract and its timing views
-``jasper_rop.lef``, ``jasper_rop_*.lib``  Top abstract and its timing views
-``jasper_rop.v``                          Final netlist
-``jasper_rop_*.spef``                     Parasitics of each corner
-``constraints/*.sdc``                     Constraints by level and mode
-``flow/pin_order.txt``                    South-edge pin order
-``eco/``                                  The B0 ECO scripts
-========================================  ===================================
+==============================================  ===================================
+View                                            Content
+==============================================  ===================================
+``jasper_rop_a0.odb``, ``jasper_rop_b0.odb``    Routed top of each revision
+``rop_slice_a0.odb``, ``rop_slice_b0.odb``      Routed slice of each revision
+``*_a0.gds``, ``*_b0.gds``                      GDS of each level and revision
+``*_a0.v``, ``*_b0.v``                          Final netlists
+``*_a0.spef``, ``*_b0.spef``                    Extracted parasitics (one RC set
+                                                serves every corner)
+``rop_slice.lef``                               Slice abstract, both revisions
+``rop_slice_{a0,b0}_{ss,tt,ff}.lib``            Slice timing views
+``jasper_rop.lef``                              Top abstract, both revisions
+``jasper_rop_{a0,b0}_{ss,tt,ff}.lib``           Top timing views
+``*.sdc``                                       Constraints by level and mode
+``pin_order.txt``                               South-edge pin order
+``eco/``                                        The B0 round and its make rules
+==============================================  ===================================
 
 The slice abstract blocks M1 to M6 over the slice's whole outline and leaves
-only its pin shapes open, so the top crosses a slice on M7 alone. Until
-sign-off passes at every level, the README's table says which views carry
-open items.
+only its pin shapes open, so the top crosses a slice on M7 alone. Both
+revisions use the kit's RVT and LVT cells and, on paths that the hold swaps
+slowed after routing, its SRAM Vt cells, so your timing and LVS set-up must
+load all three flavours. Until sign-off passes at every level, the README's
+table says which views carry open items.
 
 Connecting the block
 --------------------

@@ -100,7 +100,9 @@ sign-off. `make model` also needs Debian's `rumur`.
     make place-top               # jasper_rop through placement
     make final-slice             # rop_slice through routing to GDS
     make final-top               # jasper_rop through routing to GDS
-    make signoff                 # every level to GDS, sign-off and own checks (hours)
+    make b0                      # revision B0 from the routed A0 levels
+    make handoff                 # hand-off views of both revisions in build/handoff
+    make signoff                 # both revisions to GDS, sign-off and own checks (hours)
     tests/reset/run.sh           # four-state reset simulation in Icarus
     tests/scan/run.sh DB.odb     # scan shift through every chain of a database
 
@@ -115,32 +117,34 @@ checkout rebuilds the top.
 
 ## Open items
 
-* No level has passed sign-off. `signoff/pending` lists every miss of run r12
-  with its figure.
-* The fixes of r12 are in the flow but no clean `make signoff` has run with
-  them: the slice abstract's obstructions now cover the whole outline (the
-  top's LVS shorts), each clock gate moves to the middle of its registers,
-  and the routed repair ends with Vt swaps. Run r13 tried the last two on the
-  r12 databases only.
-* The full reroute after the routed repair costs the margin that repair
-  leaves (r12: slice 41 ps setup and 22 ps hold, top 28 ps setup). Vt swaps
-  after the reroute win setup back without touching a route; hold has no such
-  move, and the hold that the reroute costs is still open in the slice. A
-  hold margin of 30 ps instead of 12 ps hit the repair's buffer limit (5.6%
-  more area) and left the worst hold slack before the reroute at +9.5 ps,
-  lower than the +12.0 ps of the 12 ps margin; that trial ran out of memory
-  during the reroute and was killed, and the margin went back to 12 ps (r13).
-* The slice's clock slew at TT (171 ps, 49 pins) and its worst setup path (a
-  tag-sequencer select driven through a chain of three buffers into the write
-  data of a depth bank, whose clock arrives 74 ps early) are open.
-* Flat timing finds hold misses between the top's `slice_bus` registers and
-  the slices' input registers at FF (-44.1 ps) that the top's own timing with
-  the slice's views does not show; the cause is not yet traced. Flat timing
-  in `shift` mode has not run with the current script.
+* No level has passed sign-off. `signoff/pending` lists every miss with its
+  figure and the run that found it.
+* The routed repair now ends with Vt swaps for setup and hold, judged against
+  a fresh extraction in a session of its own (run r14). Earlier flows saved
+  the routed levels after an in-session extraction, which rewrote their wires
+  and cost M2 shapes in the GDS, and the last setup pass of r13 left 247
+  slice nets (65 at the top) without wires; the r13 figures rest on those
+  databases.
+* The slice's clock slew at TT (171 ps in r12) comes from leaf nets whose
+  sinks spread over up to 52 um (a `BUFx12f` driving 8 flops from x = 54.6 to
+  106.8 um), routed on M2 and M3 while the tree was estimated on M5. A smaller
+  sink cluster or M4 and up for the slice's clocks is the next change; it needs
+  the tree built again.
+* Data slews over 320 ps remain on nets that the routed repair fixed with its
+  margin and the reroute lengthened (slice up to 434 ps at SS), and on the
+  slice's scan enable tree at TT and FF (346 ps). Vt swaps of their drivers are
+  the only move that keeps the routes, and they do not reach the worst.
+* Flat timing finds hold misses at FF between the top's `slice_bus` registers
+  and the slices' input registers (-44.1 ps in r12). The cause is traced
+  (run r14): the net from the top's last clock buffer to the slice's root
+  buffer carries about 70 fF and takes about 95 ps, which the slice's views,
+  written without a port driver, do not show as the top sees it. A clock
+  buffer at the slice's `clk_core` pin is the fix; it is not built yet.
 * The top's spine is 72 um wide so that it routes (r09), which leaves the
-  spine's logic at 34.9% against the 55% target. Narrowing it again needs the
-  broadcasts to the slices (read data, quad bus, mode registers) to reach the
-  pin fields on more layers or in fewer bits.
+  spine's logic at 34.9% against the 55% target. With the die frozen, the
+  spine keeps its width; narrowing it needs the broadcasts to the slices
+  (read data, quad bus, mode registers) to reach the pin fields on more layers
+  or in fewer bits.
 * The top's worst setup path in r12 starts at the evict queue's read
   pointer, which selects each of the 256 data bits of a write beat. A trial
   that split the quad distributor's read pointer into eight copies (53 bits
@@ -159,9 +163,9 @@ checkout rebuilds the top.
   pipeline model (doc/models.rst, finding 6); the slice relies on eight slots
   and at most three other tiles in flight, which is argued, not model-checked.
 * Mutants survive at both levels with the reasons given in
-  doc/verification.rst: six at the top in the r12 draw, three of the slice's
-  'all' draw and four of its control draw. The top's survivor 8 (a stuck bit
-  in the one-minus of a blend source factor) is new in r12 and no test
-  answers it yet.
+  doc/verification.rst. The top's survivor 8 of r12 (a stuck bit in the
+  one-minus of a blend source factor) is answered by a fourth factor pass of
+  `random_modes`, which fails on a copy of the RTL with that mutation; the
+  mutation check itself has not drawn again since.
 * The L2 crossbar pin order is written by `scripts/pin_order.py` from the port
   list and is not yet confirmed by the crossbar.
