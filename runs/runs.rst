@@ -239,6 +239,26 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - 0 (router)
      - \-
+   * - r14
+     - 44cb40d
+     - rop_slice
+     - r13 slice, hold Vt swaps (flow's extraction); r13 nets found without wires
+     - +0.5
+     - 0.0
+     - +0.1
+     - \-
+     - LVS: 247 opens (r13)
+     - \-
+   * - r14
+     - 16480b7
+     - rop_slice
+     - B0 round at 1.20 ns on the r12 slice; frozen, timing and LVS only
+     - met
+     - 0.0
+     - -4.2 (FF, 1 endpoint)
+     - \-
+     - LVS: 18 M2 shapes missing (extraction)
+     - \-
 
 Records
 -------
@@ -258,3 +278,4 @@ Records
    r11_rtl_check_and_top_repair
    r12_clean_build
    r13_gate_move_and_vt_swaps
+   r14_vt_swaps_on_routed_levels
