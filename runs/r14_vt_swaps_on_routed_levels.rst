@@ -132,7 +132,25 @@ runs in a session of its own on a copy of the database
 
 On that B0 database the own setup swaps took the r12 slice from -76.1 ps to
 +5.0 ps against a fresh extraction with 672 cells, and the hold swaps from
--10.3 ps to 0.0 ps with 111 cells, 783 cells in all (0.86%).
+-10.3 ps to 0.0 ps with 111 cells, 783 cells in all (0.86%). The rest of
+that sign-off run:
+
+==============  ==================================================================
+Check           Result
+==============  ==================================================================
+frozen          passes: 783 cells resized, none added, removed or moved; 61,244
+                nets counted as rerouted, the wires that the extraction rewrote
+slack           setup met at every corner (+5.0 ps at SS); hold -4.2 ps at FF on
+                one endpoint
+clocks          clock slew at TT 171.2 ps, 49 pins over, as in A0
+electrical      24 slews over 320 ps at SS, worst 434 ps, as in A0
+goals           period 1.20 ns passes; the share of touched cells needs the
+                placement check's cell count, which ``--only`` left out
+==============  ==================================================================
+
+The hold swaps stopped at 0.0 ps in the flow's timing, 4.2 ps above what
+sign-off read, so both swap loops now run until their own extraction shows
+5 ps.
 
 What was not checked
 --------------------
