@@ -59,25 +59,4 @@ if {$violations} {
   error "detailed route left $violations violations, see $::env(REPORT_DIR)/5_3_repair_drc.rpt"
 }
 
-# Win back the setup that the new routes cost by Vt swaps, and the hold that
-# they cost by slowing cells a Vt step. A swapped cell keeps its footprint and
-# pin shapes, so every route stays valid. Delay cells would need routing
-# again, and the reroute itself moved hold by up to 30 ps (run r13).
-read_routed_parasitics {ss ff} $::env(BUILD_DIR)/5_3_rerouted.spef
-report_to 5_3_rerouted.txt {
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -min -digits 1
-}
-read_hold_vt {ss ff}
-setup_vt_swap_rounds $::env(BUILD_DIR)/5_3 5 4
-hold_vt_swap_rounds $::env(BUILD_DIR)/5_3 20 5 3
-report_to 5_3_swapped.txt {
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -min -digits 1
-}
-check_wires
 save 5_3_repair

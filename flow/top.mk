@@ -167,8 +167,11 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/detail_route.tcl $(TOP_SCR
 $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb flow/route_repair.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 	$(call top_route_run,5_3_repair,$(TOP_OPENROAD) flow/route_repair.tcl)
 
+$(TOP_DIR)/5_4_swap.odb: $(TOP_DIR)/5_3_repair.odb flow/route_swap.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(call top_route_run,5_4_swap,$(TOP_OPENROAD) flow/route_swap.tcl)
+
 final-top: $(TOP_DIR)/6_final.gds
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_repair.odb flow/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_swap.odb flow/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 	$(call top_route_run,6_final,$(TOP_OPENROAD) flow/final.tcl)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_GDS)
