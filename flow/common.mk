@@ -52,6 +52,7 @@ hold_libs = $(LIB_DIR)/asap7sc7p5t_AO_SRAM_$(1)_nldm_211120.lib.gz $(LIB_DIR)/as
   $(LIB_DIR)/asap7sc7p5t_SEQ_SRAM_$(1)_nldm_220123.lib
 HOLD_LIBS_SS = $(call hold_libs,SS)
 HOLD_LIBS_FF = $(call hold_libs,FF)
+HOLD_LIBS_TT = $(call hold_libs,TT)
 
 # Kit cells come first, so that the session's units are the kit's ps and fF
 LIBS_SS = $(call corner_logic_libs,SS) $(call corner_seq_lib,SS) $(MACRO_LIBS)
@@ -83,7 +84,7 @@ SYNTH_BLACKBOXES ?=
 
 export LEVEL CORE_PERIOD PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
 export LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS DONT_USE TAP_CELL
-export HOLD_LEF HOLD_LIBS_SS HOLD_LIBS_FF
+export HOLD_LEF HOLD_LIBS_SS HOLD_LIBS_FF HOLD_LIBS_TT
 export TIEHI_CELL TIELO_CELL BUFFER_CELL ABC_DRIVER ABC_LOAD
 export FLOP_CELL SCAN_CELL SDC SETTINGS BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
 
@@ -301,6 +302,6 @@ clean-stamps:
 
 # Print the stages' environment, to run one stage by hand: eval "$(make -s -f flow/slice.mk env)"
 ENV_NAMES = LEVEL CORE_PERIOD PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS \
-  DONT_USE TAP_CELL FLOP_CELL SCAN_CELL SDC SETTINGS BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR PDN_TCL HOLD_LEF HOLD_LIBS_SS HOLD_LIBS_FF
+  DONT_USE TAP_CELL FLOP_CELL SCAN_CELL SDC SETTINGS BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR PDN_TCL HOLD_LEF HOLD_LIBS_SS HOLD_LIBS_FF HOLD_LIBS_TT
 env:
 	@$(foreach name,$(ENV_NAMES),echo "export $(name)='$(strip $($(name)))'";)
