@@ -3,6 +3,8 @@
 # make -f eco/b0.mk reads build/rop_slice and build/jasper_rop, which the A0
 # flow builds, and writes build/rop_slice_b0 and build/jasper_rop_b0.
 
+# No level of its own, whatever the caller's environment says
+LEVEL =
 include flow/common.mk
 
 .DEFAULT_GOAL := b0

@@ -38,8 +38,9 @@ signoff_level() {
   return $status
 }
 
-# Flat timing of one mode and corner, of A0 or of B0 (a suffix _b0)
-flat() {
+# Flat timing of one mode and corner, of A0 or of B0 (a suffix _b0), in a
+# subshell so that the stage environment stays out of the later steps
+flat() (
   local mode=$1 corner=$2 revision=${3:-}
   eval "$(make -s -f flow/slice.mk env)"
   local libs_name=LIBS_${corner^^}
@@ -52,7 +53,7 @@ flat() {
   FLAT_SLICE_NETLIST=build/rop_slice$revision/6_final.v FLAT_SLICE_SPEF=build/rop_slice$revision/6_final.spef \
   FLAT_REPORT=build/signoff_all/flat_${mode}_${corner}$revision.txt \
     sta -no_init -no_splash -exit scripts/flat_timing.tcl
-}
+)
 
 # Four-state reset simulation beside the slice build
 step reset_xcheck tests/reset/run.sh &
