@@ -125,11 +125,15 @@ checkout rebuilds the top.
   and cost M2 shapes in the GDS, and the last setup pass of r13 left 247
   slice nets (65 at the top) without wires; the r13 figures rest on those
   databases.
-* The slice's clock slew at TT (171 ps in r12) comes from leaf nets whose
-  sinks spread over up to 52 um (a `BUFx12f` driving 8 flops from x = 54.6 to
-  106.8 um), routed on M2 and M3 while the tree was estimated on M5. A smaller
-  sink cluster or M4 and up for the slice's clocks is the next change; it needs
-  the tree built again.
+* The slice's clock nets route from M2 up while the tree is built on M5
+  estimates. In run r15 two clock nets of one gated branch, 46 and 47 fF,
+  took 100 and 175 ps at FF after the reroute of the routed repair, so the
+  registers of `pixel_5` were clocked 236 ps after those of `pixel_4`; hold
+  swaps cannot close that (hold -114.6 ps at FF). The same long leaf nets set
+  the clock slew at TT (171 ps in r12). Routing the slice's clocks on the
+  upper layers that the tree was estimated on, with wider spacing, and a
+  smaller sink cluster are the next changes; they need the tree and the
+  routes built again.
 * Data slews over 320 ps remain on nets that the routed repair fixed with its
   margin and the reroute lengthened (slice up to 434 ps at SS), and on the
   slice's scan enable tree at TT and FF (346 ps). Vt swaps of their drivers are
