@@ -16,22 +16,17 @@ tile-status cache (lilac) above it, the register port (green) further north,
 and the two tile-status banks at the north end.
 
 **Status.** The RTL is frozen, with the die outline 651.996 x 290.520 um
-(189,418 um2, 2.24:1) for both revisions. `make signoff` ran from a clean
-checkout of b0e97c4 in about 3.6 hours (run r12): both levels were rebuilt
-from RTL to routed databases and GDS and went through sign-off. The slice reads SIGNOFF
-OPEN, with 24 checks passing and slack (setup -26.1 ps, hold -10.3 ps), clock
-slew and 14 data slews open. The top reads SIGNOFF FAIL: the rtl and structure
-checks now pass but still had pending rows, and LVS found 3 shorts where the
-top routed in strips along the slices' north and south edges that the slice
-abstract left open (fixed, not yet rerun); slack (setup -22.1 ps, hold
--75.0 ps), slews and port-register skew are open. DRC, IR drop (2.18% summed
-on VDD), equivalence, crossings, coverage and mutants pass at both levels.
-Two flow fixes found in r12 were tried on its databases (run r13): moving each
-clock gate to the middle of its registers and Vt swaps after the last reroute
-took the top from setup -22.1 ps and hold -75.0 ps to setup met and hold
--5.1 ps (partial sign-off run), and the Vt swaps closed the slice's setup,
-while its hold after the reroute stays open (-17.6 ps). Nothing is signed
-off yet, and the top's logic utilization (34.9%) misses the 55% target.
+(189,418 um2, 2.24:1) for both revisions. `make signoff` now builds both
+revisions: A0 at 1.25 ns through routing, repair and Vt swaps to GDS, and B0
+at 1.20 ns by a round of Vt swaps on the routed A0 levels (`eco/`). Its run
+r15 (85f6914 to 7c5f51f) gave the slice SIGNOFF OPEN with 24 checks passing:
+setup is met at every corner and LVS and DRC pass, while hold (-114.6 ps at
+FF), the clock slew at TT and data slews stay open, all set by two long
+clock nets that the reroute after repair gave 100 and 175 ps of delay. The
+rest of r15 (the top's sign-off, B0 and the hand-off views) is recorded in
+`runs/r15_make_signoff_both_revisions.rst` as far as it has run; the table
+below still gives run r12 where r15 has no figure. Nothing is signed off
+yet, and the top's logic utilization (34.9%) misses the 55% target.
 
 ## Targets
 
@@ -42,16 +37,14 @@ command; flow figures are the flow's own reports.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Slice sign-off verdict | SIGNOFF PASS | OPEN: 24 checks pass; slack, clocks and electrical open | b0e97c4, r12 |
+| Slice sign-off verdict | SIGNOFF PASS | OPEN: 24 checks pass; slack (hold), clocks and electrical open | 7c5f51f, r15 |
 | Top sign-off verdict | SIGNOFF PASS | FAIL: lvs (3 shorts, slice abstract), rtl and structure (pass, but pending rows left); slack, clocks, electrical and levels open; 22 checks pass | b0e97c4, r12 |
-| Slice setup / hold, routed, sign-off | no negative slack | setup -26.1 ps (5 endpoints), hold -10.3 ps at FF (42), -6.0 ps at SS (1) | b0e97c4, r12 |
+| Slice setup / hold, routed, sign-off | no negative slack | setup met (+4.8 ps at SS); hold -114.6 ps at FF (262 endpoints), -83.2 ps at TT, -17.8 ps at SS | 7c5f51f, r15 |
 | Top setup / hold, routed, sign-off | no negative slack | setup -22.1 ps (9 endpoints, evict queue read pointer to `l2_wr_data`), hold -75.0 ps at SS (60), -19.2 ps at FF (22) | b0e97c4, r12 |
-| Top setup / hold, partial sign-off with the gate move and Vt swaps | no negative slack | setup met; hold -5.1 ps at FF (3 endpoints); port skew passes (r12 database from placement on) | b6e8086, r13 |
-| Slice setup / hold, partial sign-off after Vt swaps | no negative slack | setup met; hold -17.6 ps at FF (52 endpoints), -2.3 ps at SS (1) | b6e8086, r13 |
 | Flat timing, register to register | no negative slack | func SS setup -32.4 ps, hold -75.0 ps; func FF hold -44.1 ps (top `slice_bus` to slice input registers) | b0e97c4 databases, r12 |
-| Slice data slew | 320 ps | 14 pins over at SS, worst 434 ps | b0e97c4, r12 |
+| Slice data slew | 320 ps | 55 pins over at SS (worst 481 ps), 17 at TT, 12 at FF | 7c5f51f, r15 |
 | Top data slew | 320 ps | 266 pins over at SS, worst 649 ps (quad distributor gate outputs) | b0e97c4, r12 |
-| Clock slew at TT | 60 ps | slice 171.4 ps (49 of 18,910 pins over); top 93.0 ps (32 of 8,106) | b0e97c4, r12 |
+| Clock slew at TT | 60 ps | slice 168.2 ps (50 of 18,910 pins over, r15); top 93.0 ps (32 of 8,106, r12) | 7c5f51f, r15; b0e97c4, r12 |
 | Port-register skew | 5% of the period (62.5 ps) | slice 36.9 ps; top 65.5 ps (26 of 1,450 over) | b0e97c4, r12 |
 | Static IR drop | 3% summed (2.0% top, 1.0% slice) | VDD 0.76% + 1.42% = 2.18%, VSS 0.62% + 0.87% = 1.50% | b0e97c4, r12 |
 | DRC, LVS | clean | DRC passes at both levels; LVS passes on the slice, 3 shorts at the top | b0e97c4, r12 |
