@@ -74,3 +74,67 @@ Mutants       27 of 30, 16 of 20                          27 of 30, 16 of 20
 Setup closes with the setup swaps, and LVS passes with the extraction kept out
 of the sessions that save a database. Hold, the data slews at TT and FF and
 the clock slew are set by the slice's long clock nets.
+
+The top
+-------
+
+The top was built against the r15 slice's views on ten threads (2,918 s).
+Flow figures, setup at SS and hold at FF:
+
+==============================  ===========  ===========  ================
+Step                            Setup (ps)   Hold (ps)    Note
+==============================  ===========  ===========  ================
+Clock tree                      +17.2        +7.8
+Routed, before repair           -78.7        -13.3
+Rerouted after repair           -5.6         -4.3
+Setup swaps                     +6.2         -4.3         17 cells
+Hold swaps                      +6.2         +4.2         20 cells
+==============================  ===========  ===========  ================
+
+Its sign-off run met setup and hold at every corner and every slew limit; the
+gate move and the slew margin of 30% took the 266 slew misses and the hold
+misses of r12 away. The pending rows for slack, electrical and LVS, written
+for r12, then failed as rows under which nothing fails::
+
+    FAIL  slack        36 of 37 items passed, 124 s
+            fail pending/*: nothing fails under the pending row jasper_rop:slack: remove the row
+    FAIL  lvs          7 of 8 items passed, 1183 s
+            fail pending/*: nothing fails under the pending row jasper_rop:lvs: remove the row
+
+LVS passes with the slice abstract that blocks its whole outline. The rows are
+removed since. The clock slew at TT (79.9 ps at
+``u_l2_arb.u_evict_queue.data_q[71]_reg/CLK``, 36 of 8,106 pins) stays open.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` on both netlists with each slice's SPEF:
+
+==============  =============  =============
+Mode, corner    Setup (ps)     Hold (ps)
+==============  =============  =============
+func, SS        +4.8           -17.8
+func, FF        +511.5         -114.6
+shift, SS       +268.9         +15.3
+==============  =============  =============
+
+The register-to-register misses are the slice's own hold misses above.
+
+Revision B0
+-----------
+
+``make b0`` ran in this folder twice: once started by hand beside the scan
+step, and again as the run's own step, which redid the slice round; the
+first was stopped in its top round. The figures are the run's own step's
+(1,589 s).
+
+==========  ===================  ===================  =======================
+Level       Setup at 1.20 ns     Hold                 Cells touched
+==========  ===================  ===================  =======================
+rop_slice   -45.2 to -11.8 ps    -114.6 ps (A0's)     946 of 91,161 (1.04%)
+jasper_rop  -43.8 to +5.4 ps     +4.2 ps              99 of 32,454 (0.31%)
+==========  ===================  ===================  =======================
+
+The slice's round swapped 938 cells to LVT and stopped at -11.8 ps on three
+endpoints whose paths had no RVT cell left; the round does not use SLVT,
+which B0 may add up to 25% of the cells. The top met 1.20 ns with 99 swaps.
