@@ -40,14 +40,14 @@ command; flow figures are the flow's own reports.
 | Slice sign-off verdict | SIGNOFF PASS | OPEN: 24 checks pass; slack (hold), clocks and electrical open | 7c5f51f, r15 |
 | Top sign-off verdict | SIGNOFF PASS | FAIL: lvs (3 shorts, slice abstract), rtl and structure (pass, but pending rows left); slack, clocks, electrical and levels open; 22 checks pass | b0e97c4, r12 |
 | Slice setup / hold, routed, sign-off | no negative slack | setup met (+4.8 ps at SS); hold -114.6 ps at FF (262 endpoints), -83.2 ps at TT, -17.8 ps at SS | 7c5f51f, r15 |
-| Top setup / hold, routed, sign-off | no negative slack | setup -22.1 ps (9 endpoints, evict queue read pointer to `l2_wr_data`), hold -75.0 ps at SS (60), -19.2 ps at FF (22) | b0e97c4, r12 |
-| Flat timing, register to register | no negative slack | func SS setup -32.4 ps, hold -75.0 ps; func FF hold -44.1 ps (top `slice_bus` to slice input registers) | b0e97c4 databases, r12 |
+| Top setup / hold, routed, sign-off | no negative slack | met at every corner in both modes | 7c5f51f, r15 |
+| Flat timing, register to register | no negative slack | func SS setup +4.8 ps, hold -17.8 ps; func FF hold -114.6 ps (both the slice's own hold); shift SS passes | 7c5f51f databases, r15 |
 | Slice data slew | 320 ps | 55 pins over at SS (worst 481 ps), 17 at TT, 12 at FF | 7c5f51f, r15 |
-| Top data slew | 320 ps | 266 pins over at SS, worst 649 ps (quad distributor gate outputs) | b0e97c4, r12 |
+| Top data slew | 320 ps | passes at every corner | 7c5f51f, r15 |
 | Clock slew at TT | 60 ps | slice 168.2 ps (50 of 18,910 pins over, r15); top 93.0 ps (32 of 8,106, r12) | 7c5f51f, r15; b0e97c4, r12 |
-| Port-register skew | 5% of the period (62.5 ps) | slice 36.9 ps; top 65.5 ps (26 of 1,450 over) | b0e97c4, r12 |
+| Port-register skew | 5% of the period (62.5 ps) | slice 38.6 ps, top passes | 7c5f51f, r15 |
 | Static IR drop | 3% summed (2.0% top, 1.0% slice) | VDD 0.76% + 1.42% = 2.18%, VSS 0.62% + 0.87% = 1.50% | b0e97c4, r12 |
-| DRC, LVS | clean | DRC passes at both levels; LVS passes on the slice, 3 shorts at the top | b0e97c4, r12 |
+| DRC, LVS | clean | slice passes both (r15); top LVS passes (r15), top DRC passed in r12 | 7c5f51f, r15; b0e97c4, r12 |
 | Utilization | slice 53%, top logic 55% | slice 53.8%, top 34.9% (72 um spine, widened for routing) | b0e97c4, r12 |
 | Channels | at most 12 um | 5.52 um between slices, 2.09 to 2.16 um at the edges | b0e97c4, r12 |
 | SLVT share | at most 25% per level | 0% at both levels (0 of 95,250 and 0 of 38,066 cells) | b0e97c4, r12 |
@@ -61,7 +61,7 @@ command; flow figures are the flow's own reports.
 | Scan shift through every chain | every chain | pass on the routed slice and the routed top | b0e97c4, r12 |
 | Four-state reset simulation | no control output unknown | pass | b0e97c4, r12 |
 | Power on the workload at TT | estimate | slice 32.7 mW, top 149.8 mW | b0e97c4, r12 |
-| 833 MHz ECO (B0) | within 4% of instances | not started | |
+| 833 MHz ECO (B0) | 1.20 ns, within 4% of instances | round on the routed A0 levels: top setup +5.4 ps and hold +4.2 ps with 99 swaps (0.31%); slice setup -11.8 ps with 946 cells touched (1.04%), hold as A0 (flow's figures; B0 sign-off in runs/r15) | 7c5f51f, r15 |
 
 ## Layout of the repository
 
