@@ -260,6 +260,37 @@ hold is at FF. A dash means the stage was not reached.
      - LVS: 18 M2 shapes missing (extraction)
      - \-
 
+   * - r15
+     - 7c5f51f
+     - rop_slice
+     - make signoff: routed, Vt swaps, GDS, sign-off
+     - +4.8
+     - 0.0
+     - -114.6
+     - none
+     - 0
+     - 15,210
+   * - r15
+     - 7c5f51f
+     - jasper_rop
+     - make signoff: routed, Vt swaps, GDS, sign-off
+     - met
+     - 0.0
+     - met
+     - none
+     - LVS clean
+     - \-
+   * - r15
+     - 7c5f51f
+     - both, B0
+     - B0 round at 1.20 ns on the r15 levels
+     - slice -11.8, top +5.4
+     - slice -16.2, top 0.0
+     - slice -114.6, top +4.2
+     - \-
+     - \-
+     - \-
+
 Records
 -------
 
@@ -279,3 +310,4 @@ Records
    r12_clean_build
    r13_gate_move_and_vt_swaps
    r14_vt_swaps_on_routed_levels
+   r15_make_signoff_both_revisions
