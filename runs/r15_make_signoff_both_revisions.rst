@@ -116,9 +116,13 @@ Mode, corner    Setup (ps)     Hold (ps)
 func, SS        +4.8           -17.8
 func, FF        +511.5         -114.6
 shift, SS       +268.9         +15.3
+shift, FF       +742.3         -18.8
 ==============  =============  =============
 
-The register-to-register misses are the slice's own hold misses above.
+The functional misses are the slice's own hold misses above. The shift miss
+at FF runs from the top's ``fill_rsp_valid[1]`` register into ``u_slice1``'s
+``fill_valid_q``, a top-to-slice path of the kind that the slice's clock
+entry wire delays (run r14).
 
 Revision B0
 -----------

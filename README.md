@@ -41,7 +41,7 @@ command; flow figures are the flow's own reports.
 | Top sign-off verdict | SIGNOFF PASS | FAIL: lvs (3 shorts, slice abstract), rtl and structure (pass, but pending rows left); slack, clocks, electrical and levels open; 22 checks pass | b0e97c4, r12 |
 | Slice setup / hold, routed, sign-off | no negative slack | setup met (+4.8 ps at SS); hold -114.6 ps at FF (262 endpoints), -83.2 ps at TT, -17.8 ps at SS | 7c5f51f, r15 |
 | Top setup / hold, routed, sign-off | no negative slack | met at every corner in both modes | 7c5f51f, r15 |
-| Flat timing, register to register | no negative slack | func SS setup +4.8 ps, hold -17.8 ps; func FF hold -114.6 ps (both the slice's own hold); shift SS passes | 7c5f51f databases, r15 |
+| Flat timing, register to register | no negative slack | func SS setup +4.8 ps, hold -17.8 ps; func FF hold -114.6 ps (both the slice's own hold); shift SS passes; shift FF hold -18.8 ps (top `fill_rsp_valid` register into a slice) | 7c5f51f databases, r15 |
 | Slice data slew | 320 ps | 55 pins over at SS (worst 481 ps), 17 at TT, 12 at FF | 7c5f51f, r15 |
 | Top data slew | 320 ps | passes at every corner | 7c5f51f, r15 |
 | Clock slew at TT | 60 ps | slice 168.2 ps (50 of 18,910 pins over, r15); top 93.0 ps (32 of 8,106, r12) | 7c5f51f, r15; b0e97c4, r12 |
