@@ -38,29 +38,29 @@ command; flow figures are the flow's own reports.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Slice sign-off verdict | SIGNOFF PASS | OPEN: 24 checks pass; slack (hold), clocks and electrical open | 7c5f51f, r15 |
-| Top sign-off verdict | SIGNOFF PASS | FAIL: lvs (3 shorts, slice abstract), rtl and structure (pass, but pending rows left); slack, clocks, electrical and levels open; 22 checks pass | b0e97c4, r12 |
+| Top sign-off verdict | SIGNOFF PASS | FAIL: slack, electrical and lvs pass but their pending rows from r12 were still listed; clocks (slew at TT) and levels (the slice) open; 24 checks pass | 7c5f51f, r15 |
 | Slice setup / hold, routed, sign-off | no negative slack | setup met (+4.8 ps at SS); hold -114.6 ps at FF (262 endpoints), -83.2 ps at TT, -17.8 ps at SS | 7c5f51f, r15 |
-| Top setup / hold, routed, sign-off | no negative slack | met at every corner in both modes | 7c5f51f, r15 |
+| Top setup / hold, routed, sign-off | no negative slack | met: setup +6.2 ps at SS, hold +4.9 ps at FF and +13.7 ps at SS, both modes | 7c5f51f, r15 |
 | Flat timing, register to register | no negative slack | func SS setup +4.8 ps, hold -17.8 ps; func FF hold -114.6 ps (both the slice's own hold); shift SS passes; shift FF hold -18.8 ps (top `fill_rsp_valid` register into a slice) | 7c5f51f databases, r15 |
 | Slice data slew | 320 ps | 55 pins over at SS (worst 481 ps), 17 at TT, 12 at FF | 7c5f51f, r15 |
 | Top data slew | 320 ps | passes at every corner | 7c5f51f, r15 |
 | Clock slew at TT | 60 ps | slice 168.2 ps (50 of 18,910 pins over, r15); top 93.0 ps (32 of 8,106, r12) | 7c5f51f, r15; b0e97c4, r12 |
-| Port-register skew | 5% of the period (62.5 ps) | slice 38.6 ps, top passes | 7c5f51f, r15 |
-| Static IR drop | 3% summed (2.0% top, 1.0% slice) | VDD 0.76% + 1.42% = 2.18%, VSS 0.62% + 0.87% = 1.50% | b0e97c4, r12 |
-| DRC, LVS | clean | slice passes both (r15); top LVS passes (r15), top DRC passed in r12 | 7c5f51f, r15; b0e97c4, r12 |
-| Utilization | slice 53%, top logic 55% | slice 53.8%, top 34.9% (72 um spine, widened for routing) | b0e97c4, r12 |
-| Channels | at most 12 um | 5.52 um between slices, 2.09 to 2.16 um at the edges | b0e97c4, r12 |
-| SLVT share | at most 25% per level | 0% at both levels (0 of 95,250 and 0 of 38,066 cells) | b0e97c4, r12 |
+| Port-register skew | 5% of the period (62.5 ps) | slice 38.6 ps, top 50.2 ps | 7c5f51f, r15 |
+| Static IR drop | 3% summed (2.0% top, 1.0% slice) | VDD 0.82% + 1.45% = 2.27%, VSS 0.69% + 0.78% = 1.46% | 7c5f51f, r15 |
+| DRC, LVS | clean | pass at both levels | 7c5f51f, r15 |
+| Utilization | slice 53%, top logic 55% | slice 53.9%, top 34.1% (72 um spine, widened for routing) | 7c5f51f, r15 |
+| Channels | at most 12 um | 5.52 um between slices, 2.09 to 2.16 um at the edges | 7c5f51f, r15 |
+| SLVT share | at most 25% per level | 0% at both levels (0 of 95,434 and 0 of 36,294 cells) | 7c5f51f, r15 |
 | Die | about 2.2:1, fixed at RTL freeze | 651.996 x 290.520 um (2.24:1), frozen | this commit |
 | Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 95,250 kit cells routed (fill and decap excluded) | b0e97c4, r12 |
 | Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 24,662 at synthesis, 38,066 kit cells routed (fill and decap excluded) | b0e97c4, r12 |
 | Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`) | b0e97c4, r12 |
 | Bench on RTL and netlists | every run passes | 16 of 16 at the top, gate-level runs pass at both levels | b0e97c4, r12 |
 | Coverage, lines and branches | 90% at each level | passes at both levels | b0e97c4, r12 |
-| Mutants | as the limits require | slice 27 of 30 and 16 of 20, top 26 of 30 and 18 of 20; the top's new survivor is answered by a fourth factor pass of `random_modes` since (not yet redrawn) | b0e97c4, r12 |
+| Mutants | as the limits require | slice 27 of 30 and 16 of 20, top 27 of 30 and 18 of 20 | 7c5f51f, r15 |
 | Scan shift through every chain | every chain | pass on the routed slice and the routed top | b0e97c4, r12 |
 | Four-state reset simulation | no control output unknown | pass | b0e97c4, r12 |
-| Power on the workload at TT | estimate | slice 32.7 mW, top 149.8 mW | b0e97c4, r12 |
+| Power on the workload at TT | estimate | slice 32.8 mW, top 149.7 mW | 7c5f51f, r15 |
 | 833 MHz ECO (B0) | 1.20 ns, within 4% of instances | round on the routed A0 levels: top setup +5.4 ps and hold +4.2 ps with 99 swaps (0.31%); slice setup -11.8 ps with 946 cells touched (1.04%), hold as A0 (flow's figures; B0 sign-off in runs/r15) | 7c5f51f, r15 |
 
 ## Layout of the repository
