@@ -52,14 +52,14 @@ command; flow figures are the flow's own reports.
 | Channels | at most 12 um | 5.52 um between slices, 2.09 to 2.16 um at the edges | 7c5f51f, r15 |
 | SLVT share | at most 25% per level | 0% at both levels (0 of 95,434 and 0 of 36,294 cells) | 7c5f51f, r15 |
 | Die | about 2.2:1, fixed at RTL freeze | 651.996 x 290.520 um (2.24:1), frozen | this commit |
-| Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 95,250 kit cells routed (fill and decap excluded) | b0e97c4, r12 |
-| Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 24,662 at synthesis, 38,066 kit cells routed (fill and decap excluded) | b0e97c4, r12 |
-| Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`) | b0e97c4, r12 |
-| Bench on RTL and netlists | every run passes | 16 of 16 at the top, gate-level runs pass at both levels | b0e97c4, r12 |
-| Coverage, lines and branches | 90% at each level | passes at both levels | b0e97c4, r12 |
+| Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 95,434 kit cells routed (fill and decap excluded) | 7c5f51f, r15 |
+| Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 24,662 at synthesis, 36,294 kit cells routed (fill and decap excluded) | 7c5f51f, r15 |
+| Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`) | 7c5f51f, r15 |
+| Bench on RTL and netlists | every run passes | 16 of 16 at the top, gate-level runs pass at both levels | 7c5f51f, r15 |
+| Coverage, lines and branches | 90% at each level | passes at both levels | 7c5f51f, r15 |
 | Mutants | as the limits require | slice 27 of 30 and 16 of 20, top 27 of 30 and 18 of 20 | 7c5f51f, r15 |
-| Scan shift through every chain | every chain | pass on the routed slice and the routed top | b0e97c4, r12 |
-| Four-state reset simulation | no control output unknown | pass | b0e97c4, r12 |
+| Scan shift through every chain | every chain | pass on the routed slice and the routed top | 7c5f51f, r15 |
+| Four-state reset simulation | no control output unknown | pass | 7c5f51f, r15 |
 | Power on the workload at TT | estimate | slice 32.8 mW, top 149.7 mW | 7c5f51f, r15 |
 | 833 MHz ECO (B0) | 1.20 ns, within 4% of instances | round on the routed A0 levels: top setup +5.4 ps and hold +4.2 ps with 99 swaps (0.31%); slice setup -11.8 ps with 946 cells touched (1.04%), hold as A0 (flow's figures; B0 sign-off in runs/r15) | 7c5f51f, r15 |
 
