@@ -16,17 +16,20 @@ tile-status cache (lilac) above it, the register port (green) further north,
 and the two tile-status banks at the north end.
 
 **Status.** The RTL is frozen, with the die outline 651.996 x 290.520 um
-(189,418 um2, 2.24:1) for both revisions. `make signoff` now builds both
+(189,418 um2, 2.24:1) for both revisions. `make signoff` builds both
 revisions: A0 at 1.25 ns through routing, repair and Vt swaps to GDS, and B0
-at 1.20 ns by a round of Vt swaps on the routed A0 levels (`eco/`). Its run
-r15 (85f6914 to 7c5f51f) gave the slice SIGNOFF OPEN with 24 checks passing:
-setup is met at every corner and LVS and DRC pass, while hold (-114.6 ps at
-FF), the clock slew at TT and data slews stay open, all set by two long
-clock nets that the reroute after repair gave 100 and 175 ps of delay. The
-rest of r15 (the top's sign-off, B0 and the hand-off views) is recorded in
-`runs/r15_make_signoff_both_revisions.rst` as far as it has run; the table
-below still gives run r12 where r15 has no figure. Nothing is signed off
-yet, and the top's logic utilization (34.9%) misses the 55% target.
+at 1.20 ns by a round of Vt swaps on the routed A0 levels (`eco/`). In its
+run r15 (85f6914 to 7c5f51f) the top met setup and hold at every corner,
+passed every slew limit, DRC and LVS, and read SIGNOFF FAIL only because
+three pending rows from r12 were still listed for checks that now pass; its
+clock slew at TT stays open. The slice read SIGNOFF OPEN with 24 checks
+passing: setup is met and DRC and LVS pass, while hold (-114.6 ps at FF),
+the clock slew at TT and data slews stay open, all set by two long clock
+nets that the reroute after repair gave 100 and 175 ps of delay. The B0
+round met 1.20 ns at the top with 99 swaps and left the slice at -11.8 ps;
+its sign-off is in `runs/r15_make_signoff_both_revisions.rst`. Nothing is
+signed off yet, and the top's logic utilization (34.1%) misses the 55%
+target.
 
 ## Targets
 
@@ -44,7 +47,7 @@ command; flow figures are the flow's own reports.
 | Flat timing, register to register | no negative slack | func SS setup +4.8 ps, hold -17.8 ps; func FF hold -114.6 ps (both the slice's own hold); shift SS passes; shift FF hold -18.8 ps (top `fill_rsp_valid` register into a slice) | 7c5f51f databases, r15 |
 | Slice data slew | 320 ps | 55 pins over at SS (worst 481 ps), 17 at TT, 12 at FF | 7c5f51f, r15 |
 | Top data slew | 320 ps | passes at every corner | 7c5f51f, r15 |
-| Clock slew at TT | 60 ps | slice 168.2 ps (50 of 18,910 pins over, r15); top 93.0 ps (32 of 8,106, r12) | 7c5f51f, r15; b0e97c4, r12 |
+| Clock slew at TT | 60 ps | slice 168.2 ps (50 of 18,910 pins over); top 79.9 ps (36 of 8,106) | 7c5f51f, r15 |
 | Port-register skew | 5% of the period (62.5 ps) | slice 38.6 ps, top 50.2 ps | 7c5f51f, r15 |
 | Static IR drop | 3% summed (2.0% top, 1.0% slice) | VDD 0.82% + 1.45% = 2.27%, VSS 0.69% + 0.78% = 1.46% | 7c5f51f, r15 |
 | DRC, LVS | clean | pass at both levels | 7c5f51f, r15 |
