@@ -2,31 +2,31 @@ name,figure,value
 jasper_rop,bench_depth_rate,4
 jasper_rop,bench_fragment_rate,1
 jasper_rop,bench_quad_rate,1
-jasper_rop,cell_area_um2,5681.36
+jasper_rop,cell_area_um2,5505.09
 jasper_rop,core_area_um2,185365
 jasper_rop,die_area_um2,189418
 jasper_rop,excepted_endpoints,2832
 jasper_rop,exceptions,15
-jasper_rop,hold_slack_ns,-0.074957
+jasper_rop,hold_slack_ns,0.004935
 jasper_rop,max_delays_ns,1.25
 jasper_rop,period_ns,1.25
-jasper_rop,power_mw,149.831
-jasper_rop,setup_slack_ns,-0.02209
+jasper_rop,power_mw,149.726
+jasper_rop,setup_slack_ns,0.006152
 jasper_rop,synth_cells,24662
 jasper_rop,timed_endpoints,40696
-jasper_rop,wire_length_um,820937
+jasper_rop,wire_length_um,796500
 rop_slice,bench_depth_rate,4
 rop_slice,bench_fragment_rate,1
 rop_slice,bench_quad_rate,1
-rop_slice,cell_area_um2,15180
+rop_slice,cell_area_um2,15209.8
 rop_slice,core_area_um2,38872.6
 rop_slice,die_area_um2,40409.9
 rop_slice,excepted_endpoints,0
 rop_slice,exceptions,3
-rop_slice,hold_slack_ns,-0.010324
+rop_slice,hold_slack_ns,-0.114576
 rop_slice,period_ns,1.25
-rop_slice,power_mw,32.7148
-rop_slice,setup_slack_ns,-0.026089
+rop_slice,power_mw,32.8067
+rop_slice,setup_slack_ns,0.004796
 rop_slice,synth_cells,73851
 rop_slice,timed_endpoints,79496
-rop_slice,wire_length_um,881665
+rop_slice,wire_length_um,882711
