@@ -9,7 +9,7 @@ is to reach 833 MHz by a timing ECO on the routed A0 database.
 
 ![jasper_rop after routing, the four slices dark, spine cells coloured by unit](runs/jasper_rop_route.png)
 
-`jasper_rop` after routing (run r12): the four slices (dark), S1 and S3
+`jasper_rop` after routing (run r15): the four slices (dark), S1 and S3
 mirrored so that every pin edge faces the 72 um spine. In the spine the quad
 distributor (blue) sits at the south pins, the L2 arbiter (red) and the
 tile-status cache (lilac) above it, the register port (green) further north,
