@@ -80,9 +80,10 @@ wait
 # The A0 targets read both levels' sign-off reports
 step targets openroad -python -exit scripts/targets.py
 
-# Revision B0: both levels' sign-off beside its flat timing and the hand-off views, then its targets
-step signoff_slice_b0 signoff_level signoff/rop_slice_b0.toml -j $side_cores &
-step signoff_top_b0 signoff_level signoff/jasper_rop_b0.toml -j $main_cores &
+# Revision B0: the slice's sign-off and then the top's, whose power takes the
+# slice's from its report, beside flat timing and the hand-off views
+( step signoff_slice_b0 signoff_level signoff/rop_slice_b0.toml -j $main_cores
+  step signoff_top_b0 signoff_level signoff/jasper_rop_b0.toml -j $main_cores ) &
 for corner in ss ff; do
   step flat_func_${corner}_b0 flat func $corner _b0
 done

@@ -25,6 +25,10 @@ vars = { CORE_PERIOD = "1200" }
 name = "shift"
 sdc = ["constraints/rop_slice.shift.sdc"]
 
+# The workload runs at B0's period too, for power and drop
+[power]
+workload = "test=workload +period_ns=1.2"
+
 # B0 runs clk_core at 1.20 ns
 [[goal]]
 figure = "period_ns"
