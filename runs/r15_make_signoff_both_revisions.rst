@@ -142,3 +142,29 @@ jasper_rop  -43.8 to +5.4 ps     +4.2 ps              99 of 32,454 (0.31%)
 The slice's round swapped 938 cells to LVT and stopped at -11.8 ps on three
 endpoints whose paths had no RVT cell left; the round does not use SLVT,
 which B0 may add up to 25% of the cells. The top met 1.20 ns with 99 swaps.
+
+B0 sign-off ran with ``signoff/rop_slice_b0.toml`` and
+``signoff/jasper_rop_b0.toml`` side by side. The top met setup and hold at
+1.20 ns at every corner and every slew limit; its clock slew at TT stays as
+in A0. The slice missed setup by 11.8 ps at SS on two endpoints
+(``color_word[74]_reg`` to ``u_color.destination_inverse_2[66]_reg``) and
+kept A0's hold and slews. Both power checks failed and left the drop
+unmeasured::
+
+    FAIL  power        3 of 4 items passed, 383 s
+            fail period/clk_core: the workload test=workload runs clk_core at 1.25 ns, and the mode func signs it off at 1.2 ns; pass the bench that period in power.workload
+
+Both B0 configurations now run the workload with ``+period_ns=1.2``; with
+that, ``--only power,ir`` on the r15 B0 top passed both checks, with the
+slices' power not yet counted, since the top takes a block's power from that
+block's own report and the B0 slice's ran beside it. ``make signoff`` now
+signs off the B0 slice before the B0 top. The pending list in the run's
+checkout had no B0 rows, so both B0 verdicts read FAIL.
+
+Hand-off
+--------
+
+``make handoff`` passed (280 s) and wrote 36 files into ``build/handoff/``:
+both levels' databases, GDS, netlists and SPEF of both revisions, the slice
+abstract and its three views of each revision, the top's abstract and its
+three views of each revision, the constraints, the pin order and ``eco/``.
