@@ -64,7 +64,7 @@ command; flow figures are the flow's own reports.
 | Scan shift through every chain | every chain | pass on the routed slice and the routed top | 7c5f51f, r15 |
 | Four-state reset simulation | no control output unknown | pass | 7c5f51f, r15 |
 | Power on the workload at TT | estimate | slice 32.8 mW, top 149.7 mW | 7c5f51f, r15 |
-| 833 MHz ECO (B0) | 1.20 ns, within 4% of instances | round on the routed A0 levels: top setup +5.4 ps and hold +4.2 ps with 99 swaps (0.31%); slice setup -11.8 ps with 946 cells touched (1.04%), hold as A0 (flow's figures; B0 sign-off in runs/r15) | 7c5f51f, r15 |
+| 833 MHz ECO (B0) | sign-off at 1.20 ns, within 4% of instances | round of Vt swaps on the routed A0 levels: top meets setup and hold at 1.20 ns in sign-off with 99 cells touched (0.31%); slice setup -11.8 ps at SS (2 endpoints) with 946 cells (1.04%), hold and slews as A0; power and drop not measured (workload period, fixed since) | 7c5f51f, r15 |
 
 ## Layout of the repository
 
@@ -167,5 +167,12 @@ checkout rebuilds the top.
   one-minus of a blend source factor) is answered by a fourth factor pass of
   `random_modes`, which fails on a copy of the RTL with that mutation; the
   mutation check itself has not drawn again since.
+* The B0 round speeds cells from RVT to LVT only. It left the slice 11.8 ps
+  short of 1.20 ns on two endpoints whose paths had no RVT cell left; SLVT,
+  which B0 may use for up to 25% of the cells, is the next move. The swap
+  loops' own reports after their last pass read placement estimates on the
+  nets of cells that were tried and put back (setup -730 ps in
+  `eco_setup.txt`); the figures that count are those after the fresh
+  extraction (`6_final_timing.txt`).
 * The L2 crossbar pin order is written by `scripts/pin_order.py` from the port
   list and is not yet confirmed by the crossbar.
