@@ -159,7 +159,14 @@ that, ``--only power,ir`` on the r15 B0 top passed both checks, with the
 slices' power not yet counted, since the top takes a block's power from that
 block's own report and the B0 slice's ran beside it. ``make signoff`` now
 signs off the B0 slice before the B0 top. The pending list in the run's
-checkout had no B0 rows, so both B0 verdicts read FAIL.
+checkout had no B0 rows, so both B0 verdicts read FAIL::
+
+    SIGNOFF FAIL rop_slice_b0 (not signed off): 23 passed; failed: power, ir, slack, clocks, electrical
+
+In the B0 slice's run ``frozen`` passed with 946 cells resized and none
+added, removed, moved or rerouted, the goals passed (period 1.20 ns, 1.04%
+of the placed cells touched), and LVS and DRC passed with the SRAM Vt cells
+that the hold swaps placed.
 
 Hand-off
 --------
