@@ -175,3 +175,22 @@ Hand-off
 both levels' databases, GDS, netlists and SPEF of both revisions, the slice
 abstract and its three views of each revision, the top's abstract and its
 three views of each revision, the constraints, the pin order and ``eco/``.
+
+The B0 top read::
+
+    SIGNOFF FAIL jasper_rop_b0 (not signed off): 26 passed; failed: power, ir, clocks, levels
+
+with setup, hold and every slew limit met at 1.20 ns, ``frozen`` (99 cells
+resized, nothing rerouted), goals, DRC and LVS passing.
+
+Summary
+-------
+
+The run's own summary line::
+
+    signoff: 9 passed, 10 failed: flat_func_ff flat_func_ff_b0 flat_func_ss flat_func_ss_b0 flat_shift_ff signoff_slice_b0 signoff_top signoff_top_b0 targets targets_b0
+
+The targets failed on the top's utilization (34.1% against 55%) and, for B0,
+on the missing drop figure of the B0 slice (the power row above). Reset
+simulation, scan shift through every chain at both levels, flat timing in
+shift mode at SS, the builds and the hand-off views passed.

@@ -15,6 +15,22 @@ jasper_rop,setup_slack_ns,0.006152
 jasper_rop,synth_cells,24662
 jasper_rop,timed_endpoints,40696
 jasper_rop,wire_length_um,796500
+jasper_rop_b0,bench_depth_rate,4
+jasper_rop_b0,bench_fragment_rate,1
+jasper_rop_b0,bench_quad_rate,1
+jasper_rop_b0,cell_area_um2,5505.09
+jasper_rop_b0,core_area_um2,185365
+jasper_rop_b0,die_area_um2,189418
+jasper_rop_b0,eco_touched_pct,0.305047
+jasper_rop_b0,excepted_endpoints,2832
+jasper_rop_b0,exceptions,15
+jasper_rop_b0,hold_slack_ns,0.004935
+jasper_rop_b0,max_delays_ns,2.45
+jasper_rop_b0,period_ns,1.2
+jasper_rop_b0,setup_slack_ns,0.005429
+jasper_rop_b0,synth_cells,24662
+jasper_rop_b0,timed_endpoints,40696
+jasper_rop_b0,wire_length_um,796500
 rop_slice,bench_depth_rate,4
 rop_slice,bench_fragment_rate,1
 rop_slice,bench_quad_rate,1
@@ -30,3 +46,18 @@ rop_slice,setup_slack_ns,0.004796
 rop_slice,synth_cells,73851
 rop_slice,timed_endpoints,79496
 rop_slice,wire_length_um,882711
+rop_slice_b0,bench_depth_rate,4
+rop_slice_b0,bench_fragment_rate,1
+rop_slice_b0,bench_quad_rate,1
+rop_slice_b0,cell_area_um2,15209.8
+rop_slice_b0,core_area_um2,38872.6
+rop_slice_b0,die_area_um2,40409.9
+rop_slice_b0,eco_touched_pct,1.03772
+rop_slice_b0,excepted_endpoints,0
+rop_slice_b0,exceptions,3
+rop_slice_b0,hold_slack_ns,-0.114576
+rop_slice_b0,period_ns,1.2
+rop_slice_b0,setup_slack_ns,-0.011788
+rop_slice_b0,synth_cells,73851
+rop_slice_b0,timed_endpoints,79496
+rop_slice_b0,wire_length_um,882711
