@@ -355,8 +355,9 @@ detailed. Routing only the nets that repair touched left the detailed router
 with pins outside their guides and broken nets (run r08). The full reroute
 costs part of the margin that repair left: 41 ps of setup and 22 ps of hold
 in the slice, 28 ps of setup at the top (run r12), and it left slews up to
-40% over the limit on nets repaired with 10% of margin (runs r12, r13). The
-stage therefore ends with two passes that change only a cell's Vt. A swapped
+40% over the limit on nets repaired with 10% of margin (runs r12, r13). A
+stage of its own (``flow/route_swap.tcl``, 5_4_swap) therefore follows with
+two passes that change only a cell's Vt. A swapped
 cell keeps its footprint and its pin shapes, so every route stays valid.
 Setup swaps (``setup_vt_swap`` in ``flow/common.tcl``) speed the cells on the
 failing setup paths by one Vt step, RVT to LVT, where hold allows. The
