@@ -354,6 +354,35 @@ The check failed on the r09 top, whose 25 unloaded buffers had no
 parasitics, and on the r12 top, whose hold at SS was -75.0 ps between two
 scan neighbours under one clock gate.
 
+Clock skew and insertion delay
+------------------------------
+
+``scripts/clock_report.tcl`` reads one routed level (netlist, SPEF and its
+functional SDC) in OpenSTA at one corner and writes the insertion delay from
+``clk_core`` to every register and SRAM clock pin (earliest, mean, median and
+latest, with the five earliest and latest pins) and the worst setup and hold
+skew between related registers as the timer reports it, uncertainty and
+common path pessimism removal included. At the top, each slice's clock pin is
+listed apart, with the mean register arrival that its timing view gives
+(``rop_slice_CORNER.latency``). ``make signoff`` runs it for both levels at SS
+and FF. It reports and does not judge, and it fails on a missing input, a
+level without ``clk_core``, fewer than two clock pins with an arrival, or a
+skew report that it cannot read. It failed as it should with the SPEF of the
+run r15 slice missing.
+
+On the run r15 databases it gave:
+
+==========  ======  ============================  ==========  =========
+Level       Corner  Insertion, min to max (ps)    Mean (ps)   Hold skew
+==========  ======  ============================  ==========  =========
+rop_slice   SS      509.0 to 797.7                570.1       -386.2
+jasper_rop  FF      311.4 to 379.0                344.0       -250.4
+==========  ======  ============================  ==========  =========
+
+At FF the top's four slice clock pins are reached at 159.7 to 164.6 ps, so
+the slices' registers sit at a mean of 323.4 to 328.3 ps, about 17 ps ahead
+of the top's.
+
 Not checked
 -----------
 

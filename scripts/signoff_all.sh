@@ -55,6 +55,22 @@ flat() (
     sta -no_init -no_splash -exit scripts/flat_timing.tcl
 )
 
+# Skew and insertion delay of one level at one corner
+clock_report() (
+  local level=$1 corner=$2
+  eval "$(make -s -f flow/slice.mk env)"
+  local libs_name=LIBS_${corner^^} hold_name=HOLD_LIBS_${corner^^}
+  local libs="${!libs_name} ${!hold_name}"
+  if [ "$level" = jasper_rop ]; then
+    libs="$libs $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib build/rop_slice/views/rop_slice_$corner.lib"
+  fi
+  CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_LIBS="$libs" \
+  CLOCK_NETLIST=build/$level/6_final.v CLOCK_SPEF=build/$level/6_final.spef \
+  CLOCK_SDC=constraints/$level.func.sdc CLOCK_SLICE_LATENCY=build/rop_slice/views/rop_slice_$corner.latency \
+  CLOCK_REPORT=build/signoff_all/clock_${level}_$corner.txt \
+    sta -no_init -no_splash -exit scripts/clock_report.tcl
+)
+
 # Four-state reset simulation beside the slice build
 step reset_xcheck tests/reset/run.sh &
 step build_slice make final-slice views-slice THREADS=$((cores - 1))
@@ -64,6 +80,9 @@ wait
 step build_top make synth-top final-top TOP_THREADS=$main_cores &
 step signoff_slice signoff_level signoff/rop_slice.toml -j $side_cores
 step scan_slice tests/scan/run.sh build/rop_slice/6_final.odb
+for corner in ss ff; do
+  step clock_slice_$corner clock_report rop_slice $corner
+done
 wait
 
 # Top sign-off beside the B0 round and the project's own checks of the whole hierarchy
@@ -74,6 +93,9 @@ for mode in func shift; do
   for corner in ss ff; do
     step flat_${mode}_${corner} flat $mode $corner
   done
+done
+for corner in ss ff; do
+  step clock_top_$corner clock_report jasper_rop $corner
 done
 wait
 
@@ -101,4 +123,4 @@ passed=$(grep -l '^pass$' $status_dir/*.status | wc -l)
 failures=$(grep -l '^fail$' $status_dir/*.status | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
 failed=$(grep -l '^fail$' $status_dir/*.status | wc -l)
 echo "signoff: $passed passed, $failed failed${failures:+: $failures}"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 23 ]
