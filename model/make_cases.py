@@ -954,11 +954,69 @@ def evict_run(directory):
     case.finish(directory)
 
 
+def expand_margin_run(directory):
+    case = Case("expand_margin", 13, "every color slot in use while four tiles in flight expand, one slice at a time")
+    rng = case.rng
+    case.l2(latency=(4, 40), visibility=(2, 30), gap=20)
+    case.start()
+    case.density(100)
+
+    # Seven tiles a slice in one row: three victims, three tiles in flight and the last tile
+    pitch = 28
+    tiles = [(part + 4 * column, 0) for part in range(4) for column in range(7)]
+    surface = grid_surface(0x300000, pitch, 0, tiles=tiles)
+    # Blending that reads the destination throughout, so that no mode write drains the slice
+    blend_dependent = 1 | (4 << 1) | (1 << 5)
+    standard_setup(case, surface, blend=blend_dependent, depth=0, stencil_ops=0,
+                   states=lambda tx, ty: (CLEARED, CLEARED))
+
+    def quad_at(tile, position, coverages):
+        tx, ty = tile
+        colors = [random_color(rng) for _ in range(4)]
+        bits = make_quad(colors, [0] * 4, [0] * 4, coverages,
+                         4 * tx + (position & 3), 4 * ty + (position >> 2))
+        if not case.quad(bits):
+            raise SystemExit("expand_margin: quad refused")
+
+    for part in range(4):
+        group = [(part + 4 * column, 0) for column in range(7)]
+        rng.shuffle(group)
+        victims, flight = group[:3], group[3:]
+        positions = {tile: rng.randrange(16) for tile in flight}
+        before = {name: case.statistic(name) for name in ("expand_to_3", "expand_to_4", "expanded_in_place")}
+
+        # Fill seven slots, two victims dirty and one clean, and give every pixel in flight two colors.
+        # In odd slices the tiles in flight take the low slots, where the victim search starts.
+        case.progress("slice %d: seven tiles resident, one slot kept" % part)
+        if part % 2:
+            for tile in flight:
+                quad_at(tile, positions[tile], [0x3] * 4)
+        for number, tile in enumerate(victims):
+            quad_at(tile, rng.randrange(16), [0x0 if number == 1 else 0xF] * 4)
+        if part % 2 == 0:
+            for tile in flight:
+                quad_at(tile, positions[tile], [0x3] * 4)
+
+        # Third and fourth colors back to back, the last tile behind three others
+        case.progress("slice %d: four tiles expand back to back" % part)
+        for tile in flight:
+            quad_at(tile, positions[tile], [0x4, 0x6, 0x4, 0x6])
+        for tile in flight:
+            quad_at(tile, positions[tile], [0x8] * 4)
+        case.flush_and_check("slice %d" % part)
+        gained = {name: case.statistic(name) - before[name] for name in before}
+        if gained["expand_to_3"] + gained["expand_to_4"] < 16 or gained["expand_to_4"] == 0 \
+                or gained["expanded_in_place"] < 16:
+            raise SystemExit("expand_margin: slice %d expands too little: %s" % (part, gained))
+    case.finish(directory)
+
+
 RUNS = {
     "random_modes": lambda directory: random_modes_run("random_modes", 1, 0.25, 0.5, 0.25, True, directory,
                                                      factors=True),
     "stencil_alpha": lambda directory: random_modes_run("stencil_alpha", 2, 0.7, 0.9, 0.5, False, directory),
     "expand": expand_run,
+    "expand_margin": expand_margin_run,
     "status": status_run,
     "clear": clear_run,
     "refill": refill_run,
