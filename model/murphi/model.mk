@@ -56,4 +56,8 @@ model:
 	$(call model_check,slice_pipeline_one_reserve,slice_pipeline,liveness property "the slice drains" violated,$(call model_switch,ONE_RESERVE_ONLY))
 	$(call model_check,slice_pipeline_no_phase_rule,slice_pipeline,depth read and write meet on one bank,-e 's/^  SLOT_COUNT : 3;/  SLOT_COUNT : 4;/' $(call model_switch,NO_PHASE_RULE))
 	$(call model_check,slice_pipeline_no_color_hazard,slice_pipeline,color read before an older overlapping quad wrote,$(call model_switch,NO_COLOR_HAZARD))
+	$(call model_check,slice_expansion,slice_expansion,pass,)
+	$(call model_check,slice_expansion_four_others,slice_expansion,liveness property "the slice drains" violated,-e 's/^  QUEUE_SIZE : 4;/  QUEUE_SIZE : 5;/' -e 's/^  TRACKER_SIZE : 4;/  TRACKER_SIZE : 5;/')
+	$(call model_check,slice_expansion_seven_slots,slice_expansion,liveness property "the slice drains" violated,-e 's/^  SLOT_COUNT : 8;/  SLOT_COUNT : 7;/')
+	$(call model_check,slice_expansion_no_reserve,slice_expansion,pass,$(call model_switch,NO_RESERVE))
 	@echo "model: every model gave its expected result"
