@@ -176,8 +176,11 @@ covers it; an entry marked open is not covered yet.
        needs an expansion while a quad of tile 1 waits behind it, and no slot
        is free. One reserved slot alone does not prevent this deadlock.
      - serious
-     - Open. With eight slots a victim exists while the pixels queued behind
-       a stalled color issue use at most three other tiles, which the slice
-       keeps by construction. This is argued, not model-checked at eight
-       slots; the pipeline model at three slots uses an admission rule instead.
-     - Pipeline model at three and four slots; open at eight
+     - Eight slots, and a fill starts only with two slots free. An expansion
+       searches for a victim once both loops are empty, when the four-entry
+       pixel queue holds at most three other tiles, so with no free slot at
+       least one resident tile is free to evict. The pipeline model at three
+       slots uses an admission rule instead.
+     - Pipeline model at three and four slots; expansion model at eight
+       slots, which deadlocks with four other tiles held or with seven slots;
+       bench run ``test=expand_margin`` (run r16)

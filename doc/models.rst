@@ -2,22 +2,25 @@ Jasper-ROP protocol models
 ==========================
 
 Two Murphi models check the ordering and replay rules of the tile caches and
-of the L2 link while the RTL is written. The checker is Rumur (Debian package
-``rumur``). Each model is run at the smallest size at which requests
-collide.
+of the L2 link while the RTL is written, and a third checks that an expansion
+always finds a slot in the slice's cache of eight color slots. The checker is
+Rumur (Debian package ``rumur``). Each model is run at the smallest size at
+which requests collide.
 
-=================================  ==============================================
-File                               Contents
-=================================  ==============================================
-``model/murphi/rop_protocol.m``    Messages between slices, arbiter, tile-status
-                                   cache and L2, with link reset, flush and fast
-                                   clear
-``model/murphi/slice_pipeline.m``  One slice, cycle by cycle: input queue, hazard
-                                   tracker, banks, depth and color loops,
-                                   depth-to-color queue, expansion, fills and
-                                   evicts
-``model/murphi/model.mk``          Make fragment with the target ``model``
-=================================  ==============================================
+==================================  ==============================================
+File                                Contents
+==================================  ==============================================
+``model/murphi/rop_protocol.m``     Messages between slices, arbiter, tile-status
+                                    cache and L2, with link reset, flush and fast
+                                    clear
+``model/murphi/slice_pipeline.m``   One slice, cycle by cycle: input queue, hazard
+                                    tracker, banks, depth and color loops,
+                                    depth-to-color queue, expansion, fills and
+                                    evicts
+``model/murphi/slice_expansion.m``  The pipeline model at 8 color slots with the
+                                    slot rules of the RTL
+``model/murphi/model.mk``           Make fragment with the target ``model``
+==================================  ==============================================
 
 Running the models
 ------------------
@@ -25,12 +28,13 @@ Running the models
 ``make -f model/murphi/model.mk model`` writes each model and its variants
 to ``build/model/``, translates them with Rumur, compiles the C output with
 ``cc -O2 -mcx16 -lpthread`` and runs each verifier with two threads. A variant
-is the model with one switch constant set to true. The target fails if the
-checked models find an error, if a variant does not fail with its expected
-error, or if any run takes longer than 600 s. Each run leaves its log, with
+is the model with one switch constant set to true or one size changed. The
+target fails if a checked model or a variant expected to pass finds an error,
+if any other variant does not fail with its expected error, or if any run
+takes longer than 600 s. Each run leaves its log, with
 any counterexample trace, in ``build/model/NAME.log``. The whole target takes
-five to seven minutes, most of it in the checked models and the two deadlock
-variants. The top-level ``make model`` includes the fragment.
+seven to nine minutes, most of it in the checked models and the three
+deadlock variants of more than 700,000 states. The top-level ``make model`` includes the fragment.
 
 Results
 -------
@@ -57,7 +61,14 @@ Run                                 Size                States      Time    Resu
 ``slice_pipeline_one_reserve``      3 slots, finding 6  729,278     67 s    Deadlock
 ``slice_pipeline_no_phase_rule``    4 slots, check      13,743      0 s     Depth read and write on one bank
 ``slice_pipeline_no_color_hazard``  3 slots, check      1,782       0 s     Color read before the older write
+``slice_expansion``                 8 slots             146,973     17 s    No error, liveness holds
+``slice_expansion_four_others``     8 slots, 4 held     911,341     129 s   Deadlock
+``slice_expansion_seven_slots``     7 slots             184,875     23 s    Deadlock
+``slice_expansion_no_reserve``      8 slots, none kept  139,574     17 s    No error, liveness holds
 ==================================  ==================  ==========  ======  ====================================
+
+The four ``slice_expansion`` rows come from run r16, in which the whole
+target took 483 s.
 
 Two larger sizes were run once by hand and are left out of the target to
 keep its run time down. The protocol model with two lines a tile found no
@@ -138,6 +149,57 @@ It leaves out data, blending and recompression, the depth tile cache (every
 quad's depth tile is taken as resident), dirty state (every victim is written
 back), recompression of a whole tile and the slice ports.
 
+Expansion model
+---------------
+
+The expansion model is the pipeline model with the slot rules of
+``slice_tags`` at the real size of 8 color slots. A fill starts only while two
+slots are free, one for the tile and one kept for an expansion, whatever the
+state of the tile, so the fill of an expanded tile may take the kept slot. An
+expansion takes a free slot if there is one and otherwise evicts a resident
+tile that no pixel in the pipeline holds. There is no admission rule at the
+input.
+
+The model has 5 tiles with one position each, a hazard tracker of 4 entries,
+the one-entry input queue and the four-entry pixel queue. Five tiles is the
+smallest count at which an expansion has to evict: the tile that expands,
+three other tiles in the queue and one victim. Both loops write one edge
+after their read. Tiles are a scalarset, so the checker folds states that
+differ only in the names of tiles, and every tile starts compressed in L2.
+
+An expansion looks for a victim only once both loops are empty, so only the
+queue holds tiles then: the expanding tile at its head and at most three
+others. With no free slot every slot holds a base tile or the expansion slot
+of another base tile, and the expanding tile has none, so at least five base
+tiles are resident and one of them is a victim. The model checks this for
+every order of arrivals, expansions, victims and fill and evict ends, with the
+invariants and the liveness property of the pipeline model. In the RTL the
+quad in issue also holds its tile, but the four queue entries then leave room
+for the pixels of only one other tile, so the RTL holds fewer tiles than the
+model allows.
+
+It leaves out what the pipeline model checks at 3 and 4 slots: two positions
+a tile on two banks (every read here is on bank 0) and the loop edges 3 and 9.
+With those, the model did not finish in 300 s (run r16). It also leaves out
+the round-robin victim order of the RTL, since the model takes any victim
+that no pixel holds.
+
+Three variants change one input each. With a five-entry queue and a
+five-entry tracker, four other tiles can be held, and the model deadlocks.
+In the trace of run r16, tiles 0, 4, 2, 3 and 1 are filled, which leaves
+three slots free, and tiles 1, 3 and 0 expand into them. A pixel of tile 4
+then needs an expansion at the head of the queue, with pixels of tiles 1, 3
+and 2 behind it and one of tile 0 in the depth loop. No slot is free and all
+four other tiles are held, so no victim is ever allowed. With 7 slots the model deadlocks with
+three other tiles held, so the margin is one slot. Without the kept slot,
+where a fill needs room for its tile only, the model finds no error: at 8
+slots the size of the queue, not the kept slot, ensures a victim. The RTL
+still needs the kept slot, because the fill of an expanded tile takes its
+expansion slot from the two free slots. A copy of ``slice_tags`` that fills
+with one free slot put the expansion lines of a refilled tile into a slot in
+use and failed the bench run ``expand_margin`` with 68 pixel mismatches in
+each of slices 1 and 3 (run r16).
+
 Decisions
 ---------
 
@@ -168,6 +230,9 @@ and the RTL should take the same ones or rerun the models.
 * A quad enters the depth loop only while the free slots cover every
   compressed color tile held in the pipeline, its own included, and a fill
   leaves that many slots free. This replaces the single kept slot (finding 6).
+  The RTL does not take this rule. It keeps one slot free at each fill and
+  evicts a victim for an expansion, which the expansion model checks at 8
+  slots.
 * A fill or evict starts only with both loops empty and in a cycle in which no
   read issues, and no read issues while it runs.
 
@@ -206,7 +271,8 @@ Findings
    slots, at least four other tiles are resident whenever no slot is free,
    so a single kept slot still finds a victim as long as the pixels queued
    and the quad issued behind a stalled color issue use at most three other
-   tiles.
+   tiles. The expansion model checks this at 8 slots, and it deadlocks with
+   four other tiles held or with 7 slots.
 7. Phase rule. The hazard tracker alone keeps overlapping quads off a bank
    that is being written. The phase rule is needed for quads of different
    tiles on one bank. Without it a quad of tile 1 reads depth in the cycle in
@@ -254,6 +320,10 @@ B9     Send two overlapping quads one cycle apart. The second reads color ten
        cycles after the first and sees its write.
 B10    Miss on a tile while the depth-to-color queue issues a color read. The
        fill starts only after that quad has retired.
+B11    Fill seven color slots of a slice, then send quads of four tiles back to
+       back whose pixels gain a third and a fourth color. Every expansion after
+       the first evicts a tile that no queued pixel holds, and the image after
+       the flush matches the reference model (run ``expand_margin``).
 =====  ==========================================================================
 
 Specification points

@@ -124,6 +124,16 @@ Run                 What it adds
                     palette, blends in place, returns to one color, and
                     evictions and refills of compressed and expanded tiles
                     beyond the cache size
+``expand_margin``   Each slice in turn fills seven of its eight color slots
+                    with cleared tiles: three victims, two dirty and one
+                    clean, and four tiles whose pixels hold two colors. The
+                    four tiles' quads then come back to back, and every pixel
+                    gains a third and a fourth color under a blend that reads
+                    the destination, so that each expansion after the first
+                    finds no free slot and evicts a victim. In slices 1 and 3
+                    the four tiles take the low slots, where the victim search
+                    starts, so tiles still waiting at the input are evicted
+                    and filled again as expanded tiles
 ``status``          24 tiles in 24 tile-status lines of a 1,022-tile pitch, a
                     fast clear of the whole color status surface and a fast
                     clear of part of the depth status surface
@@ -171,6 +181,24 @@ Run                 What it adds
                     of each slice before a partial quad expands one of them,
                     so that the expansion evicts a clean or a dirty tile
 ==================  ==========================================================
+
+The ``expand_margin`` run is part of ``make bench`` but not of the sign-off
+bench, whose list (``RUNS`` in ``scripts/write_designs.py``) already holds
+the twelve runs that the sign-off tool accepts, so the coverage and mutation
+checks do not count it. It passes on the RTL in under a second. It fails with
+68 pixel mismatches in each of slices 1 and 3 on a copy of ``slice_tags`` that
+fills with one free slot, at its first image check with 6 pixel mismatches
+on a copy that counts expansion slots as free, and with one mismatch when one
+expected sample in its case file is changed (run r16).
+
+The run drives the RTL's worst case only. When an expansion searches for a
+victim, the pixel queue and the quad in issue hold the expanding tile and at
+most one other, since the four queue entries leave room for the pixels of one
+more quad. A probe in a copy of the bench, on slices 0 and 1, saw eight
+expansions, five of them with no free slot, and never more than two locked
+slots. The expansion model (:doc:`models`, section Expansion model)
+checks the slot rules with up to three other tiles held, and shows that four
+would deadlock.
 
 The factor passes use the factor codes that random blends seldom draw:
 one minus the destination color and alpha (7 and 9), one minus the source
@@ -388,6 +416,8 @@ Not checked
 
 * Throughput outside the workload and resident runs, and the stall cycles of
   misses, expansions and commands.
+* The victim search of an expansion with more than one other tile held,
+  which no input reaches in the RTL. The expansion model covers it.
 * ``PERF_FRAGMENTS_k`` and ``PERF_DEPTH_k`` outside the workload, and their
   exact values within it. The specification does not say whether a pixel with
   an empty blend mask passes the color loop.

@@ -290,6 +290,16 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - r16
+     - b7d312b
+     - rop_slice
+     - expansion margin: Murphi model at eight slots and bench run expand_margin
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -311,3 +321,4 @@ Records
    r13_gate_move_and_vt_swaps
    r14_vt_swaps_on_routed_levels
    r15_make_signoff_both_revisions
+   r16_expansion_margin

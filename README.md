@@ -91,7 +91,7 @@ sign-off. `make model` also needs Debian's `rumur`.
 
     bash .ci/run                 # the checks run on every landing (make ci)
     make bench                   # every bench run against the RTL
-    make model                   # the Murphi models (about six minutes)
+    make model                   # the Murphi models (about eight minutes)
     make place-slice             # rop_slice through placement
     make place-top               # jasper_rop through placement
     make final-slice             # rop_slice through routing to GDS
