@@ -291,7 +291,7 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - \-
    * - r16
-     - b7d312b
+     - 3db4088
      - rop_slice
      - expansion margin: Murphi model at eight slots and bench run expand_margin
      - \-
