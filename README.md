@@ -103,9 +103,10 @@ sign-off. `make model` also needs Debian's `rumur`.
     tests/scan/run.sh DB.odb     # scan shift through every chain of a database
 
 `bash .ci/run` passed all ten of its steps, coverage at both levels
-included, from a fresh clone of 56b5f18 with an empty HOME in 45 minutes,
-with `CI_CORES=4` at low priority beside a `make signoff` run; the top's
-bench, mutants and coverage took 25 minutes of it and the slice placement 13.
+included, from a fresh clone of 5c07341 with an empty HOME in 42 minutes
+(2,495 s), with `CI_CORES=4` at low priority beside other flow runs; the
+top's bench, mutants and coverage took 24 minutes of it and the slice
+placement 11.
 
 Build outputs go to `build/`. A slice stage runs again only when the content
 of its inputs changes; the top's stages follow file dates, so a fresh
