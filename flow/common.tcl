@@ -15,6 +15,7 @@ proc read_physical {} {
 proc read_timing {corners} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   define_corners {*}$corners
+  set ::timing_corners $corners
   foreach corner $corners {
     foreach lib $::env(LIBS_[string toupper $corner]) {
       read_liberty -corner $corner $lib
@@ -98,6 +99,7 @@ proc report_to {name script} {
 # rewrites the wires of the database that it reads, and a DEF written from
 # such a database lost M2 shapes that the GDS then lacked (runs/r14).
 proc read_routed_parasitics {corners spef} {
+  set ::last_spef $spef
   set base [file rootname $spef]
   write_db $base.extract.odb
   set stream [open $base.extract.tcl w]
@@ -109,6 +111,15 @@ proc read_routed_parasitics {corners spef} {
   file delete $base.extract.odb $base.extract.tcl
   foreach corner $corners {
     read_spef -corner $corner $spef
+  }
+}
+
+# Read the last extraction again. A cell that a swap loop tried and put back
+# leaves its nets with placement estimates (setup -730 ps on the B0 slice of
+# run r15), while the wires are those of that extraction.
+proc reread_routed_parasitics {} {
+  foreach corner $::timing_corners {
+    read_spef -corner $corner $::last_spef
   }
 }
 
@@ -381,9 +392,10 @@ proc setup_vt_swap_rounds {spef_prefix margin max_rounds} {
   set slack [sta::worst_slack -max]
   for {set round 1} {$round <= $max_rounds && $slack < $margin} {incr round} {
     if {[setup_vt_swap $margin 10] == 0} {
+      reread_routed_parasitics
       break
     }
-    read_routed_parasitics {ss ff} ${spef_prefix}_setup$round.spef
+    read_routed_parasitics $::timing_corners ${spef_prefix}_setup$round.spef
     set slack [sta::worst_slack -max]
     puts [format "setup Vt swap round %d: setup %.1f ps, hold %.1f ps against the extracted wires" \
       $round $slack [sta::worst_slack -min]]
@@ -397,9 +409,10 @@ proc hold_vt_swap_rounds {spef_prefix setup_floor hold_margin max_rounds} {
   set slack [sta::worst_slack -min]
   for {set round 1} {$round <= $max_rounds && $slack < $hold_margin} {incr round} {
     if {[hold_vt_swap $setup_floor $hold_margin 10] == 0} {
+      reread_routed_parasitics
       break
     }
-    read_routed_parasitics {ss ff} ${spef_prefix}_hold$round.spef
+    read_routed_parasitics $::timing_corners ${spef_prefix}_hold$round.spef
     set slack [sta::worst_slack -min]
     puts [format "hold Vt swap round %d: setup %.1f ps, hold %.1f ps against the extracted wires" \
       $round [sta::worst_slack -max] $slack]
