@@ -19,8 +19,8 @@ B0_TOP = build/jasper_rop_b0
 SLICE_STAGE_ENV = $(MAKE) -s --no-print-directory -f flow/slice.mk env
 TOP_STAGE_ENV = $(MAKE) -s --no-print-directory -f flow/top.mk env-top SLICE_VIEWS=$(B0_SLICE)/views
 B0_CORNERS = ss tt ff
-SLICE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(HOLD_LEF) $(LEF_DIR)/fakeram_256x128.lef
-TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(HOLD_LEF) $(LEF_DIR)/fakeram_256x64.lef $(B0_SLICE)/views/rop_slice.lef
+SLICE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(HOLD_LEF) $(SLVT_LEF) $(LEF_DIR)/fakeram_256x128.lef
+TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(HOLD_LEF) $(SLVT_LEF) $(LEF_DIR)/fakeram_256x64.lef $(B0_SLICE)/views/rop_slice.lef
 
 .PHONY: b0 b0-slice b0-top
 
@@ -33,7 +33,7 @@ b0-slice: $(B0_SLICE)/6_final.gds $(foreach corner,$(B0_CORNERS),$(B0_SLICE)/vie
 $(B0_SLICE)/eco.stamp: $(A0_SLICE)/6_final.odb constraints/rop_slice.func.sdc flow/slice_settings.tcl \
   eco/b0_timing.tcl flow/common.tcl FORCE
 	@mkdir -p $(B0_SLICE)/logs
-	@$(STAMP) $@ $(filter-out FORCE,$^) --var "period=$(B0_PERIOD)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "period=$(B0_PERIOD)" --var "slvt=$(SLVT_LEF) $(SLVT_LIBS_SS) $(SLVT_LIBS_TT) $(SLVT_LIBS_FF)"
 
 $(B0_SLICE)/6_final.odb: $(B0_SLICE)/eco.stamp
 	@echo "== B0 round of rop_slice"
@@ -42,7 +42,7 @@ $(B0_SLICE)/6_final.odb: $(B0_SLICE)/eco.stamp
 
 $(B0_SLICE)/6_final.gds: $(B0_SLICE)/6_final.odb
 	@echo "== GDS of rop_slice B0"
-	$(call gds_merge,$(B0_SLICE),rop_slice,$(SLICE_LEFS),$(CELL_GDS) $(HOLD_GDS))
+	$(call gds_merge,$(B0_SLICE),rop_slice,$(SLICE_LEFS),$(CELL_GDS) $(HOLD_GDS) $(SLVT_GDS))
 
 # The abstract is A0's, since the round keeps outline, pins and blockages
 $(B0_SLICE)/views/rop_slice.lef: $(A0_SLICE)/views/rop_slice.lef
@@ -58,10 +58,10 @@ $(B0_SLICE)/views/rop_slice_%.lib: $(B0_SLICE)/6_final.odb flow/timing_view.tcl 
 # Top round, against the B0 slice's views
 b0-top: $(B0_TOP)/6_final.gds
 
-$(B0_TOP)/eco.stamp: $(A0_TOP)/6_final.odb $(B0_SLICE)/views/rop_slice_ss.lib $(B0_SLICE)/views/rop_slice_ff.lib \
+$(B0_TOP)/eco.stamp: $(A0_TOP)/6_final.odb $(foreach corner,$(B0_CORNERS),$(B0_SLICE)/views/rop_slice_$(corner).lib) \
   constraints/jasper_rop.func.sdc flow/top_settings.tcl eco/b0_timing.tcl flow/common.tcl FORCE
 	@mkdir -p $(B0_TOP)/logs
-	@$(STAMP) $@ $(filter-out FORCE,$^) --var "period=$(B0_PERIOD)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "period=$(B0_PERIOD)" --var "slvt=$(SLVT_LEF) $(SLVT_LIBS_SS) $(SLVT_LIBS_TT) $(SLVT_LIBS_FF)"
 
 $(B0_TOP)/6_final.odb: $(B0_TOP)/eco.stamp
 	@echo "== B0 round of jasper_rop"
@@ -70,4 +70,4 @@ $(B0_TOP)/6_final.odb: $(B0_TOP)/eco.stamp
 
 $(B0_TOP)/6_final.gds: $(B0_TOP)/6_final.odb $(B0_SLICE)/6_final.gds $(B0_SLICE)/views/rop_slice.lef
 	@echo "== GDS of jasper_rop B0"
-	$(call gds_merge,$(B0_TOP),jasper_rop,$(TOP_LEFS),$(CELL_GDS) $(HOLD_GDS) $(B0_SLICE)/6_final.gds)
+	$(call gds_merge,$(B0_TOP),jasper_rop,$(TOP_LEFS),$(CELL_GDS) $(HOLD_GDS) $(SLVT_GDS) $(B0_SLICE)/6_final.gds)

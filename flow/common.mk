@@ -54,6 +54,17 @@ HOLD_LIBS_SS = $(call hold_libs,SS)
 HOLD_LIBS_FF = $(call hold_libs,FF)
 HOLD_LIBS_TT = $(call hold_libs,TT)
 
+# The kit's SLVT, which only the setup swaps of revision B0 use (at most 25%
+# of a level's cells); A0 and every earlier stage leave it out. Flops are not
+# swapped, so the SEQ library stays out.
+SLVT_LEF = $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+SLVT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+slvt_libs = $(LIB_DIR)/asap7sc7p5t_AO_SLVT_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_$(1)_nldm_211120.lib.gz
+SLVT_LIBS_SS = $(call slvt_libs,SS)
+SLVT_LIBS_FF = $(call slvt_libs,FF)
+SLVT_LIBS_TT = $(call slvt_libs,TT)
+
 # Kit cells come first, so that the session's units are the kit's ps and fF
 LIBS_SS = $(call corner_logic_libs,SS) $(call corner_seq_lib,SS) $(MACRO_LIBS)
 LIBS_FF = $(call corner_logic_libs,FF) $(call corner_seq_lib,FF) $(MACRO_LIBS)
@@ -85,6 +96,7 @@ SYNTH_BLACKBOXES ?=
 export LEVEL CORE_PERIOD PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
 export LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS DONT_USE TAP_CELL
 export HOLD_LEF HOLD_LIBS_SS HOLD_LIBS_FF HOLD_LIBS_TT
+export SLVT_LEF SLVT_LIBS_SS SLVT_LIBS_FF SLVT_LIBS_TT
 export TIEHI_CELL TIELO_CELL BUFFER_CELL ABC_DRIVER ABC_LOAD
 export FLOP_CELL SCAN_CELL SDC SETTINGS BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
 
@@ -302,6 +314,7 @@ clean-stamps:
 
 # Print the stages' environment, to run one stage by hand: eval "$(make -s -f flow/slice.mk env)"
 ENV_NAMES = LEVEL CORE_PERIOD PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS \
-  DONT_USE TAP_CELL FLOP_CELL SCAN_CELL SDC SETTINGS BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR PDN_TCL HOLD_LEF HOLD_LIBS_SS HOLD_LIBS_FF HOLD_LIBS_TT
+  DONT_USE TAP_CELL FLOP_CELL SCAN_CELL SDC SETTINGS BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR PDN_TCL HOLD_LEF HOLD_LIBS_SS HOLD_LIBS_FF HOLD_LIBS_TT \
+  SLVT_LEF SLVT_LIBS_SS SLVT_LIBS_FF SLVT_LIBS_TT
 env:
 	@$(foreach name,$(ENV_NAMES),echo "export $(name)='$(strip $($(name)))'";)

@@ -36,6 +36,19 @@ proc read_hold_vt {corners} {
   }
 }
 
+# Add the SLVT cells of revision B0's setup swaps, after the design and the
+# corners, as for the SRAM Vt
+proc read_fast_vt {corners} {
+  if {[[ord::get_db] findLib [file rootname [file tail $::env(SLVT_LEF)]]] eq "NULL"} {
+    read_lef $::env(SLVT_LEF)
+  }
+  foreach corner $corners {
+    foreach lib $::env(SLVT_LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # Keep the platform's and the flow's cells out of repair, once a design is loaded
 proc apply_dont_use {} {
   set_dont_use $::env(DONT_USE)
@@ -312,12 +325,13 @@ proc hold_vt_swap {setup_floor hold_margin max_rounds} {
   return $swapped
 }
 
-# Speed the cells on the failing setup paths by one Vt step (RVT to LVT)
-# where their hold slack allows. Like the hold swaps this replaces cells one
-# by one and nothing else: repair_timing -sequence vt_swap also inserted 7
-# buffers and upsized 10 cells on the routed slice of run r13, which left 247
-# nets without wires (run r14).
-proc setup_vt_swap {margin max_rounds} {
+# Speed the cells on the failing setup paths by one Vt step, RVT to LVT or
+# LVT to SLVT, where their hold slack allows, up to max_swaps cells. Like the
+# hold swaps this replaces cells one by one and nothing else:
+# repair_timing -sequence vt_swap also inserted 7 buffers and upsized 10
+# cells on the routed slice of run r13, which left 247 nets without wires
+# (run r14).
+proc setup_vt_swap {margin max_rounds {from _R} {to _L} {max_swaps 1000000}} {
   set swapped 0
   set tried [dict create]
   for {set round 1} {$round <= $max_rounds} {incr round} {
@@ -346,6 +360,9 @@ proc setup_vt_swap {margin max_rounds} {
     set round_swaps 0
     foreach {endpoint drivers} $paths {
       foreach name $drivers {
+        if {$swapped + $round_swaps >= $max_swaps} {
+          break
+        }
         if {[get_property [get_pins $endpoint] slack_max] >= $margin} {
           break
         }
@@ -359,10 +376,10 @@ proc setup_vt_swap {margin max_rounds} {
         if {[regexp {^(SDF|DFF|ICG|fakeram|rop_slice)} $cell]} {
           continue
         }
-        if {![regexp {^(.*)_R$} $cell -> base]} {
+        if {![regexp "^(.*)$from\$" $cell -> base]} {
           continue
         }
-        set lib_cell [lindex [get_lib_cells -quiet */${base}_L] 0]
+        set lib_cell [lindex [get_lib_cells -quiet */$base$to] 0]
         if {$lib_cell eq ""} {
           continue
         }
@@ -376,31 +393,35 @@ proc setup_vt_swap {margin max_rounds} {
         }
       }
     }
-    puts "setup Vt swap round $round: $end_count setup endpoints under $margin ps, $round_swaps cells sped up"
+    puts "setup Vt swap $from to $to round $round: $end_count setup endpoints under $margin ps, $round_swaps cells sped up"
     incr swapped $round_swaps
-    if {$round_swaps == 0} {
+    if {$round_swaps == 0 || $swapped >= $max_swaps} {
       break
     }
   }
-  puts "setup Vt swap: $swapped cells sped up"
+  puts "setup Vt swap $from to $to: $swapped cells sped up"
   return $swapped
 }
 
-# Speed the setup paths by Vt until a fresh extraction meets the margin or no
-# cell is left to swap. Returns the last setup slack in ps.
-proc setup_vt_swap_rounds {spef_prefix margin max_rounds} {
+# Speed the setup paths by Vt until a fresh extraction meets the margin, no
+# cell is left to swap or max_swaps cells are swapped. Sets ::vt_swapped to
+# the count and returns the last setup slack in ps.
+proc setup_vt_swap_rounds {spef_prefix margin max_rounds {from _R} {to _L} {max_swaps 1000000}} {
   set slack [sta::worst_slack -max]
-  for {set round 1} {$round <= $max_rounds && $slack < $margin} {incr round} {
-    if {[setup_vt_swap $margin 10] == 0} {
+  set ::vt_swapped 0
+  for {set round 1} {$round <= $max_rounds && $slack < $margin && $::vt_swapped < $max_swaps} {incr round} {
+    set swapped [setup_vt_swap $margin 10 $from $to [expr {$max_swaps - $::vt_swapped}]]
+    if {$swapped == 0} {
       reread_routed_parasitics
       break
     }
+    incr ::vt_swapped $swapped
     read_routed_parasitics $::timing_corners ${spef_prefix}_setup$round.spef
     set slack [sta::worst_slack -max]
-    puts [format "setup Vt swap round %d: setup %.1f ps, hold %.1f ps against the extracted wires" \
-      $round $slack [sta::worst_slack -min]]
+    puts [format "setup Vt swap %s to %s round %d: setup %.1f ps, hold %.1f ps against the extracted wires" \
+      $from $to $round $slack [sta::worst_slack -min]]
   }
-  return $slack
+  return [sta::worst_slack -max]
 }
 
 # Slow the hold paths by Vt until a fresh extraction meets the hold margin
@@ -417,5 +438,5 @@ proc hold_vt_swap_rounds {spef_prefix setup_floor hold_margin max_rounds} {
     puts [format "hold Vt swap round %d: setup %.1f ps, hold %.1f ps against the extracted wires" \
       $round [sta::worst_slack -max] $slack]
   }
-  return $slack
+  return [sta::worst_slack -min]
 }

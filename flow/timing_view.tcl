@@ -11,6 +11,11 @@ read_db $::env(BUILD_DIR)/$source.odb
 read_timing $corner
 read_hold_vt $corner
 
+# Add SLVT where a B0 round placed it
+if {[[ord::get_db] findLib [file rootname [file tail $::env(SLVT_LEF)]]] ne "NULL"} {
+  read_fast_vt $corner
+}
+
 # A routed level is timed from its extracted wires and its built tree
 if {$source eq "6_final"} {
   set ::clock_tree_built 1

@@ -184,7 +184,7 @@ $(SLICE_GDS) $(SLICE_FINAL_SS) $(SLICE_FINAL_FF) $(SLICE_LATENCY_SS):
 
 # Print the routed stages' environment, to run one stage by hand: eval "$(make -s -f flow/top.mk env-top)"
 TOP_ENV_NAMES = LEVEL SETTINGS BUILD_DIR REPORT_DIR LOG_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_FF LIBS_TT \
-  HOLD_LEF HOLD_LIBS_SS HOLD_LIBS_FF HOLD_LIBS_TT \
+  HOLD_LEF HOLD_LIBS_SS HOLD_LIBS_FF HOLD_LIBS_TT SLVT_LEF SLVT_LIBS_SS SLVT_LIBS_FF SLVT_LIBS_TT \
   DONT_USE TAP_CELL FLOP_CELL SCAN_CELL SDC TOP_NETLIST PIN_ORDER SLICE_POWER_MW SLICE_LATENCY_SS
 env-top:
 	@$(TOP_ROUTE_ENV) $(PYTHON) -c "import os, shlex; [print('export %s=%s' % (name, shlex.quote(os.environ[name]))) for name in '$(TOP_ENV_NAMES)'.split()]"

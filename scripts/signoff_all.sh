@@ -47,8 +47,13 @@ flat() (
   local period=1250
   [ -n "$revision" ] && period=1200
   local hold_name=HOLD_LIBS_${corner^^}
+  local fast_libs=""
+  if [ -n "$revision" ]; then
+    local slvt_name=SLVT_LIBS_${corner^^}
+    fast_libs=${!slvt_name}
+  fi
   CORE_PERIOD=$period FLAT_MODE=$mode FLAT_CORNER=$corner \
-  FLAT_LIBS="${!libs_name} ${!hold_name} $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib" \
+  FLAT_LIBS="${!libs_name} ${!hold_name} $fast_libs $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib" \
   FLAT_TOP_NETLIST=build/jasper_rop$revision/6_final.v FLAT_TOP_SPEF=build/jasper_rop$revision/6_final.spef \
   FLAT_SLICE_NETLIST=build/rop_slice$revision/6_final.v FLAT_SLICE_SPEF=build/rop_slice$revision/6_final.spef \
   FLAT_REPORT=build/signoff_all/flat_${mode}_${corner}$revision.txt \
