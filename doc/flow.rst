@@ -416,24 +416,61 @@ Revision B0 runs ``clk_core`` at 1.20 ns. It is made by one round of
 ``eco/b0_timing.tcl`` on each routed A0 level, which ``make b0``
 (``eco/b0.mk``) runs on ``build/rop_slice/6_final.odb`` and then on
 ``build/jasper_rop/6_final.odb`` against the B0 slice's views. The results go
-to ``build/rop_slice_b0/`` and ``build/jasper_rop_b0/``. The round applies the
-setup and hold swaps of the routed repair at the new period. It changes no
+to ``build/rop_slice_b0/`` and ``build/jasper_rop_b0/``. The round changes no
 footprint, pin, route, fill cell, clock buffer or grid shape, so only the GDS
 is merged again, and it stops with an error if it touches more than 4% of a
 level's cells. The B0 slice's timing views are written from its database as
 for A0, and its abstract is A0's.
+
+The round times SS, TT and FF together and runs these steps, each against a
+fresh extraction:
+
+#. Setup swaps from RVT to LVT on the failing paths, as in the routed repair,
+   until the extracted setup slack reaches +5 ps or no swap helps.
+#. Setup swaps from LVT to SLVT on the paths that are still short, path by
+   path and cell by cell, under the same rule. The round stops at 5% of the
+   level's cells in SLVT, well inside the 25% that B0 allows, so that later
+   rounds keep room. The log prints the SLVT count (``SLVT cells: ...``).
+#. Hold swaps at all three corners, which slow cells one Vt step (SLVT to
+   LVT, LVT to RVT, RVT to the SRAM Vt) where the setup slack at the cell
+   stays above 20 ps.
+
+A setup swap is kept only if the setup slack at the swapped cell's output
+improves and its hold slack stays at zero or above, or no worse where it was
+already negative. Note that a cell that a loop tries and puts back leaves
+its nets on placement estimates, so every loop reads the last extraction
+again before it reports, and ``eco_setup.txt`` and ``eco_hold.txt`` show
+extracted figures. ``eco_before.txt`` and
+``6_final_timing.txt`` list the worst setup and hold slack of each corner.
+
+SLVT is loaded only where B0 needs it, in the way that the SRAM Vt is loaded
+for the hold swaps: ``SLVT_LEF``, ``SLVT_LIBS_SS``, ``SLVT_LIBS_TT``,
+``SLVT_LIBS_FF`` and ``SLVT_GDS`` in ``flow/common.mk``. The B0 round reads
+them with ``read_fast_vt``, the B0 GDS merges add the SLVT LEF and GDS, a
+timing view reads the SLVT Liberty when its database holds the SLVT LEF (so
+the hand-off's B0 views have it), and the B0 flat timing of ``make signoff``
+adds it. No A0 stage reads SLVT. ``scripts/targets.py`` reports the SLVT share
+of each level in both revisions.
 
 ``signoff/rop_slice_b0.toml`` and ``signoff/jasper_rop_b0.toml`` include the
 same limits and shared settings (``*.common.toml``) as A0. Their functional
 mode sets ``CORE_PERIOD=1200``, their ``[frozen]`` table holds ports, logic,
 clock tree, pins, pin order and outline to the A0 database, and their goals
 bound the period to 1.20 ns and the touched cells to 4% of the placed cells.
+Both run the workload at 1.20 ns for power and drop. ``make signoff`` signs
+off the B0 slice before the B0 top, since the top takes each slice's power
+from the slice's own sign-off run of the same GDS.
 
 On the routed databases of run r13, one pass of setup swaps at 1.20 ns took
 the slice from -49.5 ps to +3.2 ps as repair saw it, with 291 swaps (0.32% of
 its cells), but to -10.5 ps against a fresh extraction. The round therefore
 repeats its swaps against each new extraction; so run, it took the top from
 -48.6 ps to +0.9 ps in two passes with 133 swaps (0.42%, run r14).
+
+On the r15 slice, the LVT swaps left setup at -11.8 ps at SS, and the SLVT
+step took it to +5.1 ps with 11 SLVT cells (0.01% of the slice's cells).
+The round touched 953 cells (1.05%), and hold stayed at A0's figures, which
+the slice's clock tree sets (run r20).
 
 ``make handoff`` (``scripts/handoff.sh``) writes the top's abstract and timing
 views of both revisions and collects every hand-off file under

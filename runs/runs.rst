@@ -297,6 +297,13 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - r20
+     - 669748d
+     - rop_slice, B0
+     - B0 round with SLVT at 1.20 ns on the r15 slice
+     - +5.1
+     - 0.0
+     - -114.6
      - \-
      - \-
      - \-
@@ -322,3 +329,4 @@ Records
    r14_vt_swaps_on_routed_levels
    r15_make_signoff_both_revisions
    r16_expansion_margin
+   r20_b0_slvt_round

@@ -27,8 +27,10 @@ passing: setup is met and DRC and LVS pass, while hold (-114.6 ps at FF),
 the clock slew at TT and data slews stay open, all set by two long clock
 nets that the reroute after repair gave 100 and 175 ps of delay. The B0
 round met 1.20 ns at the top with 99 swaps and left the slice at -11.8 ps;
-its sign-off is in `runs/r15_make_signoff_both_revisions.rst`. Nothing is
-signed off yet, and the top's logic utilization (34.1%) misses the 55%
+its sign-off is in `runs/r15_make_signoff_both_revisions.rst`. The round
+now goes on from LVT to SLVT, which took the r15 slice to +5.1 ps at SS with
+11 SLVT cells, in the flow and in sign-off's slack check (run r20). Nothing is signed off
+yet, and the top's logic utilization (34.1%) misses the 55%
 target.
 
 ## Targets
@@ -53,7 +55,7 @@ command; flow figures are the flow's own reports.
 | DRC, LVS | clean | pass at both levels | 7c5f51f, r15 |
 | Utilization | slice 53%, top logic 55% | slice 53.9%, top 34.1% (72 um spine, widened for routing) | 7c5f51f, r15 |
 | Channels | at most 12 um | 5.52 um between slices, 2.09 to 2.16 um at the edges | 7c5f51f, r15 |
-| SLVT share | at most 25% per level | 0% at both levels (0 of 95,434 and 0 of 36,294 cells) | 7c5f51f, r15 |
+| SLVT share | at most 25% per level | A0: 0% at both levels (0 of 95,434 and 0 of 36,294 cells); B0 slice with the SLVT step: 0.012% (11 of 95,434); B0 top not rebuilt with it | 7c5f51f, r15; 669748d, r20 |
 | Die | at most 181,500 um2 (about 624.6 x 290.5 um, 2.15:1), fixed at RTL freeze | 651.996 x 290.520 um (189,418 um2, 2.24:1): misses, since the spine is 72 um where the outline gives it about 44.7 um | 7c5f51f, r15 |
 | Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 95,434 kit cells routed (fill and decap excluded) | 7c5f51f, r15 |
 | Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 24,662 at synthesis, 36,294 kit cells routed (fill and decap excluded) | 7c5f51f, r15 |
@@ -65,6 +67,7 @@ command; flow figures are the flow's own reports.
 | Four-state reset simulation | no control output unknown | pass | 7c5f51f, r15 |
 | Power on the workload at TT | estimate | slice 32.8 mW, top 149.7 mW | 7c5f51f, r15 |
 | 833 MHz ECO (B0) | sign-off at 1.20 ns, within 4% of instances | round of Vt swaps on the routed A0 levels: top meets setup and hold at 1.20 ns in sign-off with 99 cells touched (0.31%); slice setup -11.8 ps at SS (2 endpoints) with 946 cells (1.04%), hold and slews as A0; power and drop not measured (workload period, fixed since) | 7c5f51f, r15 |
+| 833 MHz ECO (B0), slice with the SLVT step | as above | on the r15 slice, sign-off's slack check: setup met at every corner (+5.1 ps at SS, from -11.8 ps), hold as A0 (-17.8 ps SS, -83.2 ps TT, -114.6 ps FF); 953 cells touched (1.05%), 11 of them SLVT; frozen, equiv and goals pass; the rest of its sign-off not run | 669748d, r20 |
 
 ## Layout of the repository
 
@@ -168,12 +171,9 @@ checkout rebuilds the top.
   one-minus of a blend source factor) is answered by a fourth factor pass of
   `random_modes`, which fails on a copy of the RTL with that mutation; the
   mutation check itself has not drawn again since.
-* The B0 round speeds cells from RVT to LVT only. It left the slice 11.8 ps
-  short of 1.20 ns on two endpoints whose paths had no RVT cell left; SLVT,
-  which B0 may use for up to 25% of the cells, is the next move. The swap
-  loops' own reports after their last pass read placement estimates on the
-  nets of cells that were tried and put back (setup -730 ps in
-  `eco_setup.txt`); the figures that count are those after the fresh
-  extraction (`6_final_timing.txt`).
+* The B0 round's SLVT step has run on the r15 slice only (run r20). The
+  top's round, the rest of the B0 slice's sign-off (clocks, slews, power,
+  drop, DRC, LVS) and the B0 top's drop with that slice's power have not run
+  with it.
 * The L2 crossbar pin order is written by `scripts/pin_order.py` from the port
   list and is not yet confirmed by the crossbar.
