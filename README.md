@@ -105,11 +105,21 @@ sign-off. `make model` also needs Debian's `rumur`.
     tests/reset/run.sh           # four-state reset simulation in Icarus
     tests/scan/run.sh DB.odb     # scan shift through every chain of a database
 
-`bash .ci/run` passed all ten of its steps, coverage at both levels
-included, from a fresh clone of 5c07341 with an empty HOME in 42 minutes
-(2,495 s), with `CI_CORES=4` at low priority beside other flow runs; the
-top's bench, mutants and coverage took 24 minutes of it and the slice
-placement 11.
+`bash .ci/run` runs its ten steps in three lanes side by side: the top's
+bench, mutants and coverage on every core of `CI_CORES` (8 by default) but
+two, the slice's placement and the checks on it on two threads, and the
+short checks (the slice's bench and coverage, the reset simulation and the
+top's synthesis) on one. Timed lane by lane from a fresh clone with an empty
+HOME, the slice lane took 877 s (placement 729 s, then the early sign-off in
+148 s beside the other checks on the placed slice) and the short lane 353 s.
+The top's function step took 2,684 s at two jobs there and 1,522 s at four
+in an earlier CI run. From those two, the six jobs that it gets at eight
+cores should take about 19 minutes, which then sets the run's length. A
+whole run at eight cores has not been timed yet.
+
+The last whole run before the lanes, all ten steps from a fresh clone of
+5c07341 with an empty HOME and `CI_CORES=4` beside other flow runs, passed in
+42 minutes (2,495 s).
 
 Build outputs go to `build/`. A slice stage runs again only when the content
 of its inputs changes; the top's stages follow file dates, so a fresh
