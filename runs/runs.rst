@@ -297,8 +297,11 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - \-
      - \-
+     - \-
+     - \-
+     - \-
    * - r20
-     - 669748d
+     - 2bc51a8
      - rop_slice, B0
      - B0 round with SLVT at 1.20 ns on the r15 slice
      - +5.1

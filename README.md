@@ -55,7 +55,7 @@ command; flow figures are the flow's own reports.
 | DRC, LVS | clean | pass at both levels | 7c5f51f, r15 |
 | Utilization | slice 53%, top logic 55% | slice 53.9%, top 34.1% (72 um spine, widened for routing) | 7c5f51f, r15 |
 | Channels | at most 12 um | 5.52 um between slices, 2.09 to 2.16 um at the edges | 7c5f51f, r15 |
-| SLVT share | at most 25% per level | A0: 0% at both levels (0 of 95,434 and 0 of 36,294 cells); B0 slice with the SLVT step: 0.012% (11 of 95,434); B0 top not rebuilt with it | 7c5f51f, r15; 669748d, r20 |
+| SLVT share | at most 25% per level | A0: 0% at both levels (0 of 95,434 and 0 of 36,294 cells); B0 slice with the SLVT step: 0.012% (11 of 95,434); B0 top not rebuilt with it | 7c5f51f, r15; 2bc51a8, r20 |
 | Die | at most 181,500 um2 (about 624.6 x 290.5 um, 2.15:1), fixed at RTL freeze | 651.996 x 290.520 um (189,418 um2, 2.24:1): misses, since the spine is 72 um where the outline gives it about 44.7 um | 7c5f51f, r15 |
 | Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 95,434 kit cells routed (fill and decap excluded) | 7c5f51f, r15 |
 | Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 24,662 at synthesis, 36,294 kit cells routed (fill and decap excluded) | 7c5f51f, r15 |
