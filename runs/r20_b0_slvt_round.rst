@@ -19,7 +19,7 @@ again before it returns.
 The run
 -------
 
-``make -f eco/b0.mk b0-slice THREADS=2`` on the tree of 669748d before edits
+``make -f eco/b0.mk b0-slice THREADS=2`` on the tree of 2bc51a8 before edits
 to comments and to the B0 top's stamp inputs, in a clone whose
 ``build/rop_slice/`` held copies of the r15 slice's ``6_final.*``,
 ``5_4_swap.*``, stamps and views, with ``CORE_PERIOD=1200``. It took 27.6

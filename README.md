@@ -67,7 +67,7 @@ command; flow figures are the flow's own reports.
 | Four-state reset simulation | no control output unknown | pass | 7c5f51f, r15 |
 | Power on the workload at TT | estimate | slice 32.8 mW, top 149.7 mW | 7c5f51f, r15 |
 | 833 MHz ECO (B0) | sign-off at 1.20 ns, within 4% of instances | round of Vt swaps on the routed A0 levels: top meets setup and hold at 1.20 ns in sign-off with 99 cells touched (0.31%); slice setup -11.8 ps at SS (2 endpoints) with 946 cells (1.04%), hold and slews as A0; power and drop not measured (workload period, fixed since) | 7c5f51f, r15 |
-| 833 MHz ECO (B0), slice with the SLVT step | as above | on the r15 slice, sign-off's slack check: setup met at every corner (+5.1 ps at SS, from -11.8 ps), hold as A0 (-17.8 ps SS, -83.2 ps TT, -114.6 ps FF); 953 cells touched (1.05%), 11 of them SLVT; frozen, equiv and goals pass; the rest of its sign-off not run | 669748d, r20 |
+| 833 MHz ECO (B0), slice with the SLVT step | as above | on the r15 slice, sign-off's slack check: setup met at every corner (+5.1 ps at SS, from -11.8 ps), hold as A0 (-17.8 ps SS, -83.2 ps TT, -114.6 ps FF); 953 cells touched (1.05%), 11 of them SLVT; frozen, equiv and goals pass; the rest of its sign-off not run | 2bc51a8, r20 |
 
 ## Layout of the repository
 
