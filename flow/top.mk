@@ -142,7 +142,7 @@ define top_route_run
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/logs/$(1).log
 endef
 
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-check-top route-top final-top
 
 $(TOP_DIR)/slice_timing.stamp: FORCE
 	@mkdir -p $(TOP_DIR)
@@ -156,6 +156,10 @@ $(TOP_DIR)/4_2_func.odb: $(TOP_DIR)/3_place.odb flow/cts.tcl flow/top_tree_balan
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_2_func.odb flow/shift_hold.tcl $(TOP_SCRIPTS) $(TOP_SHIFT_SDC)
 	$(call top_route_run,4_3_shift,SHIFT_SDC=$(TOP_SHIFT_SDC) $(TOP_OPENROAD) flow/shift_hold.tcl)
+
+# Three rounds of the global router that keep and report the overflow, to judge a floorplan
+route-check-top: $(TOP_DIR)/4_cts.odb flow/top_route_check.tcl
+	$(call top_route_run,5_0_route_check,$(TOP_OPENROAD) flow/top_route_check.tcl)
 
 route-top: $(TOP_DIR)/5_2_route.odb
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/global_route.tcl $(TOP_SCRIPTS) $(TOP_SDC)

@@ -1,6 +1,7 @@
 # Layout picture of a placed or routed database, cells coloured by unit
-# openroad -python -exit scripts/layout_picture.py DATABASE PNG [WIDTH]
+# openroad -python -exit scripts/layout_picture.py DATABASE PNG [WIDTH] [CONGESTION_REPORT]
 
+import re
 import struct
 import sys
 import zlib
@@ -27,6 +28,8 @@ OTHER = (190, 190, 190)
 MACRO = (60, 60, 60)
 PIN = (200, 0, 0)
 BACKGROUND = (255, 255, 255)
+OVERFLOW_LOW = (255, 200, 0)
+OVERFLOW_HIGH = (160, 0, 0)
 
 
 def color_of(name):
@@ -48,9 +51,18 @@ def write_png(path, width, height, pixels):
         stream.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
+def read_overflow(path, units):
+    pattern = re.compile(r"overflow:(\d+)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    with open(path) as stream:
+        text = stream.read()
+    return [(int(overflow), odb.Rect(*(round(float(value) * units) for value in corners)))
+            for overflow, *corners in pattern.findall(text)]
+
+
 def main():
     database_path, png_path = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+    congestion_path = sys.argv[4] if len(sys.argv) > 4 else None
     database = odb.dbDatabase.create()
     odb.read_db(database, database_path)
     block = database.getChip().getBlock()
@@ -91,6 +103,14 @@ def main():
         for pin in terminal.getBPins():
             for box in pin.getBoxes():
                 paint(box, PIN)
+
+    # Shade each overflowing global routing cell, darker with more overflow
+    if congestion_path:
+        cells = read_overflow(congestion_path, block.getDbUnitsPerMicron())
+        for overflow, box in sorted(cells, key=lambda cell: cell[0]):
+            share = min(1.0, (overflow - 1) / 7.0)
+            paint(box, tuple(round(low + share * (high - low)) for low, high in zip(OVERFLOW_LOW, OVERFLOW_HIGH)))
+        print(f"layout_picture: {len(cells)} overflowing cells from {congestion_path}, {sum(cell[0] for cell in cells)} overflow")
     write_png(png_path, width, height, pixels)
     print(f"layout_picture: wrote {png_path} ({width} x {height}) from {database_path}")
 
