@@ -18,10 +18,10 @@ with either until RTL freeze, when the outline is fixed.
 ==============  ==========================  ==================================================
 Region          Size                        Content
 ==============  ==========================  ==================================================
-Die             652.0 x 290.5 um (2.24:1)   Four slices, the spine and the channels
+Die             648.0 x 290.5 um (2.23:1)   Four slices, the spine and the channels
 Slices          4 x 287.82 x 140.40 um      S0 north-west and S2 south-west in R0, S1 and S3
                                             mirrored (MY), every pin edge facing the spine
-Spine           72.0 x 286.2 um             Distributor and L2 arbiter at the south end by
+Spine           68.04 x 286.2 um            Distributor and L2 arbiter at the south end by
                                             the pins, the evict merge of S0 and S1 beside
                                             them, tile-status banks and registers at the
                                             north end
@@ -45,13 +45,70 @@ moves them by up to 0.19 um so that their M4 and M6 pins land on the top's
 tracks, so the measured middle channel is 5.48 um. The floorplan stage checks
 every macro pin against the tracks of its layer and stops if one is off.
 
-The spine takes the larger of two widths. The first is set by the wires that
-cross the line between S0 and S2 going north: the 448-bit quad broadcast, 256
-bits of read data, one 256-bit evict bus merged from S0 and S1 and about 170
-control wires, about 1,130 in all. A spine of 36 um has 2,249 vertical tracks
-on M3, M5 and M7, 2,156 of them free of straps, and about 1,620 after the
-router's reduction of a quarter. The banks stand at the north end, about
-40 um above that line, so that no macro takes tracks there.
+The spine takes the larger of two widths, one for its wires and one for its
+area. The wires set it. Every wire between the south pins, the spine's logic
+and the north slices crosses the line between S0 and S2 on M3, M5 or M7, and
+so do the spine's own nets that span the line. ``scripts/spine_crossings.py``
+counts the vertical segments of the global routes over the spine at each
+height. With a spine of 68.04 um (run r17) they peak at 3,250 at y = 152.5 um,
+just above the channel, and fall below 2,000 north of y = 190 um, where the
+banks stand:
+
+==================================================  =======
+Wires across y = 150.5 um (run r17, 68.04 um)       Count
+==================================================  =======
+Evict capture registers (``data_q``) to the merge   531
+Evict data straight from the slices' pins           92
+Quad bus to S0 and S1 (``slice_bus``)               473
+Read data to S0 and S1 (``fill_rsp_data``)          273
+Clear color (``cfg_clear_color``)                   85
+The spine's own nets and other broadcasts           1,718
+Total                                               3,172
+==================================================  =======
+
+Synthesis merges the four slices' evict data in an OA222 and an OAI21 for each
+bit (traced for bit 5), and placement puts them beside S2, so the data of S0
+and S1 cross the line as 512 wires, not as one merged bus of 256. The spine
+gives these vertical tracks for each um of its width:
+
+=====  ========  =========  ==============  ====================
+Layer  Pitch um  Tracks/um  Free of straps  After the quarter
+                                            reserve
+=====  ========  =========  ==============  ====================
+M3     0.036     27.8       26.9            20.1
+M5     0.048     20.8       20.1            15.1
+M7     0.064     15.6       14.7            11.0
+Total            64.2       61.7            46.2
+=====  ========  =========  ==============  ====================
+
+The straps take about 4 M5 tracks each and the via stacks beneath them about
+5 M3 tracks, one VDD and one VSS strap every 10.8 um; each M7 strap takes
+about 10 tracks, a pair every 21.6 um. The width follows as::
+
+    spine width = peak vertical crossings / free vertical tracks per um
+                = 3,250 / 46.2 = 70.3 um
+
+The formula is about 3% conservative. In run r17 a spine of 68.04 um routed
+without overflow in the flow's global route, while at 66.04 um three rounds
+left an overflow of 2,776 and the flow's global route did not finish. The
+spine is set to 68.0 um (``spine_target``), which gives a die of 648.0 x
+290.52 um (188,257 um2). The spine's cells, taps and banks then fill 32.4% of
+it after placement, against the 55% target.
+
+The outline goal of 181,500 um2 asks for a spine of 44.7 um, which has 2,066
+free vertical tracks. The wires that pass through the line take about 1,490
+of them (the broadcasts about 870, the evict data about 620), which leaves
+about 580 for the spine's own nets, of which about 1,700 cross the line. At
+44.712 um the first three rounds of the router overflowed by 149,108, 101,954
+of it on M3 (run r17), and the goal cannot be met by the spine's routing
+alone. The slices' pin fields do not limit it: they already spread over the
+whole edge (2.2 to 138.1 um of 140.4 um), and since S1 and S3 are mirrors of
+S0 and S2, a broadcast bit's west and east pins share a height. Merging the
+evict data of S0 and S1 north of the line before the evict queue would take
+about 360 wires off it, which is an RTL change, and the formula then gives
+about 62 um. The architecture's estimate of 460 x 208 um assumed slices of
+210 x 99 um and 13,000 top cells, and the measured slice is larger in both
+directions.
 
 The second width is set by area. The spine must hold its cells, taps and banks
 at 55% utilization. The flow counts every flop as its scan twin, adds 14% for
@@ -59,19 +116,8 @@ the buffers and resizing of placement, and leaves 1% of the spine for taps::
 
     spine width = (1.14 x cell area + bank area) / ((0.55 - 0.01) x spine height)
 
-The current netlist gives 42.228 um on the 0.054 um site beside the taller
-slices. After placement that spine held 51.7% (run r08), but the first global
-route of the top (run r09) overflowed by 185,647 on M2 to M7, 129,289 of it on
-M3. The count of wires across the S0/S2 line misses where the demand is: every
-bit of the broadcasts to the four slices (read data, the quad bus, the mode
-registers) turns from its trunk into four pins on the slices' edges, on M4
-and M6 only, and the overflow sits level with the slices' pin fields. With the
-spine at 72 um the same netlist overflowed by 53 after three iterations, so
-the wire width is now set to 72 um (``spine_target``). The spine's logic then
-fills about a quarter of it, and the 55% utilization target of the top is
-missed until the pin fields or the broadcasts change. The
-architecture's estimate of 460 x 208 um assumed slices of 210 x 99 um and
-13,000 top cells, and the measured slice is larger in both directions.
+The current netlist gives 42.232 um on the 0.054 um site beside the taller
+slices.
 
 South pin fit
 -------------
@@ -145,6 +191,18 @@ gated clock net before the tree is built, and 2.1% on VSS in the corridor
 beside the banks, where the spine's M5 straps stop. The estimate has to be taken again with the slices'
 own power and a built clock tree.
 
+The spine's straps are pitched from this budget. All straps together take 4%
+of the spine's vertical tracks, and halving the M5 straps would give back
+1.3%. At a spine of 44.712 um (run r17) the estimate read 2.70% on VDD and
+1.56% on VSS with the M5 straps at 10.8 um a pair, the worst at the quad
+distributor's clock gate before the tree. At 21.6 um a pair it read 4.05% and
+2.55%, at an evict queue register about 19 um from the nearest VDD strap, so
+the M5 straps stay at 10.8 um. M6 is not short of tracks (33% used at global
+route) and its straps stay at 5.4 um, over those of the slices. With the
+68.04 um spine the worst cell reads 1.98% on VDD, again at that clock gate
+before the tree, the slices' pins 1.75%, and the worst on VSS is 1.01% (run
+r17).
+
 Placement
 ---------
 
@@ -176,6 +234,9 @@ Target (``make -f flow/top.mk``)          Result under ``build/jasper_rop``
                                           ``3_3_repaired.odb``, ``3_place.odb``
 ``check-top``                             ``reports/top_check.txt``
 ``ir-top``                                ``reports/4_ir_*``
+``route-check-top``                       ``5_0_route_check.odb`` and
+                                          ``reports/5_0_congestion.rpt``: three
+                                          rounds of the global router, overflow kept
 ========================================  =====================================================
 
 The flow reads the top netlist from ``build/jasper_rop/synth/1_synth.v``

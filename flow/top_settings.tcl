@@ -5,11 +5,12 @@ set site_width 0.054
 set row_height 0.27
 set edge_width 2.16
 set channel_height 5.4
-# The spine's width for its wires. At 42.2 um the global router overflowed
-# by 185,647 where the slices' broadcast buses turn into their pin fields;
-# at 72 um, 53 after three iterations (runs/r09). The spine's logic then
-# fills about a quarter of it, short of the 55% target.
-set spine_target 72.0
+# The spine's width for its wires. About 3,250 vertical wires cross the line
+# between the north and south slices, against 46.2 free tracks a um. At
+# 68.04 um the global route had no overflow, and at 44.712 um it overflowed by
+# 149,108 after three rounds (runs/r17). The spine's logic then fills about a
+# third of it, short of the 55% target.
+set spine_target 68.0
 set row_halo 1.08
 set utilization_target 0.55
 set tap_share 0.01
@@ -22,6 +23,8 @@ set bank_north_gap 5.4
 set bank_gap 2.16
 
 # Straps: layer, width, pitch of one VDD and VSS pair, first centre from the core edge
+# The spine's M5 straps stay at 10.8 um, since at 21.6 um the drop estimate
+# read 4.05% on VDD against the top's 2.0% (runs/r17).
 set spine_straps {M5 0.12 10.8 1.35 M6 0.288 5.4 2.7}
 set die_straps {M7 0.544 21.6 2.7 M8 1.6 10.8 4.32 M9 1.6 10.8 4.32}
 set slice_straps {M7 0.544 10.8 2.7}

@@ -300,6 +300,16 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - r17
+     - this commit
+     - jasper_rop
+     - global route at spines of 44.712, 66.042 and 68.040 um
+     - 0.0 placed, +12.3 after the tree (68.040 um)
+     - 0.0 placed
+     - +7.7 after the tree (68.040 um)
+     - 149,108 at 44.712 um in three rounds; none at 68.040 um
+     - \-
+     - 4,803 (spine 32.4% at 68.040 um)
    * - r20
      - 2bc51a8
      - rop_slice, B0
@@ -332,4 +342,5 @@ Records
    r14_vt_swaps_on_routed_levels
    r15_make_signoff_both_revisions
    r16_expansion_margin
+   r17_spine
    r20_b0_slvt_round
