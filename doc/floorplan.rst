@@ -89,8 +89,9 @@ about 10 tracks, a pair every 21.6 um. The width follows as::
                 = 3,250 / 46.2 = 70.3 um
 
 The formula is about 3% conservative. In run r17 a spine of 68.04 um routed
-without overflow in the flow's global route, while at 66.04 um three rounds
-left an overflow of 2,776 and the flow's global route did not finish. The
+without overflow in the flow's global route and then without violations in
+its detailed route, while at 66.04 um three rounds left an overflow of 2,776
+and the flow's global route did not finish. The
 spine is set to 68.0 um (``spine_target``), which gives a die of 648.0 x
 290.52 um (188,257 um2). The spine's cells, taps and banks then fill 32.4% of
 it after placement, against the 55% target.

@@ -121,9 +121,14 @@ at 735.5 ps and captured at 537.3 ps, with 198 ps of clock skew. The repair
 on the routed top, after which the r15 top met setup at +6.2 ps, was not run
 here.
 
+The flow's detailed route (``flow/detail_route.tcl``, four threads) took the
+68.04 um top from these global routes to no violations after seven iterations
+(15,706, 2,952, 2,225, 30, 5, 5, 0) in 29 minutes, where the 72.036 um top of
+r09 went 14,145, 2,299, 1,597, 34, 3, 3, 0.
+
 The spine is set to 68.0 um, a die of 648.0 x 290.52 um (188,257 um2). The
 die_area_um2 goal of 181,500 um2 is not met, and the spine's routing cannot
-meet it with this netlist. Not checked: the detailed route, the repair and
-sign-off of the 68.04 um top; the congestion check routes the clock nets on
-M2 to M7 like the others, as it reads no constraints; the r15 slice views were
-used unchanged.
+meet it with this netlist. Not checked: the routed repair, the GDS and the
+sign-off of the 68.04 um top; the routed database was not judged for timing.
+The congestion check routes the clock nets on M2 to M7 like the others, as it
+reads no constraints, and the r15 slice views were used unchanged.

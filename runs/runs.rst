@@ -303,12 +303,12 @@ hold is at FF. A dash means the stage was not reached.
    * - r17
      - this commit
      - jasper_rop
-     - global route at spines of 44.712, 66.042 and 68.040 um
+     - global route at spines of 44.712, 66.042 and 68.040 um, detailed route at 68.040 um
      - 0.0 placed, +12.3 after the tree (68.040 um)
      - 0.0 placed
      - +7.7 after the tree (68.040 um)
      - 149,108 at 44.712 um in three rounds; none at 68.040 um
-     - \-
+     - none at 68.040 um
      - 4,803 (spine 32.4% at 68.040 um)
    * - r20
      - 2bc51a8
