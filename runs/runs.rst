@@ -49,7 +49,7 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - 18,655 with macros (53.6%)
    * - r04
-     - this commit
+     - 421ab12
      - jasper_rop
      - detailed placement
      - -0.2
@@ -160,7 +160,7 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - 782 hold buffers
    * - r09
-     - this commit
+     - 421ab12
      - jasper_rop
      - global route, spine 72 um (flow report)
      - -56.4
@@ -301,7 +301,7 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - \-
    * - r17
-     - this commit
+     - 421ab12
      - jasper_rop
      - global route at spines of 44.712, 66.042 and 68.040 um, detailed route at 68.040 um
      - 0.0 placed, +12.3 after the tree (68.040 um)
