@@ -30,12 +30,68 @@ View                                            Content
 ``eco/``                                        The B0 round and its make rules
 ==============================================  ===================================
 
-The slice abstract blocks M1 to M6 over the slice's whole outline and leaves
-only its pin shapes open, so the top crosses a slice on M7 alone. Both
-revisions use the kit's RVT and LVT cells and, on paths that the hold swaps
-slowed after routing, its SRAM Vt cells, so your timing and LVS set-up must
-load all three flavours. Until sign-off passes at every level, the README's
-table says which views carry open items.
+Both revisions use the kit's RVT and LVT cells and, on paths that the hold
+swaps slowed after routing, its SRAM Vt cells. Revision B0 may also hold SLVT
+cells where its round swapped them. Your timing and LVS set-up must load every
+flavour that the netlist names. Until sign-off passes at every level, the
+README's table says which views carry open items.
+
+Slice abstract
+--------------
+
+``rop_slice.lef`` is written from the slice's floorplan by
+``flow/abstract.tcl``. It blocks M1 to M6 over the whole 287.820 x 140.400 um
+outline and leaves open only the pin shapes. The signal pins are 0.4 um long
+on M4 and M6 along the east edge, which faces the spine in S0 and S2 and, by
+the MY mirror, in S1 and S3 too, so a bit's pins in a north or south pair sit
+at one height. M7 and above are free over the slice. The slice's supply pins
+are its horizontal M6 straps, one VDD and VSS pair every 10.8 um across the
+full width, and the top's M7 straps drop onto every one of them. A wire of the
+top cannot come down to M6 over a slice, so every signal between the top and
+a slice turns into its pin inside the spine.
+
+Clock entry and insertion delay
+-------------------------------
+
+``clk_core`` enters the top on the south edge at the middle of the spine. The
+top's tree drives the four slices' ``clk_core`` pins and its own registers,
+and ``flow/top_tree_balance.tcl`` sets the head of the top's register tree so
+that the top's registers meet the slices' registers at their mean arrival,
+which each slice's timing view gives in ``rop_slice_CORNER.latency``.
+``scripts/clock_report.tcl`` reports both levels' insertion delay and skew
+from the routed databases. For run r15, functional mode:
+
+==========  ======  ==========================  ===========================
+Level       Corner  Clock pins, min to max      Mean
+==========  ======  ==========================  ===========================
+jasper_rop  SS      567.8 to 668.2 ps           625.5 ps (top registers)
+jasper_rop  FF      311.4 to 379.0 ps           344.0 ps (top registers)
+u_slice*    SS      271.6 to 277.1 ps at the    580.5 to 586.0 ps (slice
+                    slice pins                  registers, from the pin plus
+                                                the view's 308.9 ps)
+u_slice*    FF      159.7 to 164.6 ps at the    323.4 to 328.3 ps (slice
+                    slice pins                  registers, view 163.7 ps)
+==========  ======  ==========================  ===========================
+
+The slice's view counts its insertion from the pin with no driver on it. Run
+r15 left the wire from the top's last buffer to the slice's root buffer
+outside the view (about 95 ps at SS), which is why the flat timing of the
+hierarchy reads the slices' registers later than the views do. Give the top's
+``clk_core`` pin a clock that arrives with the chip's other L2-crossbar
+flip-flops. ``clk_reg`` is asynchronous to it.
+
+South pin order
+---------------
+
+Every quad and L2 port and ``clk_core`` sit on the south edge, 1,048 pins on
+M3, M5 and M7. ``scripts/pin_order.py`` writes their order from the top's port
+list (the synthesized netlist, or ``rtl/jasper_rop.sv`` before synthesis) into
+``flow/pin_order.txt``, west to east: the quad input, the L2 read channel, the
+L2 write channel, with ``clk_core`` at the middle. In the quad group the four
+pixels interleave bit by bit in each field. ``make -f flow/top.mk
+check-pin-order-top`` fails if the committed order no longer matches the
+ports. The pin positions come from ``flow/top_pin_fit.tcl``, which spreads the
+pins in this order over the free tracks of the spine's south edge.
 
 Connecting the block
 --------------------
@@ -45,11 +101,6 @@ Every quad and L2 port is on the south edge in the L2 crossbar's pin order
 the inputs from a flip-flop within the budget of the specification (quad 45%
 of the period, L2 600 ps) and capture the outputs likewise. The register port,
 both resets, ``clk_reg`` and the scan ports are on the north edge.
-
-``clk_core`` enters on the south edge at the middle of the spine. The block's
-own tree balances its spine registers to the slices, so give the pin a clock
-that arrives with the chip's other L2-crossbar flip-flops. ``clk_reg`` is
-asynchronous to it.
 
 Resets are asserted low and may fall and rise at any time against their
 clocks. Hold ``rst_core_n`` low for at least 16 ``clk_core`` cycles and
@@ -61,14 +112,62 @@ after the signal rises.
 Power
 -----
 
-VDD and VSS enter on the top's M9 straps. M8 and M9 carry power only. The
-static drop budget of the block is 3% of the supply, 2.0% at the top level and
-1.0% inside each slice.
+VDD and VSS enter on the top's M9 straps, which are the block's supply pins.
+M8 and M9 carry power only. The static drop budget of the block is 3% of the
+supply, 2.0% at the top level and 1.0% inside each slice, since the two add at
+a slice's cells. Sign-off of run r15 measured the drop on the workload's power
+at each level:
+
+==========  ======  ======  ==================================
+Level       VDD     VSS     Budget
+==========  ======  ======  ==================================
+rop_slice   0.82%   0.69%   1.0%
+jasper_rop  1.45%   0.78%   2.0%
+Sum         2.27%   1.46%   3.0%
+==========  ======  ======  ==================================
 
 Test
 ----
 
 Scan uses 19 chains: two ``clk_core`` chains and one ``clk_reg`` chain in the
-top and four chains in each slice. Shift at 10 ns with ``scan_en`` and
-``test_mode`` high. Chains invert, because the scan cell has only an inverted
-output.
+top and four chains in each slice (``doc/interface.rst``, Scan). Shift at
+10 ns with ``scan_en`` and ``test_mode`` high. Chains invert, because the scan
+cell has only an inverted output. The chains are stitched by location after
+placement, so their lengths are those of the routed databases (run r15):
+
+==================================  ========  ======
+Chain                               Clock     Flops
+==================================  ========  ======
+top ``scan_in[0]``                  clk_core  4,010
+top ``scan_in[1]``                  clk_core  4,010
+top ``scan_in[2]``                  clk_reg   86
+each slice, chains 0 and 2          clk_core  4,727
+each slice, chains 1 and 3          clk_core  4,728
+==================================  ========  ======
+
+Registers and reset
+-------------------
+
+The register map, the reset values and the order of register accesses against
+traffic are given in ``doc/interface.rst`` (Registers, and Clocks and resets).
+Every register resets to zero except ``ID``, and the reset lengths are given
+above under Connecting the block. A mode write, flush or fast clear holds
+``quad_ready`` low until every slice is idle, then acts, and is acknowledged
+only after its L2 write credits have returned.
+
+Sign-off configurations
+-----------------------
+
+================================  ===================================================
+Configuration                     What it signs off
+================================  ===================================================
+``signoff/rop_slice.toml``        Revision A0 slice at 1.25 ns
+``signoff/jasper_rop.toml``       Revision A0 top at 1.25 ns, with the A0 slice views
+``signoff/rop_slice_b0.toml``     Revision B0 slice at 1.20 ns, frozen against A0
+``signoff/jasper_rop_b0.toml``    Revision B0 top at 1.20 ns, frozen against A0
+================================  ===================================================
+
+Each includes the specification's limits (``signoff/NAME.limits.toml``) and
+the settings that both revisions share (``signoff/NAME.common.toml``). No
+level has passed sign-off yet; ``signoff/pending`` lists every open item with
+its figure, and the README's table gives the verdicts of the last full run.
