@@ -53,7 +53,9 @@ def main():
     parser.add_argument("--leaf-buffer", required=True)
     parser.add_argument("--buffer", required=True)
     parser.add_argument("--leaf-fanout", type=int, default=16)
-    parser.add_argument("--fanout", type=int, default=10)
+    # Four loads above the leaves: ten BUFx12f inputs spread over 50 um and
+    # more read up to 326 ps of slew at TT on the routed slice of run r15
+    parser.add_argument("--fanout", type=int, default=4)
     arguments = parser.parse_args()
 
     kit = Tech()
