@@ -38,24 +38,55 @@ puts "took [llength $sram_pins] SRAM clock pins off the clock net"
 # each group of nearby registers, so that no gated tree is deeper than a
 # level or two. The deepest gated tree otherwise sets the insertion delay of
 # every register, and delay buffers pad all the rest to it (runs/r09).
+# Where the settings give clock_gate_span, also split each group until its
+# registers fit in a square of that side in um, and split apart the
+# registers on the two sides of a macro. The tree of a clone spread wider, or
+# across an SRAM, put its leaf buffers up to 45 um away from their registers,
+# with up to 170 ps of clock slew at TT after global route.
 proc sink_center {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
+proc split_sinks {sinks limit span macros} {
+  if {[llength $sinks] < 2} {
     return [list $sinks]
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_max [tcl::mathfunc::max {*}$ys]
+
+  # Registers left and right of a macro
+  foreach macro $macros {
+    lassign $macro macro_x_min macro_y_min macro_x_max macro_y_max
+    if {$x_min < $macro_x_min && $x_max > $macro_x_max && $y_min < $macro_y_max && $y_max > $macro_y_min} {
+      set middle [expr {($macro_x_min + $macro_x_max) / 2}]
+      set left {}
+      set right {}
+      foreach sink $sinks {
+        if {[lindex $sink 1] < $middle} {
+          lappend left $sink
+        } else {
+          lappend right $sink
+        }
+      }
+      return [concat [split_sinks $left $limit $span $macros] [split_sinks $right $limit $span $macros]]
+    }
+  }
+
+  set width [expr {$x_max - $x_min}]
+  set height [expr {$y_max - $y_min}]
+  if {[llength $sinks] <= $limit && ($span == 0 || max($width, $height) <= $span)} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span $macros] \
+    [split_sinks [lrange $sorted $half end] $limit $span $macros]]
 }
 
 set gates {}
@@ -98,6 +129,19 @@ proc nearest_enable {leaves x y} {
   }
   return $best
 }
+
+# Clone span in database units and the macros' boxes, none at the top
+set gate_span 0
+set gate_macros {}
+if {[info exists clock_gate_span]} {
+  set gate_span [expr {round($clock_gate_span * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend gate_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
 set clones 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
@@ -107,7 +151,7 @@ foreach gate $gates {
       lappend sinks [list $iterm {*}[sink_center $iterm]]
     }
   }
-  set groups [split_sinks $sinks $clock_gate_sinks]
+  set groups [split_sinks $sinks $clock_gate_sinks $gate_span $gate_macros]
 
   # Move the gate itself to the middle of the group that it keeps. Left where
   # placement put it, a quad distributor gate drove its tree's first buffer
@@ -213,6 +257,40 @@ set clock_buffers [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$clock_vt -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -apply_ndr none -dont_use_dummy_load
+
+# Clock entry buffer
+#
+# Drive the clock net from a buffer right at the clock pin, so that the long
+# wire to the tree's root is driven inside the slice and counts in its
+# latency. The timing views are written without a driver on the port, and
+# with that wire on the port the top clocked its registers about 200 ps
+# ahead of the slice's at FF. The buffer goes in after the tree: put in
+# before, it led the tree builder to 95 more delay buffers and left the
+# registers 150 ps later at SS, with 130 ps more spread.
+if {[info exists clock_entry_buffer]} {
+  set clock_port [$block findBTerm clk_core]
+  set clock_port_net [$clock_port getNet]
+  set entry_master [[ord::get_db] findMaster ${clock_entry_buffer}_ASAP7_75t_$clock_vt]
+  set entry [odb::dbInst_create $block $entry_master clkbuf_entry_clk_core]
+  set entry_net [odb::dbNet_create $block clk_core_entry]
+  $entry_net setSigType CLOCK
+  foreach iterm [$clock_port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $entry_net
+  }
+  [$entry findITerm A] connect $clock_port_net
+  [$entry findITerm Y] connect $entry_net
+
+  # Inside the core beside the pin; detailed placement legalizes it
+  set pin_box [$clock_port getBBox]
+  set core [$block getCoreArea]
+  set entry_x [expr {min([$pin_box xMin], [$core xMax] - [$entry_master getWidth])}]
+  set entry_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$entry_master getHeight])}]
+  $entry setLocation $entry_x $entry_y
+  $entry setPlacementStatus PLACED
+  puts [format "put %s at the clock pin, at %.1f %.1f um" [$entry getName] \
+    [expr {double($entry_x) / [$block getDbUnitsPerMicron]}] [expr {double($entry_y) / [$block getDbUnitsPerMicron]}]]
+}
 
 # Follow a clock buffer's input up through the tree's own buffers to the
 # net that the tree was built on
