@@ -230,14 +230,14 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.stamp
 	@echo "== detailed route of $(LEVEL)"
 	$(OPENROAD_TCL) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
 
-# Repair against the extracted routes, then route the touched nets again
+# Timing of the routed level against its extracted wires
 route-repair: $(BUILD_DIR)/5_3_repair.odb
 
 $(BUILD_DIR)/5_3_repair.stamp: $(BUILD_DIR)/5_2_route.odb $(SDC) $(SETTINGS) flow/route_repair.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
 
 $(BUILD_DIR)/5_3_repair.odb: $(BUILD_DIR)/5_3_repair.stamp
-	@echo "== repair of the routed $(LEVEL)"
+	@echo "== timing of the routed $(LEVEL)"
 	$(OPENROAD_TCL) flow/route_repair.tcl 2>&1 | tee $(LOG_DIR)/5_3_repair.log
 
 # Setup and hold by Vt swaps on the routed level

@@ -36,11 +36,17 @@ set max_routing_layer M6
 # Scan
 set scan_chains 4
 
-# Clock tree: registers for each clock gate clone, and leaf clusters. A
-# 40 um leaf cluster keeps the leaf slew under 60 ps at TT (runs/r09).
+# Clock tree: registers for each clock gate clone and the side in um of the
+# square that they fit in, and leaf clusters. Leaf clusters of 40 um left
+# 53 ps of clock slew at TT after global route, too close to the limit of
+# 60 ps; 30 um leaves 43 ps.
 set clock_gate_sinks 40
+set clock_gate_span 30
 set cts_cluster_size 20
-set cts_cluster_diameter 40
+set cts_cluster_diameter 30
+
+# Clock entry buffer at clk_core, BUFx12f in the clock Vt
+set clock_entry_buffer BUFx12f
 
 # Repair margins in ps: hold keeps room for the top's flat timing, which
 # reads a block's hold some ps worse than the block alone
@@ -50,10 +56,19 @@ set hold_margin 12
 # Routing
 set layer_adjustment 0.25
 
-# Repair margins on the routed level, against extracted wires. The full
-# reroute after repair left slews up to 36% over the limit on nets repaired
-# with a 10% margin (runs/r12). The setup that the reroute costs is won back
-# by Vt swaps after it.
-set route_setup_margin 15
-set route_hold_margin 12
-set route_slew_margin 30
+# Clock wires on M4 to M6, where the tree is estimated (M5 RC), and twice the
+# spacing on every clock net above the leaf nets. Routed from M2 up, two
+# branch nets of run r15 took 100 and 175 ps. The width tables of M4 and M5
+# allow no width between the minimum and five times it, so no clock net is
+# widened.
+set clock_min_routing_layer M4
+set clock_ndr_spacing 2
+
+# Repair margins at global route, against the global routes. The slice is
+# detail-routed once, so these margins also cover the step from global
+# routes to extracted wires.
+set grt_slew_margin 20
+set grt_cap_margin 10
+set grt_setup_margin 20
+set grt_hold_margin 15
+set grt_hold_buffer_percent 10

@@ -58,10 +58,10 @@ set hold_margin 10
 # Keep a quarter of each layer's tracks for the detailed router
 set layer_adjustment 0.25
 
-# Repair margins in ps on the routed level, against extracted wires
-set route_setup_margin 5
-set route_hold_margin 4
-
-# The reroute after repair left 291 slews over the limit at SS, up to 40%
-# over, on nets repaired with a 10% margin (runs/r13)
-set route_slew_margin 30
+# Repair margins at global route, against the global routes, the same as
+# the slice's
+set grt_slew_margin 20
+set grt_cap_margin 10
+set grt_setup_margin 20
+set grt_hold_margin 15
+set grt_hold_buffer_percent 10
