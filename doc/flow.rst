@@ -259,8 +259,10 @@ gate's test enable. Timing-driven placement buffers it as one long net, with
 stages of over 200 ps, and the report after global placement is dominated by
 it. After the chains are stitched, ``scripts/scan_enable.py`` takes those
 buffers out and builds a tree by location instead: clusters of at most 16
-loads under a BUFx4, then clusters of at most 10 under a BUFx12f, up to a
-BUFx12f at the pin, five levels in all. Every switching port then gets a
+loads under a BUFx4, then clusters of at most 4 under a BUFx12f, up to a
+BUFx12f at the pin, seven levels in all. With 10 loads for each BUFx12f the
+upper nets spread over 50 um and more, and the routed slice of run r15 read
+up to 326 ps of slew at TT on them. Every switching port then gets a
 BUFx4 at its pin, unless only buffers or inverters load it (an input) or a buffer
 or inverter already drives it (an output), so that each port drives or sees
 one known cell. The clock ports are left to the tree and ``scan_en`` and
@@ -277,8 +279,9 @@ Clock tree
 
 ``flow/cts.tcl`` first splits every clock gate whose registers are spread
 wide. A gate's registers are halved by location, across the longer side of
-their bounding box, until each group holds at most 40 (``clock_gate_sinks``),
-and every group but the first gets a clone of the gate with the same clock and
+their bounding box, until each group holds at most 40 (``clock_gate_sinks``)
+and fits in a square of 30 um (``clock_gate_span``), and a group with
+registers on both sides of an SRAM is split at the SRAM first. Every group but the first gets a clone of the gate with the same clock and
 enable, placed at the group's centre. The gate itself moves to the centre of
 the first group. Left where placement put it, near its enable logic, each of
 the quad distributor's gates drove its subtree's first buffer across the
@@ -287,7 +290,7 @@ scan neighbours under one such gate were 197 ps apart (run r12). Each gate's
 and clone's test enable comes from the nearest leaf of the scan enable tree,
 since repair does not see the scan enable, which the constraints hold
 constant. In the slice the 587 gates of the
-netlist become 1,068. Without the split the largest gates (the blend stages'
+netlist become 1,212 (1,068 before the span limit). Without the split the largest gates (the blend stages'
 gates with up to 858 registers over 159 x 124 um, and each input FIFO entry's
 gate with 440) got subtrees four levels deep, the tree builder padded every
 other register to them with delay buffers, and the registers' mean clock
@@ -295,7 +298,7 @@ arrival at SS was 649 ps. With it every gated register sits two levels under
 its gate and the mean is 542 ps (run r09, placement estimates).
 
 The tree is then built with BUFx4, BUFx8 and BUFx12f of the flops' Vt,
-clusters of at most 20 sinks within 40 um (60 um at the top), and clock wires
+clusters of at most 20 sinks within 30 um (60 um at the top), and clock wires
 estimated on M5 (``set_wire_rc -clock -layer M5``), the layer the tree is
 routed on, in place of the platform's average resistance. The SRAM clock pins
 are taken off the clock net before the tree is built, because the tree builder
@@ -307,6 +310,14 @@ within 40 um of the pin. The nearest leaf alone can be a delay buffer ahead of
 the clock gates, which clocked an SRAM 330 ps early (run r09). The
 constraints are then read again with ``::clock_tree_built`` set, so that the
 port budgets count from the registers' mean clock arrival.
+
+In the slice a BUFx12f (``clkbuf_entry_clk_core``, ``clock_entry_buffer``)
+is put at the ``clk_core`` pin once the tree is built, and it drives the
+tree's root buffer. The wire from the pin to the root, about 70 fF, is then
+driven inside the slice and counts in the insertion delay that the slice's
+timing views carry. Without it the top's last clock buffer drove that wire
+through the slice's pin, which the views, written without a driver on their
+ports, did not show (run r14).
 
 At the top, every top register and clock gate is moved onto one head buffer
 (``clkbuf_top_registers``) before the tree is built, apart from the slices'
@@ -332,50 +343,66 @@ Routing
 
 ``flow/global_route.tcl`` routes with a quarter of each layer's tracks kept
 back (layer adjustment 0.25), from M2 to M6 in the slice and M2 to M7 at the
-top. The top's clock nets take M4 to M7 only. Routed from M2 up, most of
-their wire went onto M2 and M3, which are twice as resistive as the M5 that
-the tree was estimated on, and the spine's long register tree came out
-152 ps later than the gated trees beside it; from M4 up the difference was
-119 ps and hold at global route went from -82.8 to -29.0 ps (run r11). The
-slice keeps M2 up for its clocks, where a trial with M4 up moved the wire but
-not the skew (run r09). Global route does not repair: on the slice one pass of setup repair against the
-global routes ran for over 30 minutes without finishing (run r06), and with
-incremental routing during repair the router stopped on GRT-0228 (run r08).
-The routed level gets its own repair stage instead. The kit has no antenna
-rules, and ``check_antennas`` still runs so that a rule in a later technology
-LEF is seen. ``flow/detail_route.tcl`` runs the detailed router for up to 64
-iterations and stops the flow on any violation in the router's report.
+top. Clock nets take M4 and up only (``clock_min_routing_layer``), the
+layers whose resistance is close to the M5 that the tree was estimated on.
+Routed from M2 up, most of the top's clock wire went onto M2 and M3, which
+are twice as resistive, and the spine's long register tree came out 152 ps
+later than the gated trees beside it (run r11). In the slice two branch nets
+routed from M2 up took 100 and 175 ps after the reroute of run r15. In the
+slice every clock net above the leaf nets gets a non-default rule with twice the spacing
+(``clock_ndr_spacing``); the leaf nets keep the default rule, since they
+reach the registers' clock pins on M1. The widths of M4 and M5 are limited to
+the minimum and five times it by the kit's width tables, so no clock net is
+widened. The tree is built with ``-apply_ndr none`` and the rule is assigned
+here, because ``repair_timing`` after a tree built with a rule stops on
+ODB-0445. The stage also holds every clock buffer and clock gate in place
+(FIRM), so that legalization after repair moves none of them.
 
-``flow/route_repair.tcl`` repairs the routed level against its extracted
-wires: slew and capacitance with 30% of slew margin, setup with 15 ps of
-margin in the slice and 5 ps at the top, hold
-with the delay cells (12 ps of margin in the slice, 4 ps at the top). Every
-signal net then loses its wires and the level is routed again, global and
-detailed. Routing only the nets that repair touched left the detailed router
-with pins outside their guides and broken nets (run r08). The full reroute
-costs part of the margin that repair left: 41 ps of setup and 22 ps of hold
-in the slice, 28 ps of setup at the top (run r12), and it left slews up to
-40% over the limit on nets repaired with 10% of margin (runs r12, r13). A
-stage of its own (``flow/route_swap.tcl``, 5_4_swap) therefore follows with
-two passes that change only a cell's Vt. A swapped
-cell keeps its footprint and its pin shapes, so every route stays valid.
-Setup swaps (``setup_vt_swap`` in ``flow/common.tcl``) speed the cells on the
-failing setup paths by one Vt step, RVT to LVT, where hold allows. The
-stage first used ``repair_timing -sequence vt_swap`` here, but on the slice
-of run r13 that call also inserted 7 buffers and upsized 10 cells, and the
-routed slice was left with 247 nets without wires (65 at the top), which
-sign-off's LVS reads as opens (run r14). The stage now stops on any net
-without wires (``check_wires``). Hold swaps (``hold_vt_swap`` in ``flow/common.tcl``) slow the cells
-on the failing hold paths by one Vt step, RVT to the kit's SRAM Vt and LVT to
-RVT, the launching flop included, and take a swap back when the cell's output
-is left with less than 20 ps of setup slack. Repair estimates the nets that it
-touches from placement, so each pass is judged again against a fresh
-extraction and repeats until that extraction meets its check. On the routed
-slice of run r13 the hold swaps took hold from -17.6 ps to +0.1 ps with 118
-cells and left setup at +0.5 ps (run r14). Delay cells with new wires for only
-the touched nets were tried first: the detailed router then routed the whole
-slice again and reported 1.5 million violations in its first pass (run r14),
-as incremental global routing had broken 3,610 nets in run r08. The
+Repair then runs against the global routes, as the stock flow's global route
+step does, so that the level is detail-routed once:
+
+#. ``repair_design`` with 20% of slew margin and 10% of capacitance margin.
+   The functional constraints hold ``scan_en`` and ``test_mode`` constant,
+   and repair skips the nets of constant pins, so their case analysis is
+   lifted for this step and the constraints are read again after it.
+#. ``global_route -start_incremental``, ``detailed_placement`` and
+   ``global_route -end_incremental``, which route again the nets that
+   legalization moved.
+#. ``repair_timing -setup`` at SS with 20 ps of margin. The margins of this
+   step and the next cover the step from global routes to extracted wires.
+#. ``repair_timing -hold`` at both corners with 15 ps of margin and the
+   kit's delay cells, at most 10% more cells, inside one
+   ``global_route -start_incremental`` and ``-end_incremental`` with
+   legalization before the end. Against global-route parasitics the resizer
+   routes the level again after every delay cell, and the pass had not ended
+   after 15 minutes (run r18). The global routes' parasitics are therefore
+   written once to a SPEF and read back for each corner, and the delay
+   cells' nets are estimated from placement.
+
+The kit has no antenna rules, and ``check_antennas`` still runs so that a
+rule in a later technology LEF is seen.
+
+``flow/detail_route.tcl`` runs the detailed router for up to 64 iterations
+on the guides of the global routes and stops the flow on any violation in
+the router's report. ``flow/route_repair.tcl`` (5_3_repair) extracts the
+routed level and reports its timing and slews; it adds, moves and resizes no
+cell. Until run r15 it repaired the routed level, removed the wires of every
+signal net, clock nets included, and routed the level again, which cost
+147 ps of hold in run r15. After detailed routing only changes that keep
+every wire are made: ``flow/route_swap.tcl`` (5_4_swap) changes only a
+cell's Vt. A swapped cell keeps its footprint and its pin shapes, so every
+route stays valid. Setup swaps (``setup_vt_swap`` in ``flow/common.tcl``)
+speed the cells on the failing setup paths by one Vt step, RVT to LVT, where
+hold allows. The stage first used ``repair_timing -sequence vt_swap`` here,
+but on the slice of run r13 that call also inserted 7 buffers and upsized 10
+cells, and the routed slice was left with 247 nets without wires (65 at the
+top), which sign-off's LVS reads as opens (run r14). The stage now stops on
+any net without wires (``check_wires``). Hold swaps (``hold_vt_swap`` in
+``flow/common.tcl``) slow the cells on the failing hold paths by one Vt step,
+RVT to the kit's SRAM Vt and LVT to RVT, the launching flop included, and
+take a swap back when the cell's output is left with less than 20 ps of setup
+slack. Each pass is judged again against a fresh extraction and repeats until
+that extraction meets its check. The
 extraction annotates one corner only, so the SPEF is written and read back
 for each corner loaded (``read_routed_parasitics``); without this a report
 with SS and FF loaded timed SS without wires (run r07). The extraction runs
