@@ -384,7 +384,10 @@ rule in a later technology LEF is seen.
 
 ``flow/detail_route.tcl`` runs the detailed router for up to 64 iterations
 on the guides of the global routes and stops the flow on any violation in
-the router's report. ``flow/route_repair.tcl`` (5_3_repair) extracts the
+the router's report. With the clock nets on M4 to M6 and the rule, the
+router's first iteration on the slice took 56 minutes on eight threads,
+about six times the CPU time of run r15, and peaked at 33 GB (run r18), so
+run no other large job beside it. ``flow/route_repair.tcl`` (5_3_repair) extracts the
 routed level and reports its timing and slews; it adds, moves and resizes no
 cell. Until run r15 it repaired the routed level, removed the wires of every
 signal net, clock nets included, and routed the level again, which cost

@@ -310,6 +310,16 @@ hold is at FF. A dash means the stage was not reached.
      - 149,108 at 44.712 um in three rounds; none at 68.040 um
      - none at 68.040 um
      - 4,803 (spine 32.4% at 68.040 um)
+   * - r18
+     - c157a68
+     - rop_slice
+     - clock routing with a rule, repair at global route; detailed route unfinished
+     - -27.7 (global routes)
+     - -27.7
+     - +9.9
+     - none
+     - \-
+     - \-
    * - r20
      - 2bc51a8
      - rop_slice, B0
@@ -343,4 +353,5 @@ Records
    r15_make_signoff_both_revisions
    r16_expansion_margin
    r17_spine
+   r18_slice_clock_and_routing
    r20_b0_slvt_round
