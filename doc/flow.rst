@@ -343,8 +343,10 @@ Routing
 
 ``flow/global_route.tcl`` routes with a quarter of each layer's tracks kept
 back (layer adjustment 0.25), from M2 to M6 in the slice and M2 to M7 at the
-top. Clock nets take M4 and up only (``clock_min_routing_layer``), the
-layers whose resistance is close to the M5 that the tree was estimated on.
+top. Clock nets above the leaf nets take M4 and up only
+(``clock_min_routing_layer``), the layers whose resistance is close to the
+M5 that the tree was estimated on. The global router takes the leaf nets,
+which reach the registers' clock pins, as signal nets from M2 up.
 Routed from M2 up, most of the top's clock wire went onto M2 and M3, which
 are twice as resistive, and the spine's long register tree came out 152 ps
 later than the gated trees beside it (run r11). In the slice two branch nets
@@ -384,10 +386,11 @@ rule in a later technology LEF is seen.
 
 ``flow/detail_route.tcl`` runs the detailed router for up to 64 iterations
 on the guides of the global routes and stops the flow on any violation in
-the router's report. With the clock nets on M4 to M6 and the rule, the
-router's first iteration on the slice took 56 minutes on eight threads,
-about six times the CPU time of run r15, and peaked at 33 GB (run r18), so
-run no other large job beside it. ``flow/route_repair.tcl`` (5_3_repair) extracts the
+the router's report. With the clock nets above the leaves on M4 to M6 and
+the rule, the router's first iteration on the slice took 56 minutes on eight
+threads, 5.6 times the CPU time of run r15, and peaked at 33 GB, and the
+route had not ended after 77 minutes (run r18). Run no other large job
+beside it. ``flow/route_repair.tcl`` (5_3_repair) extracts the
 routed level and reports its timing and slews; it adds, moves and resizes no
 cell. Until run r15 it repaired the routed level, removed the wires of every
 signal net, clock nets included, and routed the level again, which cost

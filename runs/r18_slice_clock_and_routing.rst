@@ -42,8 +42,9 @@ Fix
   and apart at an SRAM; leaf clusters are 30 um. A BUFx12f at the
   ``clk_core`` pin (``clkbuf_entry_clk_core``) drives the tree's root, so that
   the wire to the root counts in the slice's insertion delay.
-* Clock nets are routed on M4 to M6 (``clock_min_routing_layer``), and every
-  clock net above the leaves (2,914 nets) has twice the spacing. Clock buffers
+* Clock nets above the leaves are routed on M4 to M6
+  (``clock_min_routing_layer``), and these 2,914 nets have twice the
+  spacing. The router takes the leaf nets as signal nets, from M2 up. Clock buffers
   and gates are held in place (FIRM) from global routing on.
 * ``flow/global_route.tcl`` repairs against the global routes: slew and
   capacitance with the test ports' case analysis lifted, then setup, then
@@ -144,14 +145,22 @@ and left 41,670 violations::
     [INFO DRT-0267] cpu time = 07:10:40, elapsed time = 00:56:17, memory = 32029.88 (MB), peak = 33437.73 (MB)
 
 The first iteration of r15, on thirteen threads, took 1 h 17 min of CPU time
-(6 min 40 s), left 31,878 violations and peaked at 17.8 GB. The likely
-cause, not verified in this run, is the leaf nets: limited to M4 to M6, they
-reach each of the 18,914 register clock pins on M1 through a stack of three
-vias, where r15 could stay on M2, and 9,876 of the violations are M2
-end-of-line keep-outs. Letting the leaf nets start on M2 while the nets above
-them keep M4 to M6 needs a layer range for each net, which was not tried.
+(6 min 40 s), left 31,878 violations and peaked at 17.8 GB. The cause was
+not found. The global routes show where the clock layers apply: the 2,914
+nets above the leaves have their guides on M4 and M5 (13,156 and 4,846
+guides), apart from the via stacks down to each buffer's pins on M1 to M3
+(about 8,400 guides on each), while the router treats the 2,637 leaf nets
+as signal nets, with 35,722 of their guides on M2. Each buffer pin of the
+tree thus needs a stack from M1 to M4 beside its neighbours' pins, and the
+trunk nets carry the double spacing; the slice also holds 8,597 more delay
+cells than r15. Which of these made the router slow was not tried
+separately.
 
-DRT_STATUS
+The second iteration had reached 20% after 16 minutes, still at 41,670
+violations, when the detailed route was stopped so that the run would end
+in its time. No routed database was written, and the stages after it (the
+routed timing, the Vt swaps, ``6_final``, the views and sign-off) did not
+run.
 
 Run times
 ---------
@@ -164,7 +173,7 @@ Repair and detailed placement          80 s                        63 s
 Clock tree and repair                  657 s                       497 s
 Shift hold repair                      57 s                        42 s
 Global route                           247 s, no repair            823 s, with repair
-Detailed route                         1,279 s (13 threads)        DRT_TIME
+Detailed route                         1,279 s (13 threads)        stopped after 77 min
 Routed repair and reroute              2,019 s                     extraction only, not reached
 Vt swaps                               679 s                       not reached
 =====================================  ==========================  ==========================
