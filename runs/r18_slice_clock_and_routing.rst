@@ -105,7 +105,7 @@ Setup and hold after repair at global route    not run                     -27.7
 Slews over the limit after that repair         not run                     0
 Buffers of ``repair_design`` at global route   not run                     202 on 144 nets
 Hold cells: tree, shift, global route          2,405, 107, none            7,940, 73, 3,411
-Hold cells after detailed routing              315 (and the reroute)       none
+Hold cells after detailed routing              315, then the reroute       not reached
 =============================================  ==========================  ==========================
 
 The clock entry chain at SS::
