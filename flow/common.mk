@@ -196,15 +196,30 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
 	@echo "== repair and detailed placement of $(LEVEL)"
 	$(OPENROAD_TCL) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_4_place.log
 
-# Clock tree and repair
+# Clock tree, scan chains along its leaves, and repair
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb $(SDC) $(SETTINGS) flow/cts.tcl flow/common.tcl FORCE
+$(BUILD_DIR)/4_1_tree.stamp: $(BUILD_DIR)/3_place.odb $(SDC) $(SETTINGS) flow/cts.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
+
+$(BUILD_DIR)/4_1_tree.odb: $(BUILD_DIR)/4_1_tree.stamp
+	@echo "== clock tree of $(LEVEL)"
+	$(OPENROAD_TCL) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_1_tree.log
+
+$(BUILD_DIR)/4_1_chains.stamp: $(BUILD_DIR)/4_1_tree.odb scripts/scan_reorder.py scripts/scan_stitch.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "chains=$(SCAN_CHAINS)" --var "cells=$(SCAN_CELL)"
+
+$(BUILD_DIR)/4_1_chains.odb: $(BUILD_DIR)/4_1_chains.stamp
+	@echo "== scan chains of $(LEVEL) along the clock tree"
+	$(OPENROAD_PY) scripts/scan_reorder.py --scan $(SCAN_CELL) --chains $(SCAN_CHAINS) \
+	  --report $(REPORT_DIR)/scan_chains_tree.txt $(BUILD_DIR)/4_1_tree.odb $@ 2>&1 | tee $(LOG_DIR)/4_1_chains.log
+
+$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/4_1_chains.odb $(SDC) $(SETTINGS) flow/cts_repair.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
 
 $(BUILD_DIR)/4_2_func.odb: $(BUILD_DIR)/4_cts.stamp
-	@echo "== clock tree of $(LEVEL)"
-	$(OPENROAD_TCL) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+	@echo "== clock tree repair of $(LEVEL)"
+	TREE_SOURCE=4_1_chains $(OPENROAD_TCL) flow/cts_repair.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
 
 $(BUILD_DIR)/4_3_shift.stamp: $(BUILD_DIR)/4_2_func.odb $(SHIFT_SDC) $(SETTINGS) flow/shift_hold.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)"

@@ -151,8 +151,11 @@ $(TOP_DIR)/slice_timing.stamp: FORCE
 TOP_SHIFT_SDC ?= constraints/jasper_rop.shift.sdc
 
 cts-top: $(TOP_DIR)/4_cts.odb
-$(TOP_DIR)/4_2_func.odb: $(TOP_DIR)/3_place.odb flow/cts.tcl flow/top_tree_balance.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/slice_timing.stamp
-	$(call top_route_run,4_cts,$(TOP_OPENROAD) flow/cts.tcl)
+$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb flow/cts.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/slice_timing.stamp
+	$(call top_route_run,4_1_tree,$(TOP_OPENROAD) flow/cts.tcl)
+
+$(TOP_DIR)/4_2_func.odb: $(TOP_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/top_tree_balance.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/slice_timing.stamp
+	$(call top_route_run,4_cts,$(TOP_OPENROAD) flow/cts_repair.tcl)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_2_func.odb flow/shift_hold.tcl $(TOP_SCRIPTS) $(TOP_SHIFT_SDC)
 	$(call top_route_run,4_3_shift,SHIFT_SDC=$(TOP_SHIFT_SDC) $(TOP_OPENROAD) flow/shift_hold.tcl)
