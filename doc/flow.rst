@@ -246,6 +246,23 @@ on a synchronizer's first stage. ``SDFHx1`` has only QN, so the chains invert,
 and each chain's last QN drives its ``scan_out`` port through a buffer in
 place of the RTL's tie.
 
+Once the clock tree is built, and before any hold repair, the chains are
+stitched again in the order of the tree (stage ``4_1_chains``,
+``scripts/scan_reorder.py``). The script traces the chains from the database,
+walks the tree depth first from ``clk_core`` down, and at each clock net takes
+next the flop or subtree nearest to the chain's last flop. The flops of one
+leaf net thus follow each other, then those of a neighbouring leaf under the
+same clock gate clone or branch buffer. The walk starts at ``scan_in[0]`` and
+is cut into the four chains at their lengths from placement, so that each
+chain keeps its ports, its length and its polarity. The synchronizer rule is
+applied again, each chain's output buffer moves to its new last flop and is
+legalized with the hold cells, and a buffer that drove only an old scan path
+is removed. Stitched by location alone, most chain neighbours sat under
+different leaf buffers or clones, and hold repair put 9,522 delay cells on SI
+pins (run r18). In the order of the tree it put 427 there (run r22). The stage writes ``reports/scan_chains_tree.txt`` in the
+format of ``reports/scan_chains.txt``, with a count of chain neighbours on one
+leaf net, on leaves of one parent and apart.
+
 Placement
 ---------
 
@@ -307,9 +324,10 @@ Afterwards each one is hung on the leaf buffer nearest to its pin, of the tree
 built on its own clock net, and BUFx12f are added at the pin, one at a time,
 until its clock arrives within 12 ps of the mean arrival of the registers
 within 40 um of the pin. The nearest leaf alone can be a delay buffer ahead of
-the clock gates, which clocked an SRAM 330 ps early (run r09). The
-constraints are then read again with ``::clock_tree_built`` set, so that the
-port budgets count from the registers' mean clock arrival.
+the clock gates, which clocked an SRAM 330 ps early (run r09). The tree is
+written as ``4_1_tree``. ``flow/cts_repair.tcl`` reads it back (in the slice
+after the chains are stitched again, see Scan) with ``::clock_tree_built``
+set, so that the port budgets count from the registers' mean clock arrival.
 
 In the slice a BUFx12f (``clkbuf_entry_clk_core``, ``clock_entry_buffer``)
 is put at the ``clk_core`` pin once the tree is built, and it drives the
