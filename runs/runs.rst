@@ -330,6 +330,16 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - r22
+     - 3ca0eb8
+     - rop_slice
+     - scan chains stitched along the clock tree; global route with repair
+     - +20.1 (global routes)
+     - 0.0
+     - +12.8
+     - none
+     - \-
+     - \-
 
 Records
 -------
@@ -355,3 +365,4 @@ Records
    r17_spine
    r18_slice_clock_and_routing
    r20_b0_slvt_round
+   r22_scan_reorder
