@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 # access.
 set block [ord::get_db_block]
 if {[info exists clock_ndr_spacing]} {
-  create_ndr -name clock_spacing -spacing *$clock_ndr_spacing -width *1
+  create_ndr -name clock_spacing -spacing $clock_ndr_spacing -width *1
   set spaced 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {

@@ -60,9 +60,10 @@ set layer_adjustment 0.25
 # spacing on every clock net above the leaf nets. Routed from M2 up, two
 # branch nets of run r15 took 100 and 175 ps. The width tables of M4 and M5
 # allow no width between the minimum and five times it, so no clock net is
-# widened.
+# widened. The wider spacing stops at M4, since below it these nets only drop
+# to their buffers' pins.
 set clock_min_routing_layer M4
-set clock_ndr_spacing 2
+set clock_ndr_spacing {M1:M3 *1 M4:M6 *2}
 
 # Repair margins at global route, against the global routes. The slice is
 # detail-routed once, so these margins also cover the step from global
