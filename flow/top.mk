@@ -95,7 +95,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_4_grid.odb
 
 # Global placement, scan chains, then repair and detailed placement
 place-top: $(TOP_DIR)/3_place.odb
-$(TOP_DIR)/3_1_global.odb: flow/top_global_place.tcl $(TOP_SCRIPTS) $(TOP_DIR)/2_floorplan.odb $(TOP_SDC) \
+$(TOP_DIR)/3_1_global.odb: flow/top_global_place.tcl flow/top_regions.tcl $(TOP_SCRIPTS) $(TOP_DIR)/2_floorplan.odb $(TOP_SDC) \
   $(TOP_DIR)/slice_views.stamp
 	$(call top_run,3_1_global,$(TOP_OPENROAD) flow/top_global_place.tcl)
 

@@ -10,7 +10,7 @@ set channel_height 5.4
 # 68.04 um the global route had no overflow, and at 44.712 um it overflowed by
 # 149,108 after three rounds (runs/r17). The spine's logic then fills about a
 # third of it, short of the 55% target.
-set spine_target 68.0
+set spine_target 44.7
 set row_halo 1.08
 set utilization_target 0.55
 set tap_share 0.01
@@ -40,6 +40,22 @@ set max_routing_layer M7
 
 # Placement
 set setup_repair_passes 10
+
+# Registers fenced north of the line between the slices in global placement,
+# by name; the south list wins. The tile-status line buffer stays south, as it
+# takes 256-bit beats from the L2 and gives them back, where the banks see only
+# 64-bit words.
+set north_registers {u_regs.* u_reset_sync.* u_tile_status.* cfg_* cmd_valid_reg cmd_kind* color_base*
+  depth_base* color_status_base* depth_status_base* pitch* tile_count* reg_rdata* reg_ack_reg
+  status_cmd_valid_reg status_cmd_done_reg}
+set south_registers {u_tile_status.buffer* u_tile_status.gen_buffer*}
+
+# The evict capture registers of the north slices, by field and width a slice
+set evict_capture_widths {data_q 256 tile_q 16 surface_q 1 state_q 2 line_q 5 last_q 1 valid_q 1}
+set north_slices {0 1}
+
+# Gates take the side of most of their neighbours over nets of this fanout or less
+set region_fanout_limit 32
 
 # Clock tree
 set clock_gate_sinks 40
