@@ -104,11 +104,34 @@ for {set round 1} {$round <= 30} {incr round} {
 }
 puts "Gates sided after $round rounds, $changed changed in the last"
 
-# Fence the north cells above the line, with the rows' extent across the spine
-set row_x0 [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] xMin}]]
-set row_x1 [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] xMax}]]
+# Fence the north cells on the rows above the line, merged into rectangles,
+# which keeps them off the banks
 set region [odb::dbRegion_create $block north_of_line]
-odb::dbBox_create $region $row_x0 $line_y $row_x1 [$die yMax]
+set spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $line_y} {
+    dict lappend spans [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+  }
+}
+set fence_boxes 0
+dict for {span heights} $spans {
+  lassign $span x0 x1
+  set heights [lsort -integer -index 0 $heights]
+  lassign [lindex $heights 0] y0 y1
+  foreach height [lrange $heights 1 end] {
+    lassign $height low high
+    if {$low > $y1} {
+      odb::dbBox_create $region $x0 $y0 $x1 $y1
+      incr fence_boxes
+      set y0 $low
+    }
+    set y1 $high
+  }
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  incr fence_boxes
+}
+puts "North fence: $fence_boxes rectangles"
 set group [odb::dbGroup_create $region north_of_line]
 set domain [odb::dbPowerDomain_create $block north_of_line]
 $domain setGroup $group
