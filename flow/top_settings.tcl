@@ -44,11 +44,12 @@ set setup_repair_passes 10
 # Registers fenced north of the line between the slices in global placement,
 # by name; the south list wins. The tile-status line buffer stays south, as it
 # takes 256-bit beats from the L2 and gives them back, where the banks see only
-# 64-bit words.
+# 64-bit words. Its word select (install_word) stays with it, so that the
+# select's 1,024 mux inputs do not pull the mux north (runs/r21).
 set north_registers {u_regs.* u_reset_sync.* u_tile_status.* cfg_* cmd_valid_reg cmd_kind* color_base*
   depth_base* color_status_base* depth_status_base* pitch* tile_count* reg_rdata* reg_ack_reg
   status_cmd_valid_reg status_cmd_done_reg}
-set south_registers {u_tile_status.buffer* u_tile_status.gen_buffer*}
+set south_registers {u_tile_status.buffer* u_tile_status.gen_buffer* u_tile_status.install_word*}
 
 # The evict capture registers of the north slices, by field and width a slice
 set evict_capture_widths {data_q 256 tile_q 16 surface_q 1 state_q 2 line_q 5 last_q 1 valid_q 1}
