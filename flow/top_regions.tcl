@@ -104,6 +104,76 @@ for {set round 1} {$round <= 30} {incr round} {
 }
 puts "Gates sided after $round rounds, $changed changed in the last"
 
+# Count each net's pins on either side, gates left unsided going south
+foreach inst $gates {
+  if {![info exists side($inst)] || $side($inst) eq ""} {
+    set side($inst) south
+  }
+}
+array set net_pins {}
+array set gate_nets {}
+foreach inst $gates {
+  set gate_nets($inst) {}
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $region_fanout_limit} {
+    continue
+  }
+  set members [concat [lmap iterm [$net getITerms] {$iterm getInst}] [$net getBTerms]]
+  set net_pins($net,north) 0
+  set net_pins($net,south) 0
+  foreach member $members {
+    if {[info exists side($member)]} {
+      incr net_pins($net,$side($member))
+    }
+    if {[info exists gate_nets($member)]} {
+      lappend gate_nets($member) $net
+    }
+  }
+}
+proc cut_nets {} {
+  set count 0
+  foreach key [array names ::net_pins *,north] {
+    set net [lindex [split $key ,] 0]
+    if {$::net_pins($net,north) > 0 && $::net_pins($net,south) > 0} {
+      incr count
+    }
+  }
+  return $count
+}
+set cut_before [cut_nets]
+
+# Move each gate across while that takes more nets off the line than it puts
+# on, as in a Fiduccia-Mattheyses pass without uphill moves
+set other_side [dict create north south south north]
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set moved 0
+  foreach inst $gates {
+    set from $side($inst)
+    set to [dict get $other_side $from]
+    set gain 0
+    foreach net $gate_nets($inst) {
+      if {$net_pins($net,$from) == 1 && $net_pins($net,$to) > 0} {
+        incr gain
+      } elseif {$net_pins($net,$to) == 0 && $net_pins($net,$from) > 1} {
+        incr gain -1
+      }
+    }
+    if {$gain > 0} {
+      foreach net $gate_nets($inst) {
+        incr net_pins($net,$from) -1
+        incr net_pins($net,$to)
+      }
+      set side($inst) $to
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+puts "Nets across the line: $cut_before by majority, [cut_nets] after $pass passes of moves"
+
 # Fence the north cells on the rows above the line, merged into rectangles,
 # which keeps them off the banks
 set region [odb::dbRegion_create $block north_of_line]
