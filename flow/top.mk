@@ -99,8 +99,8 @@ $(TOP_DIR)/3_1_global.odb: flow/top_global_place.tcl flow/top_regions.tcl $(TOP_
   $(TOP_DIR)/slice_views.stamp
 	$(call top_run,3_1_global,$(TOP_OPENROAD) flow/top_global_place.tcl)
 
-$(TOP_DIR)/3_2_chains.odb: $(TOP_DIR)/3_1_global.odb scripts/scan_stitch.py
-	$(call top_run,3_2_chains,$(TOP_OPENROAD_PY) scripts/scan_stitch.py --scan $(SCAN_CELL) \
+$(TOP_DIR)/3_2_chains.odb: $(TOP_DIR)/3_1_global.odb scripts/scan_stitch.py scripts/scan_stitch_rows.py
+	$(call top_run,3_2_chains,$(TOP_OPENROAD_PY) scripts/scan_stitch_rows.py --scan $(SCAN_CELL) \
 	  --buffer $(firstword $(BUFFER_CELL)) --chains $(TOP_SCAN_CHAINS) --report $(TOP_DIR)/reports/scan_chains.txt \
 	  $(TOP_DIR)/3_1_global.odb $@)
 

@@ -41,6 +41,9 @@ set max_routing_layer M7
 # Placement
 set setup_repair_passes 10
 
+# Fence the north cells in global placement (runs/r21)
+set north_fence 1
+
 # Registers fenced north of the line between the slices in global placement,
 # by name; the south list wins. The tile-status line buffer stays south, as it
 # takes 256-bit beats from the L2 and gives them back, where the banks see only
