@@ -66,6 +66,9 @@ The spine's own nets and other broadcasts           1,718
 Total                                               3,172
 ==================================================  =======
 
+These counts were taken with the slice's scan chain order, whose links make
+up several hundred of the spine's own nets at every height (run r21).
+
 Synthesis merges the four slices' evict data in an OA222 and an OAI21 for each
 bit (traced for bit 5), and placement puts them beside S2, so the data of S0
 and S1 cross the line as 512 wires, not as one merged bus of 256. The spine
@@ -97,19 +100,37 @@ spine is set to 68.0 um (``spine_target``), which gives a die of 648.0 x
 it after placement, against the 55% target.
 
 The outline goal of 181,500 um2 asks for a spine of 44.7 um, which has 2,066
-free vertical tracks. The wires that pass through the line take about 1,490
-of them (the broadcasts about 870, the evict data about 620), which leaves
-about 580 for the spine's own nets, of which about 1,700 cross the line. At
-44.712 um the first three rounds of the router overflowed by 149,108, 101,954
-of it on M3 (run r17), and the goal cannot be met by the spine's routing
-alone. The slices' pin fields do not limit it: they already spread over the
-whole edge (2.2 to 138.1 um of 140.4 um), and since S1 and S3 are mirrors of
-S0 and S2, a broadcast bit's west and east pins share a height. Merging the
-evict data of S0 and S1 north of the line before the evict queue would take
-about 360 wires off it, which is an RTL change, and the formula then gives
-about 62 um. The architecture's estimate of 460 x 208 um assumed slices of
-210 x 99 um and 13,000 top cells, and the measured slice is larger in both
-directions.
+free vertical tracks. At 44.712 um the first three rounds of the router
+overflowed by 149,108, 101,954 of it on M3 (run r17). Most of that came from
+the scan chains: the stitcher's order, made for the wide slice, sent each
+link of the spine's chains up or down its band, so 250 to 970 links crossed
+every height. The top's chains now follow the rows
+(``scripts/scan_stitch_rows.py``), and with them the same spine overflowed
+by 17,827 (run r21). Merging the evict data of S0 with S1 and of S2 with S3
+before the last merge, an RTL change kept on its own branch, took the north
+pair's data across the line as 256 wires, not 512, and left 9,124:
+
+==========================================  ==============  ===============
+44.712 um spine, three rounds (run r21)     Release         Evict pairs
+                                            netlist         merged first
+==========================================  ==============  ===============
+Overflow, vertical / horizontal             5,109 / 12,718  518 / 8,606
+Peak vertical crossings                     2,299           2,116
+Crossings at y = 150.5 um                   2,183           2,019
+==========================================  ==============  ===============
+
+The vertical crossings then come within 3% of the spine's free tracks, and
+the vertical overflow is 518. What is left is horizontal, over the two tile-status banks and beside the south pins at the
+quad distributor, so the goal is not met and the spine stays at 68.0 um. A
+fence that keeps the register port, the tile-status control and the north
+slices' evict capture north of the line (``north_fence``) moves the spine's
+own nets off it, but packs the south half to 57% and raised the overflow to
+28,423, so it is off. The slices' pin fields do not limit the width: they
+already spread over the whole edge (2.2 to 138.1 um of 140.4 um), and since
+S1 and S3 are mirrors of S0 and S2, a broadcast bit's west and east pins
+share a height. The architecture's estimate of 460 x 208 um assumed slices
+of 210 x 99 um and 13,000 top cells, and the measured slice is larger in
+both directions.
 
 The second width is set by area. The spine must hold its cells, taps and banks
 at 55% utilization. The flow counts every flop as its scan twin, adds 14% for

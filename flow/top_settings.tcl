@@ -5,12 +5,12 @@ set site_width 0.054
 set row_height 0.27
 set edge_width 2.16
 set channel_height 5.4
-# The spine's width for its wires. About 3,250 vertical wires cross the line
-# between the north and south slices, against 46.2 free tracks a um. At
-# 68.04 um the global route had no overflow, and at 44.712 um it overflowed by
-# 149,108 after three rounds (runs/r17). The spine's logic then fills about a
-# third of it, short of the 55% target.
-set spine_target 44.7
+# The spine's width for its wires. At 68.04 um the global route had no
+# overflow (runs/r17). At 44.712 um, with the top's scan chains along the rows,
+# three rounds of the router still overflowed by 17,827 on the release netlist
+# and 9,124 with the evict pairs merged first, mostly across the banks and
+# beside the south pins (runs/r21), so the spine stays at 68.0 um.
+set spine_target 68.0
 set row_halo 1.08
 set utilization_target 0.55
 set tap_share 0.01
@@ -41,8 +41,10 @@ set max_routing_layer M7
 # Placement
 set setup_repair_passes 10
 
-# Fence the north cells in global placement (runs/r21)
-set north_fence 1
+# Fence the north cells in global placement. It is off, as at 44.712 um it
+# raised the overflow from 17,827 to 28,423 once the chains followed the rows,
+# by packing the south half to 57% (runs/r21).
+set north_fence 0
 
 # Registers fenced north of the line between the slices in global placement,
 # by name; the south list wins. The tile-status line buffer stays south, as it

@@ -330,6 +330,16 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - r21
+     - 9eba732
+     - jasper_rop
+     - route check at 44.712 um, eight placements: fence, evict pairs (branch spine-evict-pairs), chains along the rows
+     - 0.0 placed, +11.5 after the tree (B4)
+     - 0.0 placed (B4)
+     - +7.7 after the tree (B4)
+     - 9,124 at 44.712 um in three rounds (B4), from 149,108 in r17; the flow's global route of B4 stopped unfinished after 35 min
+     - \-
+     - \-
    * - r22
      - 3ca0eb8
      - rop_slice
@@ -365,4 +375,5 @@ Records
    r17_spine
    r18_slice_clock_and_routing
    r20_b0_slvt_round
+   r21_spine_regions
    r22_scan_reorder
