@@ -120,23 +120,25 @@ module rop_evict_queue (
     last_q <= evict_last;
   end
 
-  // Merge the slices, only the granted one sends
+  // Merge the slices in pairs, S0 with S1 and S2 with S3, then the two pairs;
+  // only the granted slice sends. The pair results are kept so that synthesis
+  // cannot fold the four slices into one gate a bit, which would carry both
+  // north slices' data across the line between the slices.
+  (* keep *) logic [280:0] north_pair;
+  (* keep *) logic [280:0] south_pair;
+
   always_comb begin
-    beat_data = '0;
-    beat_tile = '0;
-    beat_surface = 1'b0;
-    beat_state = '0;
-    beat_line = '0;
-    beat_last = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      beat_data = beat_data | ({256{valid_q[k]}} & data_q[256 * k +: 256]);
-      beat_tile = beat_tile | ({16{valid_q[k]}} & tile_q[16 * k +: 16]);
-      beat_surface = beat_surface | (valid_q[k] & surface_q[k]);
-      beat_state = beat_state | ({2{valid_q[k]}} & state_q[2 * k +: 2]);
-      beat_line = beat_line | ({5{valid_q[k]}} & line_q[5 * k +: 5]);
-      beat_last = beat_last | (valid_q[k] & last_q[k]);
+    north_pair = '0;
+    south_pair = '0;
+    for (int k = 0; k < 2; k++) begin
+      north_pair = north_pair | ({281{valid_q[k]}} & {last_q[k], state_q[2 * k +: 2], line_q[5 * k +: 5],
+        surface_q[k], tile_q[16 * k +: 16], data_q[256 * k +: 256]});
+      south_pair = south_pair | ({281{valid_q[k + 2]}} & {last_q[k + 2], state_q[2 * k + 4 +: 2],
+        line_q[5 * k + 10 +: 5], surface_q[k + 2], tile_q[16 * k + 32 +: 16], data_q[256 * k + 512 +: 256]});
     end
   end
+
+  assign {beat_last, beat_state, beat_line, beat_surface, beat_tile, beat_data} = north_pair | south_pair;
 
   assign beat = (valid_q != 4'b0);
 
