@@ -107,7 +107,7 @@ link of the spine's chains up or down its band, so 250 to 970 links crossed
 every height. The top's chains now follow the rows
 (``scripts/scan_stitch_rows.py``), and with them the same spine overflowed
 by 17,827 (run r21). Merging the evict data of S0 with S1 and of S2 with S3
-before the last merge, an RTL change kept on its own branch, took the north
+before the last merge, an RTL change made after freeze for this count, took the north
 pair's data across the line as 256 wires, not 512, and left 9,124:
 
 ==========================================  ==============  ===============

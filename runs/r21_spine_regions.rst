@@ -29,7 +29,7 @@ Measures
   domain's group over the rows north of the line, so it stays off the banks,
   and it is dropped after global placement. Its timing-driven buffers are
   dropped as well, since they could not join the fence and all landed south.
-* Evict merge (branch ``spine-evict-pairs``): the two pair results are kept
+* Evict merge (commit 1e29872): the two pair results are kept
   through synthesis (``(* keep *)``), so the north pair is merged north of
   the line and crosses it as 256 wires, not 512. A yosys equivalence check
   of the module against the previous one (``equiv_make``, ``equiv_simple
@@ -110,8 +110,8 @@ stage exists. Attempt A is well founded in that it moves the spine's own
 nets off the line, but it pays off only once the chains follow the rows,
 and then it loses to the unfenced placement. Attempt B is well founded and
 lowers the overflow in each pair that shares its other settings (B2, B3 and
-B4 against A2, A3 and A4); it stays on its branch as an RTL change after
-freeze. The chains along the rows are kept in the top flow, the fence is
+B4 against A2, A3 and A4). It is taken into the RTL after freeze as commit
+1e29872, whose reason is this run's crossing count. The chains along the rows are kept in the top flow, the fence is
 left off and the spine is set back to 68.0 um.
 
 What limits 44.712 um now is no longer the line. The vertical crossings of

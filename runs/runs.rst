@@ -333,7 +333,7 @@ hold is at FF. A dash means the stage was not reached.
    * - r21
      - 9eba732
      - jasper_rop
-     - route check at 44.712 um, eight placements: fence, evict pairs (branch spine-evict-pairs), chains along the rows
+     - route check at 44.712 um, eight placements: fence, evict pairs (RTL, commit 1e29872), chains along the rows
      - 0.0 placed, +11.5 after the tree (B4)
      - 0.0 placed (B4)
      - +7.7 after the tree (B4)
