@@ -184,3 +184,81 @@ covers it; an entry marked open is not covered yet.
      - Pipeline model at three and four slots; expansion model at eight
        slots, which deadlocks with four other tiles held or with seven slots;
        bench run ``test=expand_margin`` (run r16)
+
+Review of the changed floorplan
+-------------------------------
+
+After the spine was set to 68 um, the top's chains were run along the spine's
+rows and the evict data were merged pair by pair (runs r17 and r21), the
+changed floorplan was reviewed again by one reviewer who had no part in it and
+got only the requirements, the specification and the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The die of 648.0 x 290.52 um is 188,257 um2, 3.7% over the 181,500 um2
+       of the outline's goal, and the 68 um spine was derived from the
+       crossings of run r17 (3,250 at 46.2 tracks an um). With the chains
+       along the rows and the evict pairs, run r21 peaks at 2,116 crossings,
+       which gives about 45.8 um, and no width between 44.7 and 68 um was
+       routed with that netlist.
+     - serious
+     - The die stays at 68 um only until a narrower spine routes; the goal is
+       listed in ``signoff/pending`` with 188,257 um2. The remaining overflow
+       at 44.712 um is mostly horizontal, over the banks and at the quad
+       distributor, which are the next measures.
+     - Open; runs r17 and r21
+   * - 22
+     - The specification gave the frozen outline as 651.996 x 290.52 um for
+       both revisions while the floorplan builds 648.0 x 290.52 um, so either
+       A0 fails its frozen outline or A0 and B0 differ.
+     - serious
+     - One outline in both documents: both revisions are built at 648.0 um,
+       B0 from A0's database, and the goal of 181,500 um2 stays open. The evict
+       pair merge is an RTL change after freeze with run r21 as its reason.
+     - Specification, Floorplan; ``[frozen]`` outline in the B0 sign-off
+   * - 23
+     - The specification gave a spine-to-slice wire of up to about 150 um, but
+       from the south end of the spine to the far end of a north slice's pin
+       field is about 280 um up and 34 um across, and the evict path from S0
+       and S1 to the write registers about 350 um through two merge levels.
+     - serious
+     - The specification now gives these lengths. They are buffered wires
+       within one cycle; in sign-off the top met setup at 1.25 ns (+6.2 ps at
+       SS) and, after the B0 round, at 1.20 ns.
+     - Run r15, both revisions' top sign-off; to be confirmed at the new spine
+   * - 24
+     - The floorplan gave 2.1% on VSS beside the banks and 1.01% for the same
+       grid, and 1.98% on VDD at the 68 um spine leaves 0.02 points of the
+       top's 2.0%; the slices' pins read 1.75% on a planning 40 mW a slice.
+     - serious
+     - The floorplan now gives one figure per rail with its run: the placed
+       estimate at 68.04 um (1.98%, 1.01%, before the tree) and the routed
+       sign-off on the workload with the slices' own power (1.45%, 0.78%,
+       run r15). A narrower spine sizes its grid and tracks together.
+     - Run r15 sign-off; the estimate again with the tree at the new spine
+   * - 25
+     - Between the two netlists of run r21 the crossings at y = 150.5 um fall
+       by 164, not 256, so about 90 bits of the north pair's merge were
+       placed south of the line and still cross twice.
+     - minor
+     - A small placement group for the north pair's merge cells alone, not the
+       whole north fence, which packed the south half to 57%.
+     - Open
+   * - 26
+     - The ``scan_*`` ports carry 40% of the ``clk_core`` period in ``func``,
+       and the slice's scan inputs arrive at 50%, which seems to leave
+       120 ps from the north pins to the south slices.
+     - minor
+     - None needed: each slice's chains have their own top-level ports, and
+       the top's sign-off times the path from the pin through the spine into
+       the slice's view in ``func``; the slice's 50% applies to its own
+       sign-off only. The top met setup in both modes in run r15.
+     - Run r15, top sign-off

@@ -205,13 +205,23 @@ estimated drop at the slices' pins by a third against 21.6 um.
 ``make -f flow/top.mk ir-top`` estimates the static drop at the slow corner
 with M8 and M9 given the extraction rules' resistance, 1.2 mW for each bank and
 a planning figure of 40 mW for each slice (its logic scaled from the spine's
-power per flop, plus 8 mW for its four 256x128 banks). The spine's cells then
-see about 0.3% on average. The slices' pins see 1.7 to 1.9% on VDD and 1.3 to
-1.5% on VSS, which leaves little of the top's 2.0% budget. The worst cells read
-2.0% on VDD, at a clock gate of the evict queue that still drives its whole
-gated clock net before the tree is built, and 2.1% on VSS in the corridor
-beside the banks, where the spine's M5 straps stop. The estimate has to be taken again with the slices'
-own power and a built clock tree.
+power per flop, plus 8 mW for its four 256x128 banks). The estimate is taken
+before the clock tree, so a clock gate still drives its whole gated net and
+sets the worst cell. Sign-off measures the routed top on the workload's power
+with each slice's own power, which is the figure that counts against the
+top's 2.0%:
+
+==============================  ==========  ==========  ================
+Figure                          VDD         VSS         Run
+==============================  ==========  ==========  ================
+Estimate, 68.04 um spine        1.98%       1.01%       r17, placed
+Sign-off, 72.036 um spine       1.45%       0.78%       r15, routed
+==============================  ==========  ==========  ================
+
+At the 68.04 um spine the slices' pins read 1.75% in the estimate, so a slice
+that draws more than about 46 mW against the planning 40 mW would use up the
+top's share there. The sign-off figure rests on the slices' measured power
+(32.8 mW each on the workload at TT, run r15).
 
 The spine's straps are pitched from this budget. All straps together take 4%
 of the spine's vertical tracks, and halving the M5 straps would give back
@@ -220,10 +230,9 @@ of the spine's vertical tracks, and halving the M5 straps would give back
 distributor's clock gate before the tree. At 21.6 um a pair it read 4.05% and
 2.55%, at an evict queue register about 19 um from the nearest VDD strap, so
 the M5 straps stay at 10.8 um. M6 is not short of tracks (33% used at global
-route) and its straps stay at 5.4 um, over those of the slices. With the
-68.04 um spine the worst cell reads 1.98% on VDD, again at that clock gate
-before the tree, the slices' pins 1.75%, and the worst on VSS is 1.01% (run
-r17).
+route) and its straps stay at 5.4 um, over those of the slices. A spine
+narrower than 68.04 um needs its grid and its vertical track budget sized
+together.
 
 Placement
 ---------

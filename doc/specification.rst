@@ -162,8 +162,11 @@ Scan ports                     40% of 10 ns in ``shift``, and of the
 Setup uncertainty is 36 ps and hold uncertainty 8 ps, with 5% OCV, at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold. Every top port is
 registered next to its pin, and every slice port at the slice edge on both
-sides, so a spine-to-slice path is one flop-to-flop wire of up to about
-150 um. The slice's budgets follow: its inputs arrive at 50% of the period
+sides, so a spine-to-slice path is one flop-to-flop wire. The longest run
+from the south end of the spine to the far end of a north slice's pin field,
+about 280 um up and 34 um across, and the evict path from S0 and S1 down to
+the write registers at the pins, about 350 um with the two merge levels,
+are buffered wires within one cycle. The slice's budgets follow: its inputs arrive at 50% of the period
 and its outputs leave with 50% to spare, which holds the top's clock-to-output,
 the wire and its buffers on one side and the slice's input buffering and setup
 on the other.
@@ -187,16 +190,19 @@ Floorplan
 ---------
 
 The die is wide, about 2.2:1, and its outline is fixed at RTL freeze for both
-revisions. The RTL froze with the outline below, which holds for A0 and B0.
+revisions, at most 181,500 um2 (a spine of about 44.7 um between four slices
+of 287.820 x 140.400 um). The top routes today only with a wider spine, so
+both revisions are built with the outline below, and the goal stays open
+until a spine that fits it routes (:doc:`floorplan`, Outline).
 
 =============  =============================
 Die outline    Value
 =============  =============================
-Width          651.996 um
+Width          648.000 um
 Height         290.520 um
-Area           189,418 um2 (2.24:1)
+Area           188,257 um2 (2.23:1)
 Slice          287.820 x 140.400 um, four
-Spine          72.036 um wide, full height
+Spine          68.040 um wide, full height
 =============  =============================
 
 After the freeze an RTL change needs a reason from a report, a review or a

@@ -15,23 +15,28 @@ distributor (blue) sits at the south pins, the L2 arbiter (red) and the
 tile-status cache (lilac) above it, the register port (green) further north,
 and the two tile-status banks at the north end.
 
-**Status.** The RTL is frozen, with the die outline 651.996 x 290.520 um
-(189,418 um2, 2.24:1) for both revisions. `make signoff` builds both
-revisions: A0 at 1.25 ns through routing, repair and Vt swaps to GDS, and B0
-at 1.20 ns by a round of Vt swaps on the routed A0 levels (`eco/`). In its
-run r15 (85f6914 to 7c5f51f) the top met setup and hold at every corner,
-passed every slew limit, DRC and LVS, and read SIGNOFF FAIL only because
-three pending rows from r12 were still listed for checks that now pass; its
-clock slew at TT stays open. The slice read SIGNOFF OPEN with 24 checks
-passing: setup is met and DRC and LVS pass, while hold (-114.6 ps at FF),
-the clock slew at TT and data slews stay open, all set by two long clock
-nets that the reroute after repair gave 100 and 175 ps of delay. The B0
-round met 1.20 ns at the top with 99 swaps and left the slice at -11.8 ps;
-its sign-off is in `runs/r15_make_signoff_both_revisions.rst`. The round
-now goes on from LVT to SLVT, which took the r15 slice to +5.1 ps at SS with
-11 SLVT cells, in the flow and in sign-off's slack check (run r20). Nothing is signed off
-yet, and the top's logic utilization (34.1%) misses the 55%
-target.
+**Status.** Nothing is signed off. The RTL is frozen apart from one change
+made for the spine's routing (the evict data merged pair by pair, run r21).
+The limits now hold the die to the outline of RTL freeze, at most
+181,500 um2; the top routes only with a spine of 68 um (die 648.0 x 290.52 um,
+188,257 um2, run r17), so that goal is open. `make signoff` builds both
+revisions: A0 at 1.25 ns to GDS, and B0 at 1.20 ns by a round of Vt swaps on
+the routed A0 levels (`eco/`). Its last full run, r15 (85f6914 to 7c5f51f),
+is the source of the sign-off figures below: the top met setup and hold at
+every corner, every slew limit, DRC and LVS; the slice met setup, DRC and
+LVS, with hold (-114.6 ps at FF), clock slew and data slews open, all set by
+the reroute of its routed repair.
+
+Since r15 the slice's flow was rebuilt around its clock tree (runs r18 and
+r22): clock gate clones of at most 30 um, a buffer at the `clk_core` pin,
+clock nets above the leaves on M4 to M6 with double spacing, the scan chains
+stitched again along the tree, and every repair at global route so that the
+slice is detail-routed once. Against the global routes that flow gives setup
++20.1 ps, hold +12.8 ps with 2,130 hold cells (r15: 2,405 and 1,287 swaps),
+no slew over the limit and clock slew at TT of 43.2 ps. Its detailed route
+has not been finished yet: the first pass takes about three times the time
+of r15's (runs r18 and r23). The B0 round now goes on from LVT to SLVT,
+which took the r15 slice to +5.1 ps at SS with 11 SLVT cells (run r20).
 
 ## Targets
 
@@ -129,58 +134,43 @@ checkout rebuilds the top.
 
 * No level has passed sign-off. `signoff/pending` lists every miss with its
   figure and the run that found it.
-* The routed repair now ends with Vt swaps for setup and hold, judged against
-  a fresh extraction in a session of its own (run r14). Earlier flows saved
-  the routed levels after an in-session extraction, which rewrote their wires
-  and cost M2 shapes in the GDS, and the last setup pass of r13 left 247
-  slice nets (65 at the top) without wires; the r13 figures rest on those
-  databases.
-* The slice's clock nets route from M2 up while the tree is built on M5
-  estimates. In run r15 two clock nets of one gated branch, 46 and 47 fF,
-  took 100 and 175 ps at FF after the reroute of the routed repair, so the
-  registers of `pixel_5` were clocked 236 ps after those of `pixel_4`; hold
-  swaps cannot close that (hold -114.6 ps at FF). The same long leaf nets set
-  the clock slew at TT (171 ps in r12). Routing the slice's clocks on the
-  upper layers that the tree was estimated on, with wider spacing, and a
-  smaller sink cluster are the next changes; they need the tree and the
-  routes built again.
-* Data slews over 320 ps remain on nets that the routed repair fixed with its
-  margin and the reroute lengthened (slice up to 434 ps at SS), and on the
-  slice's scan enable tree at TT and FF (346 ps). Vt swaps of their drivers are
-  the only move that keeps the routes, and they do not reach the worst.
-* Flat timing finds hold misses at FF between the top's `slice_bus` registers
-  and the slices' input registers (-44.1 ps in r12). The cause is traced
-  (run r14): the net from the top's last clock buffer to the slice's root
-  buffer carries about 70 fF and takes about 95 ps, which the slice's views,
-  written without a port driver, do not show as the top sees it. A clock
-  buffer at the slice's `clk_core` pin is the fix; it is not built yet.
-* The top's spine is 72 um wide so that it routes (r09), which leaves the
-  spine's logic at 34.9% against the 55% target. With the die frozen, the
-  spine keeps its width; narrowing it needs the broadcasts to the slices
-  (read data, quad bus, mode registers) to reach the pin fields on more layers
-  or in fewer bits.
+* The slice's new flow (runs r18 and r22) has not been detail-routed to the
+  end. The first pass of the detailed router took 45 to 56 minutes on eight
+  threads against under 7 on thirteen in r15, with most of the extra
+  violations on M4 to M6, where the clock nets run with double spacing (run
+  r23). Its routed timing, slews, clock slew, the views' insertion delay from
+  the new entry buffer and its sign-off are therefore not measured.
+* The top shares the new global-route repair and routed stages but has not
+  been built with them, nor with a clock rule of its own; its clock slew at
+  TT was 79.9 ps in r15.
+* The top does not fit the locked outline. At a 44.712 um spine (181,480 um2)
+  the chains along the spine's rows and the evict pairs took the overflow of
+  three global-route rounds from 149,108 to 9,124, now mostly horizontal over
+  the tile-status banks and beside the south pins at the quad distributor
+  (run r21). The banks' place and orientation and the distributor's spread
+  are the next measures. Until then the spine stays at 68 um, where the
+  spine's logic is at 32.4% against the 55% target.
+* The slice's own power grid (run r19: 0.64% static drop on the r15 cells
+  against 0.82% for the platform's recipe, with half the M5 and M6 tracks)
+  has been measured at placement and global route only.
+* The `expand_margin` bench run, which drives four expanding tiles in
+  flight with every color slot in use (run r16), runs in `make bench` but not
+  in sign-off's bench, which takes twelve runs.
 * The top's worst setup path in r12 starts at the evict queue's read
   pointer, which selects each of the 256 data bits of a write beat. A trial
-  that split the quad distributor's read pointer into eight copies (53 bits
-  each) did not survive synthesis: Yosys merged the copies, which share their
-  next state, even with the keep attribute on them. The select stays one
+  that split the quad distributor's read pointer into eight copies did not
+  survive synthesis, since Yosys merged the copies. The select stays one
   register, and the repair stage buffers it.
-* The slice's power grid is the platform's M1-M2-M5-M6 recipe, not a grid of
-  the project's own.
 * The slice is 2.7 times and the top 1.9 times the planned cell count, mostly
   storage that the function needs (the 20-quad slice FIFO, the pointer array,
-  registers on both sides of every slice port). The die grew to match.
+  registers on both sides of every slice port).
 * Full throughput in tile order holds for a surface pitch of 2 mod 4. At other
   pitches two tiles near a row end go to one slice, and the bench measured
   0.84 quads a cycle at pitch 4.
-* The reserved color slot alone does not prevent an expansion deadlock in the
-  pipeline model (doc/models.rst, finding 6); the slice relies on eight slots
-  and at most three other tiles in flight, which is argued, not model-checked.
 * Mutants survive at both levels with the reasons given in
-  doc/verification.rst. The top's survivor 8 of r12 (a stuck bit in the
-  one-minus of a blend source factor) is answered by a fourth factor pass of
-  `random_modes`, which fails on a copy of the RTL with that mutation; the
-  mutation check itself has not drawn again since.
+  doc/verification.rst. The top's survivor 8 of r12 is answered by a fourth
+  factor pass of `random_modes`; the mutation check has drawn again in CI
+  since, and the RTL change of run r21 is in that draw.
 * The B0 round's SLVT step has run on the r15 slice only (run r20). The
   top's round, the rest of the B0 slice's sign-off (clocks, slews, power,
   drop, DRC, LVS) and the B0 top's drop with that slice's power have not run
