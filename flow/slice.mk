@@ -12,11 +12,12 @@ PIN_SCRIPT = flow/slice_pins.py
 SCAN_ENABLE = scan_en
 SCAN_CHAINS = $(foreach chain,0 1 2 3,scan_in[$(chain)]:scan_out[$(chain)])
 
+# Set before the include, whose grid stage stamps the script's content
+PDN_TCL = flow/slice_pdn.tcl
+
 include flow/common.mk
 
-PDN_TCL = $(PLATFORM_DIR)/openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl
-
-.PHONY: all outline check synth-top
+.PHONY: all outline check ir synth-top
 .DEFAULT_GOAL := all
 
 all: final views check
@@ -31,6 +32,13 @@ CHECK_STAGE ?= 3_place
 check: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	$(OPENROAD_PY) scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE).odb --settings $(SETTINGS) --scan $(SCAN_CELL) \
 	  --flop $(FLOP_CELL) --enable $(SCAN_ENABLE) --chains $(SCAN_CHAINS) 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+# Static drop at placement, each instance loaded with its power from a
+# sign-off power report of the workload (the clock tree is not built yet)
+IR_POWER ?= build/signoff/rop_slice/power/instances.tsv
+
+ir: $(BUILD_DIR)/3_place.odb
+	IR_ODB=$< IR_POWER=$(IR_POWER) IR_TAG=3_ir $(OPENROAD_TCL) flow/slice_ir.tcl 2>&1 | tee $(LOG_DIR)/3_ir.log
 
 # Synthesis of the top, with the slice as a black box. The slice's sources
 # are read too, since the elaborator resolves a black box's own instances.

@@ -20,6 +20,14 @@ set macro_halo 2.0
 set color_gap 50.0
 set depth_gap 40.0
 
+# Power grid: layer, width, pitch of one VDD and VSS pair, offset of the pair
+# from the core edge (from the bank's edge for bank_straps) and gap between
+# its two straps, in um. The M5 straps are of minimum width at a 2.7 um
+# pitch, because a rail that ends beside a bank is fed from one side only,
+# and a clock buffer at its end must stay within the slice's 1.0% (runs/r19).
+set slice_straps {M5 0.024 2.7 0.312 0.024 M6 0.288 10.8 0.513 0.096}
+set bank_straps {M5 0.12 4.32 1.7 0.072}
+
 # Pins and routing
 set pin_edge east
 set pin_group_1 {quad_*}
@@ -32,6 +40,13 @@ set pin_track_step 2
 set pin_length 0.4
 set min_routing_layer M2
 set max_routing_layer M6
+
+# Static drop estimate at placement: the supply at TT in V, the slice's share
+# of the 3% budget in %, and the planned SRAM power that sign-off adds to
+# each bank's Liberty power, in mW
+set ir_supply 0.7
+set ir_limit 1.0
+set bank_planned_mw 2.0
 
 # Scan
 set scan_chains 4
