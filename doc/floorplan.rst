@@ -234,6 +234,114 @@ route) and its straps stay at 5.4 um, over those of the slices. A spine
 narrower than 68.04 um needs its grid and its vertical track budget sized
 together.
 
+Slice grid
+~~~~~~~~~~
+
+Each slice draws its own grid (``flow/slice_pdn.tcl``, with ``slice_straps``
+and ``bank_straps`` in ``flow/slice_settings.tcl``). The M6 straps are the
+slice's supply pins, and the top's M7 straps land on them.
+
+=======  ===========  ==========  =========  ==========================================
+Layer    Direction    Width um    Pitch um   Where
+=======  ===========  ==========  =========  ==========================================
+M1, M2   rails        0.018       0.54       Slice rows
+M5       vertical     0.024       2.7        Whole core, stopping 2 um from each bank
+M5       vertical     0.12        4.32       Four pairs over each bank, joined to its
+                                             M4 supply pins
+M6       horizontal   0.288       10.8       Whole core, the slice's pins
+=======  ===========  ==========  =========  ==========================================
+
+The two straps of a pair lie side by side, 0.024 um apart on the thin M5
+straps, 0.072 um over the banks and 0.096 um on M6. The straps are snapped to
+their tracks, so the thin M5 pitch alternates between 2.688 and 2.736 um.
+
+The grid is sized for the slice's share of the static drop budget, 1.0% of
+0.7 V at TT, or 7.0 mV on each net, measured from the M6 pins. The load is
+the slice's power on the workload in run r15, 32.8 mW or 46.9 mA. The cells
+draw 0.70 uA/um2 on average and 2.6 uA/um2 in the densest 10.8 um square.
+The largest single cell is a clock buffer (BUFx12f) of 32 uA, and each bank
+draws 6.2 mA (2.3 mW of Liberty power and 2.0 mW planned). The technology LEF
+gives no resistance, so the figures below come from the kit's RC table per um
+of a minimum-width wire:
+
+============================================  ==================================
+Element                                       Resistance
+============================================  ==================================
+M1 and M2 rails, joined along their length    27.9 ohm/um
+M5 strap of 0.024 um                          19.3 ohm/um
+M5 strap of 0.12 um                           3.86 ohm/um
+M6 strap of 0.288 um                          1.32 ohm/um
+Via stack from M2 to a thin M5 strap          46.2 ohm (one cut on V2, V3, V4)
+V5 cut                                        11.8 ohm
+============================================  ==================================
+
+The worst cell is a large clock buffer at the end of a row beside a bank.
+Rows stop 2 um from a bank, wherever the straps fall, so such a rail is fed
+from one side over up to one M5 pitch. The terms add up as follows:
+
+==========================================================  ========  ========
+Term, at an M5 pitch of 2.7 um and an M6 pitch of 10.8 um   Current   Drop mV
+==========================================================  ========  ========
+Rail end, 2.7 um of rail and the via stack                  32 uA     3.9
+M5 strap between two M6 crossings, densest square           76 uA     2.0
+V5 cut at the crossing                                      76 uA     0.9
+Total                                                                 6.8
+==========================================================  ========  ========
+
+A thin strap carries the cells of a 2.7 x 10.8 um area between two M6
+crossings, 76 uA in the densest square. It is fed from both ends, so its
+middle sees an eighth of that current through the 208 ohm of the span. At an
+M5 pitch of 5.4 um the same terms add up to 12.0 mV, and with M6 at 21.6 um
+the strap term alone is 7.9 mV. Each bank is fed over its
+four 0.12 um straps, 1.55 mA each, which drop 1.0 mV along the strap and
+1.2 mV across the two V5 cuts of each M6 crossing.
+
+The top's M7 straps run vertically, so each of them crosses every M6 strap
+and lands a via array on each one of its net, whatever the M6 pitch. (In a
+mirrored slice they fall 1.62 um further along the slice's own x, which
+nothing in the slice depends on.) From a landing the current runs at most
+5.4 um along M6 to the next M5 strap, 0.54 mV in the densest square, which
+counts against the top's 2.0%. M6 keeps the 0.288 um width for which the
+top's cut pitch of 0.08 um between M6 and M7 was chosen.
+
+The static drop measured by OpenROAD's ``analyze_power_grid`` (run r19), fed
+over the M6 pins, with each instance's power from the r15 sign-off power
+report:
+
+=================================  ===============  ===============
+Grid                               Placed slice     r15 cells
+=================================  ===============  ===============
+Platform grid (run r15)            0.13%, 0.12%     0.82%, 0.69%
+Slice grid                         0.17%, 0.17%     0.64%, 0.52%
+=================================  ===============  ===============
+
+The figures are VDD, then VSS. At placement there is no clock tree, so 26.6
+of the 32.8 mW are loaded, and the worst point is a bank. The r15 cells
+column holds the sign-off figures of the platform grid and, for the slice
+grid, the same solve with the grid drawn again on the routed r15 slice, clock
+tree included. On both grids the worst point is the clock buffer
+``clkbuf_5_18_0_clk_core`` at the first row end east of ``u_color_bank1``. ``make -f flow/slice.mk ir`` gives the
+placed figure, and fails above 1.0%.
+
+The clock tree is to be routed on M5 and M6 with doubled spacing, so the grid
+keeps off those layers as far as the budget allows. The tracks below are
+counted across the core along one line (M5 at y = 110 and 44 um, M6 at
+x = 200 um), each taken if a minimum-width wire on it would break the spacing
+to a strap:
+
+=========================  ======================  ======================
+Tracks taken               Platform grid           Slice grid
+=========================  ======================  ======================
+M5, above the banks        504 of 5,951 (8.5%)     212 of 5,951 (3.6%)
+M5, across the banks       504 of 5,951 (8.5%)     296 of 5,951 (5.0%)
+M6                         344 of 2,126 (16.2%)    169 of 2,126 (7.9%)
+=========================  ======================  ======================
+
+The via stacks of the thin straps leave an M4 patch at every rail, and the
+pin script keeps M4 pins off every track level with an M4 supply shape. The
+east edge therefore has 818 free M4 slots instead of 1,418, and the pins moved
+from 722 on M4 and 456 on M6 to 538 and 640.
+
 Placement
 ---------
 

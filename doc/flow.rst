@@ -213,26 +213,31 @@ region between the pairs (runs r03 to r08) such routes took guides of up to
 ten times their span, and setup at global route read -683.6 ps; with both
 pairs at the far end it read -74.6 ps (run r08). Rows are cut 2 um around each
 macro; every row left beside a macro is longer than 14 um, so each gets its
-taps. Where an M5 strap straddles a macro's edge, pdngen leaves out its via to
-the macro's M4 supply pin and warns (PDN-0110); the two other straps over each
-macro carry the supply, and ``check_power_grid`` is clean.
+taps.
 
 Pins
 ~~~~
 
 All signal pins are on the east edge, on every other M4 and M6 track and
-clear of the M6 straps, in data-flow order from the bottom: quad input, fill
-request and response, evict, then configuration, commands, status, reset and
-scan. ``clk_core`` takes the slot nearest the middle of the edge. The
-east edge faces the spine; the top mirrors slices 1 and 3 with MY.
+clear of the supply shapes on their layer, in data-flow order from the
+bottom: quad input, fill request and response, evict, then configuration,
+commands, status, reset and scan. ``clk_core`` takes the slot nearest the
+middle of the edge. The east edge faces the spine; the top mirrors slices 1
+and 3 with MY.
 
 Grid
 ~~~~
 
-The platform's grid: M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
-0.288 um at a 5.4 um pitch over the whole slice, SRAMs included, joined to the
-SRAMs' M4 supply pins. The M6 straps are the slice's supply pins, where the
-top's M7 straps land. Signal routing stays on M2 to M6.
+The slice's own grid (``flow/slice_pdn.tcl``): M1 and M2 rails, M5 straps of
+0.024 um at a 2.7 um pitch that stop 2 um from each bank, four pairs of M5
+straps of 0.12 um over each bank joined to its M4 supply pins, and M6 straps
+of 0.288 um at a 10.8 um pitch. The M6 straps are the slice's supply pins,
+where the top's M7 straps land. Signal routing stays on M2 to M6. The
+floorplan description gives the derivation from the drop budget (section
+Power grid). ``make -f flow/slice.mk ir`` estimates the static drop of the
+placed slice with each instance's power from a sign-off power report
+(``IR_POWER``, by default ``build/signoff/rop_slice/power/instances.tsv``) and
+fails above the slice's 1.0%.
 
 Scan
 ~~~~

@@ -320,6 +320,16 @@ hold is at FF. A dash means the stage was not reached.
      - none
      - \-
      - \-
+   * - r19
+     - 88a0810
+     - rop_slice
+     - detailed placement, slice power grid
+     - +6.7
+     - 0.0
+     - -0.9
+     - \-
+     - \-
+     - 18,719 with macros (48.2%)
    * - r20
      - 2bc51a8
      - rop_slice, B0
@@ -374,6 +384,7 @@ Records
    r16_expansion_margin
    r17_spine
    r18_slice_clock_and_routing
+   r19_slice_power_grid
    r20_b0_slvt_round
    r21_spine_regions
    r22_scan_reorder
