@@ -245,102 +245,47 @@ slice's supply pins, and the top's M7 straps land on them.
 Layer    Direction    Width um    Pitch um   Where
 =======  ===========  ==========  =========  ==========================================
 M1, M2   rails        0.018       0.54       Slice rows
-M5       vertical     0.024       2.7        Whole core, stopping 2 um from each bank
+M5       vertical     0.12        5.4        Whole core, stopping 2 um from each bank
 M5       vertical     0.12        4.32       Four pairs over each bank, joined to its
                                              M4 supply pins
 M6       horizontal   0.288       10.8       Whole core, the slice's pins
 =======  ===========  ==========  =========  ==========================================
 
-The two straps of a pair lie side by side, 0.024 um apart on the thin M5
-straps, 0.072 um over the banks and 0.096 um on M6. The straps are snapped to
-their tracks, so the thin M5 pitch alternates between 2.688 and 2.736 um.
+Pitches are those of one VDD and VSS pair, whose straps lie 0.072 um apart on
+M5 and 0.096 um on M6. The banks' own straps stay clear of the edges of the
+banks' M4 supply pins, so every via between them is placed (the platform's
+recipe, with its straps across the banks, missed 109 of them).
 
 The grid is sized for the slice's share of the static drop budget, 1.0% of
-0.7 V at TT, or 7.0 mV on each net, measured from the M6 pins. The load is
-the slice's power on the workload in run r15, 32.8 mW or 46.9 mA. The cells
-draw 0.70 uA/um2 on average and 2.6 uA/um2 in the densest 10.8 um square.
-The largest single cell is a clock buffer (BUFx12f) of 32 uA, and each bank
-draws 6.2 mA (2.3 mW of Liberty power and 2.0 mW planned). The technology LEF
-gives no resistance, so the figures below come from the kit's RC table per um
-of a minimum-width wire:
+0.7 V at TT, or 7.0 mV on each net, measured from the M6 pins, at the slice's
+power on the workload of run r15 (32.8 mW). The worst point of that run was a
+clock buffer (BUFx12f, 32 uA) at a row end beside ``u_color_bank1``: rows stop
+2 um from a bank, so such a rail is fed from one side over up to one M5 pitch,
+and its rail and via stack set the drop rather than the straps over the open
+logic. Each candidate was drawn on the routed r15 slice in place of its own
+grid and solved with OpenROAD's ``analyze_power_grid`` (run r19), with each
+instance's power from the r15 sign-off report:
 
-============================================  ==================================
-Element                                       Resistance
-============================================  ==================================
-M1 and M2 rails, joined along their length    27.9 ohm/um
-M5 strap of 0.024 um                          19.3 ohm/um
-M5 strap of 0.12 um                           3.86 ohm/um
-M6 strap of 0.288 um                          1.32 ohm/um
-Via stack from M2 to a thin M5 strap          46.2 ohm (one cut on V2, V3, V4)
-V5 cut                                        11.8 ohm
-============================================  ==================================
+======================================  ============  ========================
+M5 straps, M6 straps (width at pitch)   VDD, VSS      Note
+======================================  ============  ========================
+0.12 at 5.4, 0.288 at 5.4               0.82%, 0.69%  platform recipe, r15
+0.12 at 5.4, 0.288 at 10.8              0.85%, 0.71%  slice grid
+0.12 at 10.8, 0.288 at 10.8             1.72%, 1.32%
+0.024 at 2.7, 0.288 at 10.8             0.64%, 0.52%
+======================================  ============  ========================
 
-The worst cell is a large clock buffer at the end of a row beside a bank.
-Rows stop 2 um from a bank, wherever the straps fall, so such a rail is fed
-from one side over up to one M5 pitch. The terms add up as follows:
-
-==========================================================  ========  ========
-Term, at an M5 pitch of 2.7 um and an M6 pitch of 10.8 um   Current   Drop mV
-==========================================================  ========  ========
-Rail end, 2.7 um of rail and the via stack                  32 uA     3.9
-M5 strap between two M6 crossings, densest square           76 uA     2.0
-V5 cut at the crossing                                      76 uA     0.9
-Total                                                                 6.8
-==========================================================  ========  ========
-
-A thin strap carries the cells of a 2.7 x 10.8 um area between two M6
-crossings, 76 uA in the densest square. It is fed from both ends, so its
-middle sees an eighth of that current through the 208 ohm of the span. At an
-M5 pitch of 5.4 um the same terms add up to 12.0 mV, and with M6 at 21.6 um
-the strap term alone is 7.9 mV. Each bank is fed over its
-four 0.12 um straps, 1.55 mA each, which drop 1.0 mV along the strap and
-1.2 mV across the two V5 cuts of each M6 crossing.
-
-The top's M7 straps run vertically, so each of them crosses every M6 strap
-and lands a via array on each one of its net, whatever the M6 pitch. (In a
-mirrored slice they fall 1.62 um further along the slice's own x, which
-nothing in the slice depends on.) From a landing the current runs at most
-5.4 um along M6 to the next M5 strap, 0.54 mV in the densest square, which
-counts against the top's 2.0%. M6 keeps the 0.288 um width for which the
-top's cut pitch of 0.08 um between M6 and M7 was chosen.
-
-The static drop measured by OpenROAD's ``analyze_power_grid`` (run r19), fed
-over the M6 pins, with each instance's power from the r15 sign-off power
-report:
-
-=================================  ===============  ===============
-Grid                               Placed slice     r15 cells
-=================================  ===============  ===============
-Platform grid (run r15)            0.13%, 0.12%     0.82%, 0.69%
-Slice grid                         0.17%, 0.17%     0.64%, 0.52%
-=================================  ===============  ===============
-
-The figures are VDD, then VSS. At placement there is no clock tree, so 26.6
-of the 32.8 mW are loaded, and the worst point is a bank. The r15 cells
-column holds the sign-off figures of the platform grid and, for the slice
-grid, the same solve with the grid drawn again on the routed r15 slice, clock
-tree included. On both grids the worst point is the clock buffer
-``clkbuf_5_18_0_clk_core`` at the first row end east of ``u_color_bank1``. ``make -f flow/slice.mk ir`` gives the
-placed figure, and fails above 1.0%.
-
-The clock tree is to be routed on M5 and M6 with doubled spacing, so the grid
-keeps off those layers as far as the budget allows. The tracks below are
-counted across the core along one line (M5 at y = 110 and 44 um, M6 at
-x = 200 um), each taken if a minimum-width wire on it would break the spacing
-to a strap:
-
-=========================  ======================  ======================
-Tracks taken               Platform grid           Slice grid
-=========================  ======================  ======================
-M5, above the banks        504 of 5,951 (8.5%)     212 of 5,951 (3.6%)
-M5, across the banks       504 of 5,951 (8.5%)     296 of 5,951 (5.0%)
-M6                         344 of 2,126 (16.2%)    169 of 2,126 (7.9%)
-=========================  ======================  ======================
-
-The via stacks of the thin straps leave an M4 patch at every rail, and the
-pin script keeps M4 pins off every track level with an M4 supply shape. The
-east edge therefore has 818 free M4 slots instead of 1,418, and the pins moved
-from 722 on M4 and 456 on M6 to 538 and 640.
+The M6 pitch barely moves the drop, so M6 goes to 10.8 um and the clock nets,
+which run on M4 to M6 with double spacing, get half of its tracks back (169
+of 2,126 taken instead of 344). The M5 pitch sets the rail ends, and at
+10.8 um the drop would double. Minimum-width M5 straps at 2.7 um read lower,
+but their single-cut via stacks from M2 leave an M4 patch at every rail,
+which took the east edge's free M4 pin slots from 1,418 to 818 and M4 tracks
+from the signal nets, so M5 keeps 0.12 um at 5.4 um. From a landing of the
+top's M7 the current runs at most 5.4 um along M6 to the next M5 strap, which
+counts against the top's 2.0%. ``make -f flow/slice.mk ir`` estimates the
+drop of the placed slice and fails above 1.0%; with no clock tree placed it
+loads 26.6 of the 32.8 mW, so the sign-off figure of the routed slice counts.
 
 Placement
 ---------

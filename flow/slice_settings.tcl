@@ -22,10 +22,11 @@ set depth_gap 40.0
 
 # Power grid: layer, width, pitch of one VDD and VSS pair, offset of the pair
 # from the core edge (from the bank's edge for bank_straps) and gap between
-# its two straps, in um. The M5 straps are of minimum width at a 2.7 um
-# pitch, because a rail that ends beside a bank is fed from one side only,
-# and a clock buffer at its end must stay within the slice's 1.0% (runs/r19).
-set slice_straps {M5 0.024 2.7 0.312 0.024 M6 0.288 10.8 0.513 0.096}
+# its two straps, in um. The drop is set by rail ends beside the banks, fed
+# from one side over up to one M5 pitch, so M5 keeps 5.4 um, while M6 goes to
+# 10.8 um, which costs 0.03 points of drop and gives half of M6 back to the
+# clock nets (runs/r19).
+set slice_straps {M5 0.12 5.4 0.300 0.072 M6 0.288 10.8 0.513 0.096}
 set bank_straps {M5 0.12 4.32 1.7 0.072}
 
 # Pins and routing

@@ -122,3 +122,15 @@ Not checked
   densest square, and sign-off does not judge it.
 * The top, whose slice abstract changes with the moved pins, was not built
   again.
+
+Taken into the flow
+-------------------
+
+The flow takes the second row of the candidates above, M5 straps of 0.12 um
+at 5.4 um and M6 straps at 10.8 um (0.85% and 0.71% on the r15 cells), with
+this run's grid script and bank straps. The thin M5 straps read lower, but
+they took 600 of the 1,418 M4 pin slots and put a single-cut via stack on
+every rail crossing, on a slice whose detailed route is already slow (runs
+r18 and r23), so they were left out until a routed trial shows their cost.
+The chosen grid halves the M6 straps, where the clock nets run, and keeps
+the M4 pin slots. It has not been placed or routed in this run.
