@@ -360,6 +360,16 @@ hold is at FF. A dash means the stage was not reached.
      - none
      - \-
      - \-
+   * - r23
+     - 06866af
+     - rop_slice
+     - first pass of the detailed route on the r18 and r22 global routes, clock rule on M4 to M6
+     - \-
+     - \-
+     - \-
+     - \-
+     - 37,809 and 36,279 after the first pass
+     - \-
 
 Records
 -------
@@ -388,3 +398,4 @@ Records
    r20_b0_slvt_round
    r21_spine_regions
    r22_scan_reorder
+   r23_slice_detailed_route

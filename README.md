@@ -122,9 +122,10 @@ in an earlier CI run. From those two, the six jobs that it gets at eight
 cores should take about 19 minutes, which then sets the run's length. A
 whole run at eight cores has not been timed yet.
 
-The last whole run before the lanes, all ten steps from a fresh clone of
-5c07341 with an empty HOME and `CI_CORES=4` beside other flow runs, passed in
-42 minutes (2,495 s).
+With the lanes, all ten steps passed from a fresh clone of c4d13f6 with an
+empty HOME and `CI_CORES=6`, beside a detailed route on eight threads, in
+about 25 minutes; the top's function step took 1,466 s of it. The last whole
+run before the lanes (5c07341, `CI_CORES=4`) took 42 minutes.
 
 Build outputs go to `build/`. A slice stage runs again only when the content
 of its inputs changes; the top's stages follow file dates, so a fresh
