@@ -49,19 +49,20 @@ command; flow figures are the flow's own reports.
 |---|---|---|---|
 | Slice sign-off verdict | SIGNOFF PASS | OPEN: 24 checks pass; slack (hold), clocks and electrical open | 7c5f51f, r15 |
 | Top sign-off verdict | SIGNOFF PASS | FAIL: slack, electrical and lvs pass but their pending rows from r12 were still listed; clocks (slew at TT) and levels (the slice) open; 24 checks pass | 7c5f51f, r15 |
-| Slice setup / hold, routed, sign-off | no negative slack | setup met (+4.8 ps at SS); hold -114.6 ps at FF (262 endpoints), -83.2 ps at TT, -17.8 ps at SS | 7c5f51f, r15 |
+| Slice setup / hold, routed, sign-off | no negative slack | setup met (+4.8 ps at SS); hold -114.6 ps at FF (262 endpoints), -83.2 ps at TT, -17.8 ps at SS. Flow figure of the new slice flow on its global routes: setup +20.1 ps, hold +12.8 ps, not yet routed | 7c5f51f, r15; 3ca0eb8, r22 |
 | Top setup / hold, routed, sign-off | no negative slack | met: setup +6.2 ps at SS, hold +4.9 ps at FF and +13.7 ps at SS, both modes | 7c5f51f, r15 |
 | Flat timing, register to register | no negative slack | func SS setup +4.8 ps, hold -17.8 ps; func FF hold -114.6 ps (both the slice's own hold); shift SS passes; shift FF hold -18.8 ps (top `fill_rsp_valid` register into a slice) | 7c5f51f databases, r15 |
 | Slice data slew | 320 ps | 55 pins over at SS (worst 481 ps), 17 at TT, 12 at FF | 7c5f51f, r15 |
 | Top data slew | 320 ps | passes at every corner | 7c5f51f, r15 |
-| Clock slew at TT | 60 ps | slice 168.2 ps (50 of 18,910 pins over); top 79.9 ps (36 of 8,106) | 7c5f51f, r15 |
+| Clock slew at TT | 60 ps | slice 168.2 ps (50 of 18,910 pins over); top 79.9 ps (36 of 8,106). Flow figure of the new slice flow on its global routes: 43.2 ps, none over | 7c5f51f, r15; c157a68, r18 |
 | Port-register skew | 5% of the period (62.5 ps) | slice 38.6 ps, top 50.2 ps | 7c5f51f, r15 |
+| Clock insertion delay and skew (`scripts/clock_report.tcl`) | reported | slice at SS 509.0 to 797.7 ps (mean 570.1 with the port driver), hold skew -386.2 ps; top at FF 311.4 to 379.0 ps (mean 344.0), slices' registers at 323.4 to 328.3 ps | r15 databases, 24b0db3 |
 | Static IR drop | 3% summed (2.0% top, 1.0% slice) | VDD 0.82% + 1.45% = 2.27%, VSS 0.69% + 0.78% = 1.46% | 7c5f51f, r15 |
 | DRC, LVS | clean | pass at both levels | 7c5f51f, r15 |
-| Utilization | slice 53%, top logic 55% | slice 53.9%, top 34.1% (72 um spine, widened for routing) | 7c5f51f, r15 |
+| Utilization | slice 53%, top logic 55% | slice 53.9%, top 34.1% (72 um spine, widened for routing); top 32.4% placed at 68 um | 7c5f51f, r15; 421ab12, r17 |
 | Channels | at most 12 um | 5.52 um between slices, 2.09 to 2.16 um at the edges | 7c5f51f, r15 |
 | SLVT share | at most 25% per level | A0: 0% at both levels (0 of 95,434 and 0 of 36,294 cells); B0 slice with the SLVT step: 0.012% (11 of 95,434); B0 top not rebuilt with it | 7c5f51f, r15; 2bc51a8, r20 |
-| Die | at most 181,500 um2 (about 624.6 x 290.5 um, 2.15:1), fixed at RTL freeze | 651.996 x 290.520 um (189,418 um2, 2.24:1): misses, since the spine is 72 um where the outline gives it about 44.7 um | 7c5f51f, r15 |
+| Die | at most 181,500 um2 (about 624.6 x 290.5 um, 2.15:1), fixed at RTL freeze | misses: routed at 651.996 x 290.520 um (189,418 um2); the flow now builds 648.0 x 290.52 um (188,257 um2, 68 um spine), which routes; at 44.712 um (181,480 um2) three global-route rounds still overflow by 9,124 | 7c5f51f, r15; 421ab12, r17; 9eba732, r21 |
 | Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 95,434 kit cells routed (fill and decap excluded) | 7c5f51f, r15 |
 | Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 24,662 at synthesis, 36,294 kit cells routed (fill and decap excluded) | 7c5f51f, r15 |
 | Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`) | 7c5f51f, r15 |
