@@ -45,8 +45,8 @@ outline and leaves open only the pin shapes. The signal pins are 0.4 um long
 on M4 and M6 along the east edge, which faces the spine in S0 and S2 and, by
 the MY mirror, in S1 and S3 too, so a bit's pins in a north or south pair sit
 at one height. M7 and above are free over the slice. The slice's supply pins
-are its horizontal M6 straps, one VDD and VSS pair every 10.8 um across the
-full width, and the top's M7 straps drop onto every one of them. A wire of the
+are its horizontal M6 straps, one VDD and VSS pair every 10.8 um (5.4 um in
+the run r15 databases) across the full width, and the top's M7 straps drop onto every one of them. A wire of the
 top cannot come down to M6 over a slice, so every signal between the top and
 a slice turns into its pin inside the spine.
 
