@@ -108,6 +108,8 @@ sign-off. `make model` also needs Debian's `rumur`.
     make b0                      # revision B0 from the routed A0 levels
     make handoff                 # hand-off views of both revisions in build/handoff
     make signoff                 # both revisions to GDS, sign-off and own checks (hours)
+    make -f flow/slice.mk ir     # static drop estimate of the placed slice
+    make -f flow/top.mk route-check-top   # three global-route rounds of the placed top
     tests/reset/run.sh           # four-state reset simulation in Icarus
     tests/scan/run.sh DB.odb     # scan shift through every chain of a database
 
