@@ -99,8 +99,14 @@ $(TOP_DIR)/3_1_global.odb: flow/top_global_place.tcl flow/top_regions.tcl $(TOP_
   $(TOP_DIR)/slice_views.stamp
 	$(call top_run,3_1_global,$(TOP_OPENROAD) flow/top_global_place.tcl)
 
-$(TOP_DIR)/3_2_chains.odb: $(TOP_DIR)/3_1_global.odb scripts/scan_stitch.py scripts/scan_stitch_rows.py
-	$(call top_run,3_2_chains,$(TOP_OPENROAD_PY) scripts/scan_stitch_rows.py --scan $(SCAN_CELL) \
+# Chain order of the top. Along the spine's rows (scan_stitch_rows.py) the
+# chains cut the overflow of a 44.7 um spine from 149,108 to 17,827 (run
+# r21), but at the 68 um spine they left 1,552 of horizontal overflow in the
+# south half against 45 with the bands of the slice's order (run r24).
+TOP_CHAIN_SCRIPT ?= scripts/scan_stitch.py
+
+$(TOP_DIR)/3_2_chains.odb: $(TOP_DIR)/3_1_global.odb scripts/scan_stitch.py $(TOP_CHAIN_SCRIPT)
+	$(call top_run,3_2_chains,$(TOP_OPENROAD_PY) $(TOP_CHAIN_SCRIPT) --scan $(SCAN_CELL) \
 	  --buffer $(firstword $(BUFFER_CELL)) --chains $(TOP_SCAN_CHAINS) --report $(TOP_DIR)/reports/scan_chains.txt \
 	  $(TOP_DIR)/3_1_global.odb $@)
 

@@ -370,6 +370,16 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - 37,809 and 36,279 after the first pass
      - \-
+   * - r24
+     - 1980488
+     - jasper_rop
+     - 68 um spine with the evict pairs and the shared stages, to global route with repair (unfinished)
+     - +21.2 in repair (global routes)
+     - \-
+     - +15.0 in repair
+     - 45 (bands) and 1,552 (rows) in three rounds
+     - \-
+     - \-
 
 Records
 -------
@@ -399,3 +409,4 @@ Records
    r21_spine_regions
    r22_scan_reorder
    r23_slice_detailed_route
+   r24_top_at_68um
