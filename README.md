@@ -144,9 +144,13 @@ checkout rebuilds the top.
   violations on M4 to M6, where the clock nets run with double spacing (run
   r23). Its routed timing, slews, clock slew, the views' insertion delay from
   the new entry buffer and its sign-off are therefore not measured.
-* The top shares the new global-route repair and routed stages but has not
-  been built with them, nor with a clock rule of its own; its clock slew at
-  TT was 79.9 ps in r15.
+* The top shares the new global-route repair and routed stages. Built with
+  them at the 68 um spine (run r24), its repair against the global routes
+  reached setup +21.2 ps and hold +15.0 ps, but the incremental route that
+  ends the stage had not finished after 23 minutes, so the top has not been
+  detail-routed with these stages. It has no clock rule of its own yet; its
+  clock slew at TT was 79.9 ps in r15. The top's chains stay in bands at
+  68 um, where chains along the rows overflowed by 1,552 against 45.
 * The top does not fit the locked outline. At a 44.712 um spine (181,480 um2)
   the chains along the spine's rows and the evict pairs took the overflow of
   three global-route rounds from 149,108 to 9,124, now mostly horizontal over
