@@ -368,7 +368,7 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - \-
      - \-
-     - 37,809 and 36,279 after the first pass
+     - 37,809, 36,279 and 31,212 (no rule) after the first pass
      - \-
    * - r24
      - 1980488
