@@ -141,7 +141,9 @@ checkout rebuilds the top.
 * The slice's new flow (runs r18 and r22) has not been detail-routed to the
   end. The first pass of the detailed router took 45 to 56 minutes on eight
   threads against under 7 on thirteen in r15, with most of the extra
-  violations on M4 to M6, where the clock nets run with double spacing (run
+  violations on M4 to M6. With the clock rule taken off, the same routes took
+  13 minutes and left r15's count (31,212), so the double spacing on M4 to
+  M6 is the cause and the rule must be narrowed to fewer nets or layers (run
   r23). Its routed timing, slews, clock slew, the views' insertion delay from
   the new entry buffer and its sign-off are therefore not measured.
 * The top shares the new global-route repair and routed stages. Built with
