@@ -73,13 +73,14 @@ set hold_margin 12
 set layer_adjustment 0.25
 
 # Clock wires on M4 to M6, where the tree is estimated (M5 RC), and twice the
-# spacing on every clock net above the leaf nets. Routed from M2 up, two
-# branch nets of run r15 took 100 and 175 ps. The width tables of M4 and M5
-# allow no width between the minimum and five times it, so no clock net is
-# widened. The wider spacing stops at M4, since below it these nets only drop
-# to their buffers' pins.
-set clock_min_routing_layer M4
-set clock_ndr_spacing {M1:M3 *1 M4:M6 *2}
+# spacing on M5 and M6 for every clock net above the leaf nets. Routed from M2
+# up, two branch nets of run r15 took 100 and 175 ps. The width tables of M4
+# and M5 allow no width between the minimum and five times it, so no clock net
+# is widened. The rule leaves M4 alone: there it made the first pass of the
+# detailed router 3.4 times as long, with the largest share of its added
+# violations on M4 and V4, where the slice's signals and pins are densest
+# (runs/r23).
+set clock_ndr_spacing {M1:M4 *1 M5:M6 *2}
 
 # Repair margins at global route, against the global routes. The slice is
 # detail-routed once, so these margins also cover the step from global
