@@ -66,12 +66,20 @@ set region_fanout_limit 32
 # Clock tree
 set clock_gate_sinks 40
 set cts_cluster_size 20
-set cts_cluster_diameter 60
+
+# Leaf clusters of 60 um left 36 leaf pins over the 60 ps clock slew at TT
+# (79.9 ps in run r15); 30 um took the slice's from 53 to 43 ps (run r18)
+set cts_cluster_diameter 30
 
 # Clock wires from M4 up, as the tree is estimated on M5. On M2 and M3 the
 # spine's long register tree came out 110 ps later than the gated trees at
 # global route (runs/r11).
 set clock_min_routing_layer M4
+
+# Twice the spacing for the clock nets above the leaves on M5 to M7, where
+# the spine's trunks run; on M4 the slice's rule slowed the detailed router
+# (runs/r23)
+set clock_ndr_spacing {M1:M4 *1 M5:M7 *2}
 
 # Repair margins in ps
 set setup_margin 10
