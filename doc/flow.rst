@@ -441,6 +441,22 @@ extraction in the same session held 1,183 ``RECT`` statements instead of
 156,181, and the GDS merged from it lacked 18 to 20 M2 shapes of the
 database, which sign-off's LVS reports (run r14).
 
+The same stage then speeds, by one Vt step from RVT to LVT, the driver of
+each net whose slew is still over the limit after extraction, where setup
+and hold stay as they were. On the slice of run r25 one swap took the three
+pins over 320 ps at SS (worst 334.9 ps) under the limit.
+
+``flow/route_eco.tcl`` (5_5_eco) mends the hold endpoints that the swaps
+leave. Their paths share cells with setup-critical paths: on the slice of
+run r25 the last two ran from ``key_position`` into two tracker entries,
+whose gated clock comes 88 ps after the ungated launch at FF, and slowing
+the one cell on them cost 30 ps of setup on the tracker's compare. The stage
+puts a delay cell (the smallest HB cell that meets hold) on each endpoint's
+own branch, locks every other cell while it legalizes, removes the wires of
+the nets whose pins changed and routes those nets alone
+(``global_route -start_incremental`` and ``-end_incremental``, then
+``detailed_route``). No clock net is touched.
+
 ``flow/final.tcl`` fills every empty site, decap cells first, connects the
 supplies, and writes ``6_final.odb``, the DEF, the netlist and the extracted
 SPEF (OpenRCX with the platform's rules). The GDS is merged by KLayout from
@@ -461,8 +477,11 @@ and from the SDC without its driving cells (``SDC_NO_DRIVER=1``), since the
 model would otherwise count the driver into every arc. ``views/place/`` holds
 SS and FF views of the placed slice, with ideal clocks, which the top's
 placement reads. ``views/`` holds SS, TT and FF views of the routed slice,
-with its built tree and extracted wires, which the top's clock tree, routing
-and sign-off read. A view from an earlier stage would give the top a slice
+with its built tree and the wires that the final stage extracted
+(``6_final.spef``), which the top's clock tree, routing and sign-off read.
+An extraction inside the view's own session left that corner without wires:
+the slice's mean register clock arrival at SS read 326.1 ps there and
+547.2 ps once the view read the SPEF (run r25). A view from an earlier stage would give the top a slice
 insertion delay that the routed slice does not have.
 
 Revision B0

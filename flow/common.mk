@@ -263,10 +263,18 @@ $(BUILD_DIR)/5_4_swap.odb: $(BUILD_DIR)/5_4_swap.stamp
 	@echo "== Vt swaps of the routed $(LEVEL)"
 	$(OPENROAD_TCL) flow/route_swap.tcl 2>&1 | tee $(LOG_DIR)/5_4_swap.log
 
+# Hold delay cells on the endpoints that the swaps left, routed incrementally
+$(BUILD_DIR)/5_5_eco.stamp: $(BUILD_DIR)/5_4_swap.odb $(SDC) $(SETTINGS) flow/route_eco.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF) $(HOLD_LIBS_SS) $(HOLD_LIBS_FF)" --var "period=$(CORE_PERIOD)"
+
+$(BUILD_DIR)/5_5_eco.odb: $(BUILD_DIR)/5_5_eco.stamp
+	@echo "== hold delay cells of the routed $(LEVEL)"
+	$(OPENROAD_TCL) flow/route_eco.tcl 2>&1 | tee $(LOG_DIR)/5_5_eco.log
+
 # Fill, netlist, DEF and parasitics, then the GDS merged from the cells'
 final: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_4_swap.odb $(SDC) flow/final.tcl flow/common.tcl FORCE
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_5_eco.odb $(SDC) flow/final.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-read_db $::env(BUILD_DIR)/5_4_swap.odb
+read_db $::env(BUILD_DIR)/5_5_eco.odb
 
 # Fill every empty site, decap first, in each Vt that the cells use, since a
 # filler must match the implant of its neighbours

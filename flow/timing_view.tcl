@@ -16,12 +16,15 @@ if {[[ord::get_db] findLib [file rootname [file tail $::env(SLVT_LEF)]]] ne "NUL
   read_fast_vt $corner
 }
 
-# A routed level is timed from its extracted wires and its built tree
+# A routed level is timed from its built tree and the wires that the final
+# stage extracted. Extracting in this session left the corner without wires:
+# the slice's mean register clock arrival at SS read 326.1 ps, and 547.2 ps
+# from the SPEF (run r25).
 if {$source eq "6_final"} {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
 } else {
   read_constraints
   set_parasitics

@@ -183,8 +183,11 @@ $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb flow/route_repair.tcl $(TOP_
 $(TOP_DIR)/5_4_swap.odb: $(TOP_DIR)/5_3_repair.odb flow/route_swap.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 	$(call top_route_run,5_4_swap,$(TOP_OPENROAD) flow/route_swap.tcl)
 
+$(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_swap.odb flow/route_eco.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(call top_route_run,5_5_eco,$(TOP_OPENROAD) flow/route_eco.tcl)
+
 final-top: $(TOP_DIR)/6_final.gds
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_swap.odb flow/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_5_eco.odb flow/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 	$(call top_route_run,6_final,$(TOP_OPENROAD) flow/final.tcl)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_GDS)
