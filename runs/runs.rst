@@ -380,6 +380,26 @@ hold is at FF. A dash means the stage was not reached.
      - 45 (bands) and 1,552 (rows) in three rounds
      - \-
      - \-
+   * - r25
+     - 5279d04, b94c31c
+     - rop_slice
+     - new flow with the clock rule on M5 and M6: detailed route clean (47 min), slew swaps, hold delay cells routed incrementally, views from the final SPEF
+     - +6.6
+     - 0.0
+     - +8.8
+     - 7 cells left by the first global route (one over capacity)
+     - 0 (router)
+     - 18,786 (48%)
+   * - r26
+     - 23501be
+     - jasper_rop
+     - trial against the r25 slice's global-route views: global route with repair, stopped in its last incremental route after 53 min
+     - -38.1 before repair (global routes)
+     - -1,056.2
+     - -13.2
+     - 7 cells, one track each
+     - \-
+     - \-
 
 Records
 -------
@@ -410,3 +430,5 @@ Records
    r22_scan_reorder
    r23_slice_detailed_route
    r24_top_at_68um
+   r25_slice_routed_new_flow
+   r26_top_incremental_route

@@ -1,0 +1,83 @@
+r26: the top's incremental global routes
+========================================
+
+In run r24 the incremental route that ends the top's global-route stage had
+not finished after 23 minutes. This run built the top again, in a clone of
+23501be, with the top's clock rule (double spacing on M5 to M7 for the
+clock nets above the leaves) and 30 um leaf clusters, against timing views
+of the r25 slice written from its global routes (``estimate_parasitics
+-global_routing``, mean register clock arrival 567.4 ps at SS). Those views
+served this trial only, since the top's tree must be balanced to the routed
+slice. Placement, the tree and the shift repair took 8 minutes on four
+threads.
+
+What the router did
+-------------------
+
+The first global route left seven global-routing cells over their
+horizontal capacity by one track each (capacity 18 to 25), in the spine
+between x = 295 and 339 um, four at the south pins (y = 5 to 15 um, nets of
+the quad ports' buffers, ``slice_bus`` and the distributor's clock clones)
+and three level with the south slices' pin fields (y = 78 to 93 um). Its
+first incremental route was stopped after 8 minutes, and the stage was
+started again with the top's layer adjustment lowered from 0.25 to 0.20,
+which left five cells over capacity, with the same capacities, at the same
+places. That second start ran as follows on four threads:
+
+========================================================  ==================
+Step                                                      Elapsed
+========================================================  ==================
+Pin access and first global route                         about 5 min
+``repair_design`` (817 resized, 633 buffers on 542 nets)  under 1 min
+Incremental route of the repaired nets                    13 min
+Setup repair, hold repair (1,031 hold buffers)            about 5 min
+Incremental route of the hold cells                       over 53 min, stopped
+========================================================  ==================
+
+Against the first global route of the second start the top read setup
+-38.1 ps and hold -13.2 ps (TNS -1,056.2 and -91.9 ps); the repair reached
++15.0 ps of hold before its last incremental route.
+
+Samples of the main thread (gdb) during both incremental routes::
+
+    #0 grt::FastRouteCore::mazeRouteMSMD(...)
+    #1 grt::FastRouteCore::run()
+    #2 grt::GlobalRouter::findRouting(...)
+    #3 grt::GlobalRouter::updateDirtyRoutes(bool)
+    #4 grt::GlobalRouter::endIncremental(bool)
+
+During the second the router also dropped the rule of five clock nets::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_quad_dist.clk_stage
+
+Diagnosis
+---------
+
+OpenROAD's ``global_route`` procedure sets 50 congestion iterations for any
+call that does not name them, the incremental ones included, and allows no
+congestion unless told. The samples show the incremental routes in the maze
+router's rounds, which run on one thread over the whole die, not in the
+routing of the changed nets themselves, so the likely cause is the overflow
+that the first route left: each incremental route tries again to remove it.
+The slice's first route left one cell over capacity (at its quad pins) and
+its whole stage, both incremental routes included, took 13 minutes on ten
+threads (run r25), so the top's larger die and its five to seven cells make the
+difference; this was not proven by a run with the overflow removed. The
+top's overflow sits where the broadcasts turn from the south pins into the
+distributor and into the south slices' pins, as in runs r09, r17 and r24.
+
+The lower layer adjustment was not kept, since it did not change the
+capacity of the cells over it. The flow is unchanged by this run: a change of the shared global-route
+stage would route the slice again from its global route, and the A0 build
+of this session (run r27) takes the top with the stage as it is, so that
+its last incremental route may take an hour. The fix for the next build is
+in the stage: name a few congestion iterations on the incremental routes
+and allow the leftover single-track overflow, which the detailed router
+resolves, or remove the overflow at the south pins from the top's
+floorplan.
+
+Not checked
+-----------
+
+The top's detailed route with the clock rule, and the timing against the
+final global routes of this trial, since the stage was stopped.
