@@ -76,6 +76,28 @@ and allow the leftover single-track overflow, which the detailed router
 resolves, or remove the overflow at the south pins from the top's
 floorplan.
 
+Fewer rounds on the incremental routes
+--------------------------------------
+
+A third start, on the top's tree database of run r27 (against the routed
+slice's views), named five congestion iterations and allowed congestion on
+both incremental routes. The whole stage then took 800 s on four threads,
+but the routes that the router gave up on came back as detours at the
+south pins, and setup at SS fell from +20 ps in the repair to -264.5 ps
+against the final global routes::
+
+    1   2.3   68.0  104.1 1509.6 ^ hold9078/Y (HB4xp67_ASAP7_75t_R)
+    1  63.2  153.1   82.4 1592.0 ^ port_buffer_quad_valid/Y (BUFx4_ASAP7_75t_R)
+    1   1.8   60.4  598.4 2190.5 ^ _38943_/Y (AND3x1_ASAP7_75t_R)
+                             -264.5   slack (VIOLATED)
+
+The second worst path starts at ``quad_data[36]``, whose hold cell drives
+24.5 fF (581.7 ps of slew). The hold repair puts its cells on the quad
+ports' inputs, where the input budget leaves little hold, and so adds cells
+and nets at the very place that is over capacity. Fewer rounds alone
+therefore trade the stage's time for setup, and the next change is in the
+floorplan at the south pins or in the hold budget of the quad ports.
+
 Not checked
 -----------
 
