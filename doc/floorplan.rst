@@ -276,7 +276,7 @@ M5 straps, M6 straps (width at pitch)   VDD, VSS      Note
 ======================================  ============  ========================
 
 The M6 pitch barely moves the drop, so M6 goes to 10.8 um and the clock nets,
-which run on M4 to M6 with double spacing, get half of its tracks back (169
+which run on M4 to M6 with double spacing on M5 and M6, get half of its tracks back (169
 of 2,126 taken instead of 344). The M5 pitch sets the rail ends, and at
 10.8 um the drop would double. Minimum-width M5 straps at 2.7 um read lower,
 but their single-cut via stacks from M2 leave an M4 patch at every rail,

@@ -320,7 +320,7 @@ arrival at SS was 649 ps. With it every gated register sits two levels under
 its gate and the mean is 542 ps (run r09, placement estimates).
 
 The tree is then built with BUFx4, BUFx8 and BUFx12f of the flops' Vt,
-clusters of at most 20 sinks within 30 um (60 um at the top), and clock wires
+clusters of at most 20 sinks within 30 um at both levels, and clock wires
 estimated on M5 (``set_wire_rc -clock -layer M5``), the layer the tree is
 routed on, in place of the platform's average resistance. The SRAM clock pins
 are taken off the clock net before the tree is built, because the tree builder
@@ -374,9 +374,11 @@ Routed from M2 up, most of the top's clock wire went onto M2 and M3, which
 are twice as resistive, and the spine's long register tree came out 152 ps
 later than the gated trees beside it (run r11). In the slice two branch nets
 routed from M2 up took 100 and 175 ps after the reroute of run r15. In the
-slice every clock net above the leaf nets gets a non-default rule with twice the spacing
-(``clock_ndr_spacing``); the leaf nets keep the default rule, since they
-reach the registers' clock pins on M1. The widths of M4 and M5 are limited to
+slice every clock net above the leaf nets gets a non-default rule with twice
+the spacing on M5 and M6 (``clock_ndr_spacing``), and the top's on M5 to M7;
+the leaf nets keep the default rule, since they reach the registers' clock
+pins on M1. On M4, where the slice's pins and signals are densest, the rule
+made the router's first pass 3.4 times as long (run r23). The widths of M4 and M5 are limited to
 the minimum and five times it by the kit's width tables, so no clock net is
 widened. The tree is built with ``-apply_ndr none`` and the rule is assigned
 here, because ``repair_timing`` after a tree built with a rule stops on
@@ -409,11 +411,12 @@ rule in a later technology LEF is seen.
 
 ``flow/detail_route.tcl`` runs the detailed router for up to 64 iterations
 on the guides of the global routes and stops the flow on any violation in
-the router's report. With the clock nets above the leaves on M4 to M6 and
-the rule, the router's first iteration on the slice took 56 minutes on eight
-threads, 5.6 times the CPU time of run r15, and peaked at 33 GB, and the
-route had not ended after 77 minutes (run r18). Run no other large job
-beside it. ``flow/route_repair.tcl`` (5_3_repair) extracts the
+the router's report. With the double spacing on M4 to M6 the router's first
+iteration on the slice took 56 minutes on eight threads and peaked at 33 GB
+(run r18); most of the added violations were on M4 and V4 (run r23). With
+the rule on M5 and M6 only, the first iteration took 12 min 44 s on ten
+threads, and the route ended clean in 47 minutes at a peak of 17.6 GB (run
+r25). ``flow/route_repair.tcl`` (5_3_repair) extracts the
 routed level and reports its timing and slews; it adds, moves and resizes no
 cell. Until run r15 it repaired the routed level, removed the wires of every
 signal net, clock nets included, and routed the level again, which cost

@@ -95,8 +95,32 @@ The second worst path starts at ``quad_data[36]``, whose hold cell drives
 24.5 fF (581.7 ps of slew). The hold repair puts its cells on the quad
 ports' inputs, where the input budget leaves little hold, and so adds cells
 and nets at the very place that is over capacity. Fewer rounds alone
-therefore trade the stage's time for setup, and the next change is in the
-floorplan at the south pins or in the hold budget of the quad ports.
+therefore trade the stage's time for setup.
+
+Full routes after each repair
+-----------------------------
+
+A fourth start on the same tree database routed the level again in full
+(``global_route -congestion_iterations 100``) after the design repair and
+after the hold repair, with no incremental route. The stage took 1,431 s
+on four threads and left nine cells over capacity at the south pins, and
+the detours grew worse::
+
+     1    4.8   29.4   12.5 1409.0 ^ quad_data[1] (in)
+     1    2.0   62.7  103.3 1512.3 ^ hold8716/Y (HB4xp67_ASAP7_75t_R)
+     2  178.4  162.1  119.9 1632.2 ^ port_buffer_quad_data_1_/Y (BUFx4_ASAP7_75t_R)
+                            -3905.6   slack (VIOLATED)
+
+So neither the incremental routes nor their rounds are the cause. Of the
+top's 4,737 hold cells in that database (the tree's repair and the global
+route's together), 693 sit on port nets, 686 of them within 20 um of the
+south edge, where the broadcasts turn from the pins into the distributor;
+that end of the spine has no room left for them, whichever way the level is
+routed. The next attempt must take the hold cells away from the pins: clock
+the port registers early enough that the ports' inputs need no hold cells
+(the input budget holds them at 0 ps minimum delay from the clock's mean
+arrival), and spread the port buffers over more of the spine's south
+rows.
 
 Not checked
 -----------

@@ -400,6 +400,16 @@ hold is at FF. A dash means the stage was not reached.
      - 7 cells, one track each
      - \-
      - \-
+   * - r27
+     - b94c31c, 5959172
+     - both
+     - make signoff (slice stages to the detailed route from r25): slice SIGNOFF OPEN (port-register skew), top stopped after its global route, B0 slice round
+     - slice +6.6 (sign-off); top -4,850.1 (global routes)
+     - slice 0.0
+     - slice +8.8 (sign-off)
+     - top 3 cells after the first route
+     - slice 0
+     - slice 14,646.4 (52.5%)
 
 Records
 -------
@@ -432,3 +442,4 @@ Records
    r24_top_at_68um
    r25_slice_routed_new_flow
    r26_top_incremental_route
+   r27_make_signoff_slice_flow

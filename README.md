@@ -17,26 +17,27 @@ and the two tile-status banks at the north end.
 
 **Status.** Nothing is signed off. The RTL is frozen apart from one change
 made for the spine's routing (the evict data merged pair by pair, run r21).
-The limits now hold the die to the outline of RTL freeze, at most
-181,500 um2; the top routes only with a spine of 68 um (die 648.0 x 290.52 um,
-188,257 um2, run r17), so that goal is open. `make signoff` builds both
-revisions: A0 at 1.25 ns to GDS, and B0 at 1.20 ns by a round of Vt swaps on
-the routed A0 levels (`eco/`). Its last full run, r15 (85f6914 to 7c5f51f),
-is the source of the sign-off figures below: the top met setup and hold at
-every corner, every slew limit, DRC and LVS; the slice met setup, DRC and
-LVS, with hold (-114.6 ps at FF), clock slew and data slews open, all set by
-the reroute of its routed repair.
+The limits hold the die to the outline of RTL freeze, at most 181,500 um2;
+the top routes only with a spine of 68 um (die 648.0 x 290.52 um,
+188,257 um2, run r17), so that goal is open.
 
-Since r15 the slice's flow was rebuilt around its clock tree (runs r18 and
-r22): clock gate clones of at most 30 um, a buffer at the `clk_core` pin,
-clock nets above the leaves on M4 to M6 with double spacing, the scan chains
-stitched again along the tree, and every repair at global route so that the
-slice is detail-routed once. Against the global routes that flow gives setup
-+20.1 ps, hold +12.8 ps with 2,130 hold cells (r15: 2,405 and 1,287 swaps),
-no slew over the limit and clock slew at TT of 43.2 ps. Its detailed route
-has not been finished yet: the first pass takes about three times the time
-of r15's (runs r18 and r23). The B0 round now goes on from LVT to SLVT,
-which took the r15 slice to +5.1 ps at SS with 11 SLVT cells (run r20).
+The slice now closes with its new clock and repair flow (runs r25 and r27):
+clock gate clones of at most 30 um, a buffer at the `clk_core` pin, clock
+nets above the leaves with double spacing on M5 and M6, the scan chains
+stitched again along the tree, every repair at global route, one detailed
+route, then Vt swaps for setup, hold and slew and two hold delay cells
+routed incrementally. Its sign-off (run r27) reads `SIGNOFF OPEN`: 26 checks
+pass, setup and hold are met at SS, TT and FF in both modes, no slew is over
+the limit and the clock slew at TT is 42.5 ps; the one open item is the
+port-register skew, 76.4 ps at SS against 62.5 ps on 4 of 1,166 port
+registers, which the new tree clocks early. The B0 round on that slice met
+1.20 ns at SS (+5.1 ps) with 280 Vt swaps and no SLVT cell.
+
+The top has not been built with the new flow: its global route with repair
+leaves the quad ports' nets detoured at the south end of the spine (setup
+-4,850 ps against the global routes), where 693 hold cells on the ports'
+inputs crowd the pins (runs r26 and r27). The top's sign-off figures below
+are therefore still those of run r15, against the r15 slice.
 
 ## Targets
 
@@ -47,33 +48,33 @@ command; flow figures are the flow's own reports.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Slice sign-off verdict | SIGNOFF PASS | OPEN: 24 checks pass; slack (hold), clocks and electrical open | 7c5f51f, r15 |
-| Top sign-off verdict | SIGNOFF PASS | FAIL: slack, electrical and lvs pass but their pending rows from r12 were still listed; clocks (slew at TT) and levels (the slice) open; 24 checks pass | 7c5f51f, r15 |
-| Slice setup / hold, routed, sign-off | no negative slack | setup met (+4.8 ps at SS); hold -114.6 ps at FF (262 endpoints), -83.2 ps at TT, -17.8 ps at SS. Flow figure of the new slice flow on its global routes: setup +20.1 ps, hold +12.8 ps, not yet routed | 7c5f51f, r15; 3ca0eb8, r22 |
-| Top setup / hold, routed, sign-off | no negative slack | met: setup +6.2 ps at SS, hold +4.9 ps at FF and +13.7 ps at SS, both modes | 7c5f51f, r15 |
-| Flat timing, register to register | no negative slack | func SS setup +4.8 ps, hold -17.8 ps; func FF hold -114.6 ps (both the slice's own hold); shift SS passes; shift FF hold -18.8 ps (top `fill_rsp_valid` register into a slice) | 7c5f51f databases, r15 |
-| Slice data slew | 320 ps | 55 pins over at SS (worst 481 ps), 17 at TT, 12 at FF | 7c5f51f, r15 |
+| Slice sign-off verdict | SIGNOFF PASS | OPEN: 26 checks pass; clocks open on the port-register skew | 5959172, r27 |
+| Top sign-off verdict | SIGNOFF PASS | FAIL (r15, old flow): slack, electrical and lvs pass but their pending rows from r12 were still listed; clocks (slew at TT) and levels open. With the new flow no routed top exists (r27: global route detoured at the south pins) | 7c5f51f, r15; b94c31c, r27 |
+| Slice setup / hold, routed, sign-off | no negative slack | met in both modes: setup +6.6 ps at SS, +177.3 ps at TT, +270.0 ps at FF; hold +31.4 ps at SS, +18.1 ps at TT, +8.8 ps at FF | 5959172, r27 |
+| Top setup / hold, routed, sign-off | no negative slack | old flow: setup +6.2 ps at SS, hold +4.9 ps at FF and +13.7 ps at SS, both modes. New flow: -4,850.1 ps setup against its global routes, not routed | 7c5f51f, r15; b94c31c, r27 |
+| Flat timing, register to register | no negative slack | not run with the new slice (no routed top). r15: func SS setup +4.8 ps, hold -17.8 ps; func FF hold -114.6 ps (both the slice's own hold, now met); shift FF hold -18.8 ps (top `fill_rsp_valid` register into a slice) | 7c5f51f databases, r15 |
+| Slice data slew | 320 ps | passes at SS, TT and FF (one RVT-to-LVT swap took the last three pins under the limit) | 5959172, r27 |
 | Top data slew | 320 ps | passes at every corner | 7c5f51f, r15 |
-| Clock slew at TT | 60 ps | slice 168.2 ps (50 of 18,910 pins over); top 79.9 ps (36 of 8,106). Flow figure of the new slice flow on its global routes: 43.2 ps, none over | 7c5f51f, r15; c157a68, r18 |
-| Port-register skew | 5% of the period (62.5 ps) | slice 38.6 ps, top 50.2 ps | 7c5f51f, r15 |
-| Clock insertion delay and skew (`scripts/clock_report.tcl`) | reported | slice at SS 509.0 to 797.7 ps (mean 570.1 with the port driver), hold skew -386.2 ps; top at FF 311.4 to 379.0 ps (mean 344.0), slices' registers at 323.4 to 328.3 ps | r15 databases, 24b0db3 |
-| Static IR drop | 3% summed (2.0% top, 1.0% slice) | VDD 0.82% + 1.45% = 2.27%, VSS 0.69% + 0.78% = 1.46% | 7c5f51f, r15 |
-| DRC, LVS | clean | pass at both levels | 7c5f51f, r15 |
-| Utilization | slice 53%, top logic 55% | slice 53.9%, top 34.1% (72 um spine, widened for routing); top 32.4% placed at 68 um | 7c5f51f, r15; 421ab12, r17 |
+| Clock slew at TT | 60 ps | slice 42.5 ps, passes (r15: 168.2 ps on 50 pins); top 79.9 ps (36 of 8,106 pins over, r15, 60 um clusters; the flow now builds 30 um clusters with a clock rule, not yet routed) | 5959172, r27; 7c5f51f, r15 |
+| Port-register skew | 5% of the period (62.5 ps) | slice 76.4 ps at SS, 71.6 ps at TT, 65.5 ps at FF (4 of 1,166 port registers early with the new tree; r15: 38.6 ps); top 50.2 ps (r15) | 5959172, r27; 7c5f51f, r15 |
+| Clock insertion delay and skew (`scripts/clock_report.tcl`) | reported | slice at SS 515.7 to 662.1 ps (mean 602.4 ps with the port driver, spread 146.4 ps; r15 509.0 to 797.7 ps), at FF 284.6 to 399.4 ps; hold skew -218.7 ps at SS, -137.6 ps at FF; top at FF 311.4 to 379.0 ps (r15) | b94c31c, r27; r15 databases |
+| Static IR drop | 3% summed (2.0% top, 1.0% slice) | slice 0.62% VDD, 0.58% VSS with its own grid (r27); top 1.45% VDD and 0.78% VSS (r15); summed 2.07% VDD | 5959172, r27; 7c5f51f, r15 |
+| DRC, LVS | clean | slice pass (r27); top pass (r15) | 5959172, r27; 7c5f51f, r15 |
+| Utilization | slice 53%, top logic 55% | slice 52.5% (sign-off); top 34.1% (72 um spine, widened for routing); top 32.4% placed at 68 um | 5959172, r27; 7c5f51f, r15; 421ab12, r17 |
 | Channels | at most 12 um | 5.52 um between slices, 2.09 to 2.16 um at the edges | 7c5f51f, r15 |
-| SLVT share | at most 25% per level | A0: 0% at both levels (0 of 95,434 and 0 of 36,294 cells); B0 slice with the SLVT step: 0.012% (11 of 95,434); B0 top not rebuilt with it | 7c5f51f, r15; 2bc51a8, r20 |
+| SLVT share | at most 25% per level | A0: 0% at both levels; B0 slice round of r27: 0% (280 RVT-to-LVT swaps met 1.20 ns); B0 top not rebuilt | b94c31c, r27; 7c5f51f, r15 |
 | Die | at most 181,500 um2 (about 624.6 x 290.5 um, 2.15:1), fixed at RTL freeze | misses: routed at 651.996 x 290.520 um (189,418 um2); the flow now builds 648.0 x 290.52 um (188,257 um2, 68 um spine), which routes; at 44.712 um (181,480 um2) three global-route rounds still overflow by 9,124 | 7c5f51f, r15; 421ab12, r17; 9eba732, r21 |
-| Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 95,434 kit cells routed (fill and decap excluded) | 7c5f51f, r15 |
+| Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 84,501 placed cells in sign-off, cell area 14,646.4 um2 | 5959172, r27 |
 | Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 24,662 at synthesis, 36,294 kit cells routed (fill and decap excluded) | 7c5f51f, r15 |
-| Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`) | 7c5f51f, r15 |
-| Bench on RTL and netlists | every run passes | 16 of 16 at the top, gate-level runs pass at both levels | 7c5f51f, r15 |
-| Coverage, lines and branches | 90% at each level | passes at both levels | 7c5f51f, r15 |
-| Mutants | as the limits require | slice 27 of 30 and 16 of 20, top 27 of 30 and 18 of 20 | 7c5f51f, r15 |
-| Scan shift through every chain | every chain | pass on the routed slice and the routed top | 7c5f51f, r15 |
-| Four-state reset simulation | no control output unknown | pass | 7c5f51f, r15 |
-| Power on the workload at TT | estimate | slice 32.8 mW, top 149.7 mW | 7c5f51f, r15 |
-| 833 MHz ECO (B0) | sign-off at 1.20 ns, within 4% of instances | round of Vt swaps on the routed A0 levels: top meets setup and hold at 1.20 ns in sign-off with 99 cells touched (0.31%); slice setup -11.8 ps at SS (2 endpoints) with 946 cells (1.04%), hold and slews as A0; power and drop not measured (workload period, fixed since) | 7c5f51f, r15 |
-| 833 MHz ECO (B0), slice with the SLVT step | as above | on the r15 slice, sign-off's slack check: setup met at every corner (+5.1 ps at SS, from -11.8 ps), hold as A0 (-17.8 ps SS, -83.2 ps TT, -114.6 ps FF); 953 cells touched (1.05%), 11 of them SLVT; frozen, equiv and goals pass; the rest of its sign-off not run | 2bc51a8, r20 |
+| Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`, both levels' benches) | b94c31c and 5959172, r27 |
+| Bench on RTL and netlists | every run passes | slice 7 of 7 and its gate-level runs pass (r27); top 16 of 16 on the RTL (r27), gate level r15 | 5959172 and b94c31c, r27 |
+| Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | b94c31c and 5959172, r27 |
+| Mutants | as the limits require | slice 90% and 80% of control mutants, top 90% and 90%, both pass | b94c31c and 5959172, r27 |
+| Scan shift through every chain | every chain | routed slice: four chains of 4,793 and 4,794 bits pass (r27); routed top: pass (r15) | b94c31c, r27; 7c5f51f, r15 |
+| Four-state reset simulation | no control output unknown | pass | b94c31c, r27 |
+| Power on the workload at TT | estimate | slice 33.2 mW (r27), top 149.7 mW (r15) | 5959172, r27; 7c5f51f, r15 |
+| 833 MHz ECO (B0), top | sign-off at 1.20 ns, within 4% of instances | r15 top: setup and hold met at 1.20 ns in sign-off with 99 cells touched (0.31%); the B0 top of the new flow waits for its A0 top | 7c5f51f, r15 |
+| 833 MHz ECO (B0), slice | as above | round on the r27 slice: setup at SS from -43.4 to +5.1 ps with 280 RVT-to-LVT swaps (0.33% of cells), no SLVT needed; hold +8.8 ps at FF as A0; sign-off: B0_SLICE_VERDICT | b94c31c, r27 |
 
 ## Layout of the repository
 
@@ -138,31 +139,30 @@ checkout rebuilds the top.
 
 * No level has passed sign-off. `signoff/pending` lists every miss with its
   figure and the run that found it.
-* The slice's new flow (runs r18 and r22) has not been detail-routed to the
-  end. The first pass of the detailed router took 45 to 56 minutes on eight
-  threads against under 7 on thirteen in r15, with most of the extra
-  violations on M4 to M6. With the clock rule taken off, the same routes took
-  13 minutes and left r15's count (31,212), so the double spacing on M4 to
-  M6 is the cause and the rule must be narrowed to fewer nets or layers (run
-  r23). Its routed timing, slews, clock slew, the views' insertion delay from
-  the new entry buffer and its sign-off are therefore not measured.
-* The top shares the new global-route repair and routed stages. Built with
-  them at the 68 um spine (run r24), its repair against the global routes
-  reached setup +21.2 ps and hold +15.0 ps, but the incremental route that
-  ends the stage had not finished after 23 minutes, so the top has not been
-  detail-routed with these stages. It has no clock rule of its own yet; its
-  clock slew at TT was 79.9 ps in r15. The top's chains stay in bands at
-  68 um, where chains along the rows overflowed by 1,552 against 45.
+* Slice: the port-register skew, 76.4 ps at SS against 62.5 ps, on 4 of
+  1,166 port registers that the new tree clocks early (run r27). It is set
+  by the tree and is not mended after routing, where no clock net changes.
+* Top: the new flow has no routed top. With the repair at global route the
+  south end of the spine, where the broadcasts turn from the pins into the
+  distributor, holds 693 hold cells on the ports' inputs, and the router
+  detours the quad ports' nets (setup -4,850 ps against the global routes in
+  r27; -264.5 ps with five rounds on the incremental routes and -3,905.6 ps
+  with full routes after each repair, run r26). Next: clock the port
+  registers early enough that the ports need no hold cells, and spread the
+  port buffers over more of the spine's south rows. Until then the top's
+  figures are those of the old flow (run r15), and flat timing, the top's
+  clock slew with the 30 um clusters and clock rule, the B0 top and the
+  hand-off views of the new flow are not measured.
+* `make signoff` of run r27 reused the slice's stages through the detailed
+  route from run r25 by their stamps; a build from an empty folder has not
+  run with this flow.
 * The top does not fit the locked outline. At a 44.712 um spine (181,480 um2)
   the chains along the spine's rows and the evict pairs took the overflow of
   three global-route rounds from 149,108 to 9,124, now mostly horizontal over
   the tile-status banks and beside the south pins at the quad distributor
-  (run r21). The banks' place and orientation and the distributor's spread
-  are the next measures. Until then the spine stays at 68 um, where the
-  spine's logic is at 32.4% against the 55% target.
-* The slice's own power grid (run r19: 0.64% static drop on the r15 cells
-  against 0.82% for the platform's recipe, with half the M5 and M6 tracks)
-  has been measured at placement and global route only.
+  (run r21). Three attempts are recorded (r17, r21), so the goal stays
+  pending; the spine stays at 68 um, where its logic is at 32.4% against the
+  55% target.
 * The `expand_margin` bench run, which drives four expanding tiles in
   flight with every color slot in use (run r16), runs in `make bench` but not
   in sign-off's bench, which takes twelve runs.
@@ -178,12 +178,6 @@ checkout rebuilds the top.
   pitches two tiles near a row end go to one slice, and the bench measured
   0.84 quads a cycle at pitch 4.
 * Mutants survive at both levels with the reasons given in
-  doc/verification.rst. The top's survivor 8 of r12 is answered by a fourth
-  factor pass of `random_modes`; the mutation check has drawn again in CI
-  since, and the RTL change of run r21 is in that draw.
-* The B0 round's SLVT step has run on the r15 slice only (run r20). The
-  top's round, the rest of the B0 slice's sign-off (clocks, slews, power,
-  drop, DRC, LVS) and the B0 top's drop with that slice's power have not run
-  with it.
+  doc/verification.rst.
 * The L2 crossbar pin order is written by `scripts/pin_order.py` from the port
   list and is not yet confirmed by the crossbar.
