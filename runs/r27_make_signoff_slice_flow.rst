@@ -101,6 +101,30 @@ each repair: both left the quad ports' nets detoured (setup -264.5 and
 -3,905.6 ps). The 693 hold cells on the ports' inputs sit within 20 um of
 the south edge, where the first route already leaves cells over capacity.
 
+Where the top's hold cells come from
+------------------------------------
+
+The top's tree repair inserted 3,285 hold cells (2,998 endpoints, -138.5 ps
+at FF), the shift repair 253 and the global route 1,198, against 590 in run
+r11. The tree database of this run, timed again with the balance step and
+no repair, gives the endpoints under 0 ps by start and end (FF, the 5,000
+worst)::
+
+    414  quad_data[*] -> u_quad_dist.entry1[*]_reg/D
+    414  quad_data[*] -> u_quad_dist.entry0[*]_reg/D
+    256  l2_rd_rsp_data[*] -> status_beat_data[*]_reg/D
+     99  u_l2_arb.u_evict_queue.entries[*]_reg/QN -> u_l2_arb.u_evict_queue.entries[*]_reg/SI
+
+The input ports' minimum delay is 0 ps from the register nearest the mean
+clock arrival (``u_quad_dist.entry0[321]`` at 683.6 ps at FF here), and the
+port registers behind them are clocked later: ``status_beat_data[242]`` at
+836.3 ps, through sixteen delay buffers that the balance step keeps ahead
+of the top's register tree so that its mean meets the slices' registers (547.2 ps of view latency at SS, where the views without wires of
+earlier runs gave 326.1 ps). So the input ports need up to 138.5 ps of delay
+each, and the repair puts it next to the south pins. The top's tree must
+clock its input port registers at the reference or before it, from ahead
+of the delay buffers, before the spine's routing can be judged again.
+
 Not checked
 -----------
 

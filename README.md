@@ -147,9 +147,12 @@ checkout rebuilds the top.
   distributor, holds 693 hold cells on the ports' inputs, and the router
   detours the quad ports' nets (setup -4,850 ps against the global routes in
   r27; -264.5 ps with five rounds on the incremental routes and -3,905.6 ps
-  with full routes after each repair, run r26). Next: clock the port
-  registers early enough that the ports need no hold cells, and spread the
-  port buffers over more of the spine's south rows. Until then the top's
+  with full routes after each repair, run r26). The hold cells come from the
+  top's tree: it clocks the input port registers behind sixteen delay
+  buffers, up to 153 ps after the input budget's reference register, so
+  that 1,084 of the worst 5,000 hold endpoints after the tree are quad and
+  L2 read-data inputs (run r27). Next: clock the input port registers at the
+  reference or before it, then judge the spine's routing again. Until then the top's
   figures are those of the old flow (run r15), and flat timing, the top's
   clock slew with the 30 um clusters and clock rule, the B0 top and the
   hand-off views of the new flow are not measured.
