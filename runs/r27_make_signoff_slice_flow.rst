@@ -107,8 +107,8 @@ Where the top's hold cells come from
 The top's tree repair inserted 3,285 hold cells (2,998 endpoints, -138.5 ps
 at FF), the shift repair 253 and the global route 1,198, against 590 in run
 r11. The tree database of this run, timed again with the balance step and
-no repair, gives the endpoints under 0 ps by start and end (FF, the 5,000
-worst)::
+no repair, gives the endpoints under 0 ps by start and end (every one of
+them, SS and FF loaded)::
 
     414  quad_data[*] -> u_quad_dist.entry1[*]_reg/D
     414  quad_data[*] -> u_quad_dist.entry0[*]_reg/D

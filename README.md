@@ -150,7 +150,7 @@ checkout rebuilds the top.
   with full routes after each repair, run r26). The hold cells come from the
   top's tree: it clocks the input port registers behind sixteen delay
   buffers, up to 153 ps after the input budget's reference register, so
-  that 1,084 of the worst 5,000 hold endpoints after the tree are quad and
+  that 1,084 of its 2,998 hold endpoints after the tree are quad and
   L2 read-data inputs (run r27). Next: clock the input port registers at the
   reference or before it, then judge the spine's routing again. Until then the top's
   figures are those of the old flow (run r15), and flat timing, the top's
