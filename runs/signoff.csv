@@ -49,15 +49,16 @@ rop_slice,wire_length_um,836509
 rop_slice_b0,bench_depth_rate,4
 rop_slice_b0,bench_fragment_rate,1
 rop_slice_b0,bench_quad_rate,1
-rop_slice_b0,cell_area_um2,15209.8
+rop_slice_b0,cell_area_um2,14646.4
 rop_slice_b0,core_area_um2,38872.6
 rop_slice_b0,die_area_um2,40409.9
-rop_slice_b0,eco_touched_pct,1.03772
+rop_slice_b0,eco_touched_pct,0.331357
 rop_slice_b0,excepted_endpoints,0
 rop_slice_b0,exceptions,3
-rop_slice_b0,hold_slack_ns,-0.114576
+rop_slice_b0,hold_slack_ns,0.00884
 rop_slice_b0,period_ns,1.2
-rop_slice_b0,setup_slack_ns,-0.011788
+rop_slice_b0,power_mw,33.955
+rop_slice_b0,setup_slack_ns,0.005061
 rop_slice_b0,synth_cells,73851
-rop_slice_b0,timed_endpoints,79496
-rop_slice_b0,wire_length_um,882711
+rop_slice_b0,timed_endpoints,79762
+rop_slice_b0,wire_length_um,836509
