@@ -79,7 +79,17 @@ Revision B0 of the slice
 The B0 round on this slice at 1.20 ns: setup at SS went from -43.4 to
 +5.1 ps with 280 RVT-to-LVT swaps (0.33% of 84,501 cells); no SLVT cell
 was needed, so the SLVT share is 0%. Hold stays at +8.8 ps at FF. Its
-sign-off is in the table of runs.
+sign-off (``signoff/rop_slice_b0.toml``) met setup and hold at every corner
+(+5.1 ps at SS, +8.8 ps at FF), every slew limit, the frozen items, the
+equivalence with A0, DRC and LVS, with 33.96 mW on the workload at
+1.20 ns; 0.33% of the cells were touched. It failed only the stale pending
+row of ``levels`` and left the port-register skew open (12 of 1,166 port
+registers over 60 ps at SS). With that row removed (f1cd4b1) the command
+ran again on the same databases::
+
+    SIGNOFF OPEN rop_slice_b0 (not signed off): 27 passed; open: clocks; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its static drop on the workload at 1.20 ns is 0.65%.
 
 The top
 -------

@@ -403,7 +403,7 @@ hold is at FF. A dash means the stage was not reached.
    * - r27
      - b94c31c, 5959172
      - both
-     - make signoff (slice stages to the detailed route from r25): slice SIGNOFF OPEN (port-register skew), top stopped after its global route, B0 slice round
+     - make signoff (slice stages to the detailed route from r25): slice SIGNOFF OPEN (port-register skew), top stopped after its global route, B0 slice round SIGNOFF OPEN (the same skew)
      - slice +6.6 (sign-off); top -4,850.1 (global routes)
      - slice 0.0
      - slice +8.8 (sign-off)

@@ -31,7 +31,8 @@ pass, setup and hold are met at SS, TT and FF in both modes, no slew is over
 the limit and the clock slew at TT is 42.5 ps; the one open item is the
 port-register skew, 76.4 ps at SS against 62.5 ps on 4 of 1,166 port
 registers, which the new tree clocks early. The B0 round on that slice met
-1.20 ns at SS (+5.1 ps) with 280 Vt swaps and no SLVT cell.
+1.20 ns at SS (+5.1 ps) with 280 Vt swaps and no SLVT cell, and its
+sign-off is `SIGNOFF OPEN` on the same skew alone.
 
 The top has not been built with the new flow: its global route with repair
 leaves the quad ports' nets detoured at the south end of the spine (setup
@@ -74,7 +75,7 @@ command; flow figures are the flow's own reports.
 | Four-state reset simulation | no control output unknown | pass | b94c31c, r27 |
 | Power on the workload at TT | estimate | slice 33.2 mW (r27), top 149.7 mW (r15) | 5959172, r27; 7c5f51f, r15 |
 | 833 MHz ECO (B0), top | sign-off at 1.20 ns, within 4% of instances | r15 top: setup and hold met at 1.20 ns in sign-off with 99 cells touched (0.31%); the B0 top of the new flow waits for its A0 top | 7c5f51f, r15 |
-| 833 MHz ECO (B0), slice | as above | round on the r27 slice: setup at SS from -43.4 to +5.1 ps with 280 RVT-to-LVT swaps (0.33% of cells), no SLVT needed; hold +8.8 ps at FF as A0; sign-off: B0_SLICE_VERDICT | b94c31c, r27 |
+| 833 MHz ECO (B0), slice | as above | round on the r27 slice: setup at SS from -43.4 to +5.1 ps with 280 RVT-to-LVT swaps (0.33% of cells), no SLVT needed; hold +8.8 ps at FF as A0; sign-off `SIGNOFF OPEN`, 27 checks pass (frozen, equivalence, goals, slack, slews, power, drop 0.65%), open on the port-register skew as A0 | b94c31c, r27 |
 
 ## Layout of the repository
 
@@ -128,7 +129,9 @@ whole run at eight cores has not been timed yet.
 
 With the lanes, all ten steps passed from a fresh clone of c4d13f6 with an
 empty HOME and `CI_CORES=6`, beside a detailed route on eight threads, in
-about 25 minutes; the top's function step took 1,466 s of it. The last whole
+about 25 minutes; the top's function step took 1,466 s of it. From a fresh
+clone of 6923aaf with `CI_CORES=5`, beside sign-off runs on eight to ten cores,
+they passed in about 34 minutes (the top's function step 1,925 s). The last whole
 run before the lanes (5c07341, `CI_CORES=4`) took 42 minutes.
 
 Build outputs go to `build/`. A slice stage runs again only when the content
