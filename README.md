@@ -34,7 +34,7 @@ registers, which the new tree clocks early. The B0 round on that slice met
 1.20 ns at SS (+5.1 ps) with 280 Vt swaps and no SLVT cell, and its
 sign-off is `SIGNOFF OPEN` on the same skew alone.
 
-The top has not been built with the new flow: its global route with repair
+The top of the new flow has not been routed: its global route with repair
 leaves the quad ports' nets detoured at the south end of the spine (setup
 -4,850 ps against the global routes), where 693 hold cells on the ports'
 inputs crowd the pins (runs r26 and r27). The top's sign-off figures below
