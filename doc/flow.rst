@@ -268,6 +268,12 @@ pins (run r18). In the order of the tree it put 427 there (run r22). The stage w
 format of ``reports/scan_chains.txt``, with a count of chain neighbours on one
 leaf net, on leaves of one parent and apart.
 
+The top's three chains are stitched again the same way, each clock's flops
+walked from its first chain's scan input. Stitched at placement, 6,698 of
+the top's chain neighbours sat apart in the tree and the tree's repair put
+2,769 delay cells on SI pins; along the tree 192 sit apart and the repair
+put 15 there (run r28).
+
 Placement
 ---------
 
@@ -333,6 +339,11 @@ the clock gates, which clocked an SRAM 330 ps early (run r09). The tree is
 written as ``4_1_tree``. ``flow/cts_repair.tcl`` reads it back (in the slice
 after the chains are stitched again, see Scan) with ``::clock_tree_built``
 set, so that the port budgets count from the registers' mean clock arrival.
+The port budgets count from the register nearest that mean, which the
+constraints pick when they are read. Read before the wires are estimated or
+extracted, they picked a register 22 ps early at FF at the top (run r28), so
+every stage from the tree's repair on reads them again once the wires are in
+place, as sign-off does.
 
 In the slice a BUFx12f (``clkbuf_entry_clk_core``, ``clock_entry_buffer``)
 is put at the ``clk_core`` pin once the tree is built, and it drives the
@@ -353,6 +364,20 @@ takes out delay buffers or adds BUFx12f, at the head when the top registers
 are early and at the four slice pins when they are late, one at a time, until
 the two means meet.
 
+The input port registers of ``clk_core``, those that an input port reaches
+through buffers and at most three cells (``flow/top_port_registers.tcl``),
+and every clock gate whose registers are all such registers, hang on a
+second head (``clkbuf_top_ports``). Before the other registers are balanced,
+the balance step sets their mean clock arrival 40 ps (``port_register_lead``)
+ahead of the slices' registers at SS. The ports' minimum input delay is 0 ps
+from the register nearest the mean clock arrival, and with 5% derates on
+about 760 ps of insertion delay at SS, a port register at the mean needs
+about 75 ps of hold delay on its input. At the mean, the quad and L2 read
+data registers took 3,285 hold cells after the tree, most of them within
+20 um of the south pins, where the global route then overflowed (run r27).
+With the lead the tree's repair added 38 (run r28). The lead stays inside the
+port-register skew limit of 5% of the period.
+
 Repair follows at both corners: setup at SS with 10 ps of margin, hold with
 12 ps of margin, so that flat timing of the top, which reads a block's hold
 some ps worse than the block alone, still meets. The platform's ``*xp*``
@@ -364,7 +389,7 @@ constraints, which time the chains with ``scan_en`` high.
 Routing
 -------
 
-``flow/global_route.tcl`` routes with a quarter of each layer's tracks kept
+The global routes keep a quarter of each layer's tracks
 back (layer adjustment 0.25), from M2 to M6 in the slice and M2 to M7 at the
 top. Clock nets above the leaf nets take M4 and up only
 (``clock_min_routing_layer``), the layers whose resistance is close to the
@@ -381,12 +406,31 @@ pins on M1. On M4, where the slice's pins and signals are densest, the rule
 made the router's first pass 3.4 times as long (run r23). The widths of M4 and M5 are limited to
 the minimum and five times it by the kit's width tables, so no clock net is
 widened. The tree is built with ``-apply_ndr none`` and the rule is assigned
-here, because ``repair_timing`` after a tree built with a rule stops on
-ODB-0445. The stage also holds every clock buffer and clock gate in place
-(FIRM), so that legalization after repair moves none of them.
+after the tree's repair (5_0_clock, below), because ``repair_timing`` after a
+tree built with a rule stops on ODB-0445. That stage also holds every clock
+buffer and clock gate in place (FIRM), so that legalization after repair
+moves none of them.
 
-Repair then runs against the global routes, as the stock flow's global route
-step does, so that the level is detail-routed once:
+``flow/clock_nets.tcl`` (5_0_clock) gives the clock nets their rule, holds
+the clock cells in place, routes the level once and balances each ungated
+register tree against the gated registers beside it. The tree builder
+balances the gates' trees against the ungated registers' tree (its root is
+``clkbuf_regs_0_*``) on placement estimates, and routed, the gated trees came
+out slower: the slice's ungated registers were clocked 59 ps ahead of the
+gated ones at SS, and four of its port registers fell outside the
+port-register skew limit (run r27). On the global routes the stage adds
+BUFx12f ahead of the ungated tree's root, or takes out delay buffers there,
+each worth the delay of the delay buffer ahead of the root. It adds 20 ps to
+the gap, since the global routes read the ungated tree 20.2 ps later than its
+extracted wires (they leave out the clock rule's spacing on its long trunks).
+The buffers go in at this stage and the next one routes the level again:
+after an incremental or a second full route in one session,
+``repair_design`` stopped on EST-0104 (run r28).
+
+``flow/global_route.tcl`` routes the level from that database and reports
+the ungated and gated means on the new routes. Repair then runs against the
+global routes, as the stock flow's global route step does, so that the level
+is detail-routed once:
 
 #. ``repair_design`` with 20% of slew margin and 10% of capacitance margin.
    The functional constraints hold ``scan_en`` and ``test_mode`` constant,
@@ -394,7 +438,11 @@ step does, so that the level is detail-routed once:
    lifted for this step and the constraints are read again after it.
 #. ``global_route -start_incremental``, ``detailed_placement`` and
    ``global_route -end_incremental``, which route again the nets that
-   legalization moved.
+   legalization moved. At the top the incremental routes take ten
+   congestion rounds and leave what overflow remains to the detailed router
+   (``grt_incremental_iterations``): with the default 50 rounds each one
+   spent 13 to over 53 minutes on the cells that the first route leaves one
+   or two tracks over at the south pins (runs r26 and r28).
 #. ``repair_timing -setup`` at SS with 20 ps of margin. The margins of this
    step and the next cover the step from global routes to extracted wires.
 #. ``repair_timing -hold`` at both corners with 15 ps of margin and the
@@ -404,7 +452,12 @@ step does, so that the level is detail-routed once:
    routes the level again after every delay cell, and the pass had not ended
    after 15 minutes (run r18). The global routes' parasitics are therefore
    written once to a SPEF and read back for each corner, and the delay
-   cells' nets are estimated from placement.
+   cells' nets are estimated from placement. The top skips this step
+   (``grt_hold_repair``): its delay cells went in beside the south pins,
+   where legalization moved the tree's own hold cells up to 22 um, and the
+   last incremental route then detoured the quad ports' nets (setup
+   -6,563 ps against the global routes, run r28). The routed stages mend the
+   hold that is left.
 
 The kit has no antenna rules, and ``check_antennas`` still runs so that a
 rule in a later technology LEF is seen.

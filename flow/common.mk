@@ -231,7 +231,14 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_3_shift.stamp
 # Global route with repair, then detailed route
 route: $(BUILD_DIR)/5_2_route.odb
 
-$(BUILD_DIR)/5_1_grt.stamp: $(BUILD_DIR)/4_cts.odb $(SDC) $(SETTINGS) flow/global_route.tcl flow/common.tcl FORCE
+$(BUILD_DIR)/5_0_clock.stamp: $(BUILD_DIR)/4_cts.odb $(SDC) $(SETTINGS) flow/clock_nets.tcl flow/clock_tree_edit.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS)" --var "period=$(CORE_PERIOD)"
+
+$(BUILD_DIR)/5_0_clock.odb: $(BUILD_DIR)/5_0_clock.stamp
+	@echo "== clock net rule and balance of $(LEVEL)"
+	$(OPENROAD_TCL) flow/clock_nets.tcl 2>&1 | tee $(LOG_DIR)/5_0_clock.log
+
+$(BUILD_DIR)/5_1_grt.stamp: $(BUILD_DIR)/5_0_clock.odb $(SDC) $(SETTINGS) flow/global_route.tcl flow/clock_tree_edit.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.stamp

@@ -223,9 +223,40 @@ repair_design
 # tree moves that head, and with it every top register, gated or not; moved
 # alone, the tree's register head left the gated registers 120 ps behind at
 # FF (runs/r09).
+#
+# The input port registers and their gates get a head of their own, which
+# the balance step sets port_register_lead ahead of the other registers.
+# The ports' minimum input delay of 0 ps counts from the register nearest
+# the mean, and with 5% derates on about 750 ps of insertion delay at SS, a
+# port register at the mean needs about 75 ps of hold delay next to the
+# south pins (runs/r28).
 if {[info exists ::env(SLICE_LATENCY_SS)]} {
+  source flow/top_port_registers.tcl
   set clock_port_net [[$block findBTerm clk_core] getNet]
   set head_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_[lindex [split $::env(TAP_CELL) _] end]]
+  set ports_head [odb::dbInst_create $block $head_master clkbuf_top_ports]
+  set ports_net [odb::dbNet_create $block clk_core_top_ports]
+  $ports_net setSigType CLOCK
+  set moved 0
+  set x 0
+  set y 0
+  foreach iterm [input_port_clock_pins $block $clock_port_net] {
+    $iterm disconnect
+    $iterm connect $ports_net
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    incr moved
+  }
+  if {$moved == 0} {
+    error "no input port register or gate found for clkbuf_top_ports"
+  }
+  [$ports_head findITerm A] connect $clock_port_net
+  [$ports_head findITerm Y] connect $ports_net
+  $ports_head setLocation [expr {$x / $moved}] [expr {$y / $moved}]
+  $ports_head setPlacementStatus PLACED
+  puts "moved $moved input port register and gate clock pins onto clkbuf_top_ports"
+
   set head [odb::dbInst_create $block $head_master clkbuf_top_registers]
   set head_net [odb::dbNet_create $block clk_core_top_registers]
   $head_net setSigType CLOCK
@@ -233,7 +264,7 @@ if {[info exists ::env(SLICE_LATENCY_SS)]} {
   set x 0
   set y 0
   foreach iterm [$clock_port_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getInst] eq $ports_head} {
       continue
     }
     $iterm disconnect

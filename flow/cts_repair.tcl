@@ -26,6 +26,13 @@ if {[info exists ::env(SLICE_LATENCY_SS)]} {
   source flow/top_tree_balance.tcl
 }
 
+# Read the constraints again with the wires in place. The port budgets count
+# from the register nearest the mean clock arrival, which the first reading
+# picks without wires; sign-off picks it with them, and at the top the two
+# were 22 ps apart at FF (runs/r28).
+read_constraints
+set_propagated_clock [all_clocks]
+
 # Repair setup at SS and hold at both corners in the functional mode, with
 # margin for the flat timing of the top and for routing
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp

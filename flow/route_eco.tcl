@@ -9,6 +9,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 read_routed_parasitics {ss ff} $::env(BUILD_DIR)/5_3_repair.spef
+
+# Pick the port budgets' reference register again with the wires in place
+read_constraints
+set_propagated_clock [all_clocks]
+
 set block [ord::get_db_block]
 
 # Find the hold endpoints that the Vt swaps left. Their paths share cells

@@ -17,6 +17,11 @@ set_parasitics
 # clock nets 100 and 175 ps.
 estimate_parasitics -placement
 read_routed_parasitics {ss ff} $::env(BUILD_DIR)/5_3_repair.spef
+
+# Pick the port budgets' reference register again with the wires in place
+read_constraints
+set_propagated_clock [all_clocks]
+
 report_to 5_3_routed.txt {
   report_worst_slack -max -digits 1
   report_tns -max -digits 1

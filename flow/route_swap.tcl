@@ -16,6 +16,11 @@ estimate_parasitics -placement
 # costs by Vt swaps, and the hold that it costs by slowing cells a Vt step. A
 # swapped cell keeps its footprint and pin shapes, so every route stays valid.
 read_routed_parasitics {ss ff} $::env(BUILD_DIR)/5_3_repair.spef
+
+# Pick the port budgets' reference register again with the wires in place
+read_constraints
+set_propagated_clock [all_clocks]
+
 setup_vt_swap_rounds $::env(BUILD_DIR)/5_4 5 4
 hold_vt_swap_rounds $::env(BUILD_DIR)/5_4 20 5 3
 

@@ -14,6 +14,10 @@ set_parasitics
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Pick the port budgets' reference register again with the wires in place
+read_constraints
+set_propagated_clock [all_clocks]
+
 # Free the kit's delay cells for hold repair, which the platform's *xp*
 # pattern bars; buffers alone take several cells for each miss
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

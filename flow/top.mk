@@ -157,11 +157,16 @@ $(TOP_DIR)/slice_timing.stamp: FORCE
 TOP_SHIFT_SDC ?= constraints/jasper_rop.shift.sdc
 
 cts-top: $(TOP_DIR)/4_cts.odb
-$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb flow/cts.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/slice_timing.stamp
+$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb flow/cts.tcl flow/top_port_registers.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/slice_timing.stamp
 	$(call top_route_run,4_1_tree,$(TOP_OPENROAD) flow/cts.tcl)
 
-$(TOP_DIR)/4_2_func.odb: $(TOP_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/top_tree_balance.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/slice_timing.stamp
-	$(call top_route_run,4_cts,$(TOP_OPENROAD) flow/cts_repair.tcl)
+# Scan chains stitched again in the order of the tree, as in the slice
+$(TOP_DIR)/4_1_chains.odb: $(TOP_DIR)/4_1_tree.odb scripts/scan_reorder.py scripts/scan_stitch.py
+	$(call top_route_run,4_1_chains,$(TOP_OPENROAD_PY) scripts/scan_reorder.py --scan $(SCAN_CELL) \
+	  --chains $(TOP_SCAN_CHAINS) --report $(TOP_DIR)/reports/scan_chains_tree.txt $(TOP_DIR)/4_1_tree.odb $@)
+
+$(TOP_DIR)/4_2_func.odb: $(TOP_DIR)/4_1_chains.odb flow/cts_repair.tcl flow/top_tree_balance.tcl flow/clock_tree_edit.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/slice_timing.stamp
+	$(call top_route_run,4_cts,TREE_SOURCE=4_1_chains $(TOP_OPENROAD) flow/cts_repair.tcl)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_2_func.odb flow/shift_hold.tcl $(TOP_SCRIPTS) $(TOP_SHIFT_SDC)
 	$(call top_route_run,4_3_shift,SHIFT_SDC=$(TOP_SHIFT_SDC) $(TOP_OPENROAD) flow/shift_hold.tcl)
@@ -171,7 +176,10 @@ route-check-top: $(TOP_DIR)/4_cts.odb flow/top_route_check.tcl
 	$(call top_route_run,5_0_route_check,$(TOP_OPENROAD) flow/top_route_check.tcl)
 
 route-top: $(TOP_DIR)/5_2_route.odb
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/global_route.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+$(TOP_DIR)/5_0_clock.odb: $(TOP_DIR)/4_cts.odb flow/clock_nets.tcl flow/clock_tree_edit.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(call top_route_run,5_0_clock,$(TOP_OPENROAD) flow/clock_nets.tcl)
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_0_clock.odb flow/global_route.tcl flow/clock_tree_edit.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 	$(call top_route_run,5_1_grt,$(TOP_OPENROAD) flow/global_route.tcl)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/detail_route.tcl $(TOP_SCRIPTS)

@@ -65,6 +65,12 @@ set region_fanout_limit 32
 
 # Clock tree
 set clock_gate_sinks 40
+
+# Input port registers ahead of the slices' mean clock arrival at SS, in ps,
+# within the 62.5 ps port-register skew limit. With the chains stitched
+# along the tree, 40 ps took the tree's hold cells within 20 um of the south
+# pins from 1,602 to 1,278 (runs/r28).
+set port_register_lead 40
 set cts_cluster_size 20
 
 # Leaf clusters of 60 um left 36 leaf pins over the 60 ps clock slew at TT
@@ -87,6 +93,20 @@ set hold_margin 10
 
 # Keep a quarter of each layer's tracks for the detailed router
 set layer_adjustment 0.25
+
+# Ten congestion rounds on the incremental global routes, and the overflow
+# that they leave to the detailed router. With the default 50 rounds, each
+# incremental route ran 13 to over 53 minutes on the seven cells that the
+# first route leaves one or two tracks over at the south pins (runs/r26,
+# runs/r28).
+set grt_incremental_iterations 10
+
+# No hold repair at global route. Its delay cells went in beside the south
+# pins, where legalization moved the tree's hold cells up to 22 um away, and
+# the last incremental route detoured the quad ports' nets: setup -6,563 ps
+# against the global routes (runs/r28). The routed stages mend the hold
+# that is left with Vt swaps and delay cells.
+set grt_hold_repair 0
 
 # Repair margins at global route, against the global routes, the same as
 # the slice's

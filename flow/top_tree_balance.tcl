@@ -7,6 +7,7 @@
 # head buffer; where they are late, take delay buffers out ahead of the head
 # or add BUFx12f ahead of every slice clock pin. One buffer at a time, until
 # the means meet.
+source flow/clock_tree_edit.tcl
 set stream [open $::env(SLICE_LATENCY_SS)]
 set slice_latency [string trim [read $stream]]
 close $stream
@@ -28,43 +29,43 @@ proc slice_target {slices latency} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $latency}]
 }
 
-# The delay buffer that drives a pin, if the tree builder put one there
-proc delay_driver {iterm} {
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match "delaybuf_*" [[$driver getInst] getName]]} {
-    return [$driver getInst]
-  }
-  return ""
+# Input port registers ahead of the rest
+#
+# Set the mean of the registers behind clkbuf_top_ports port_register_lead
+# ahead of the slices' registers at SS, by taking out or adding delay
+# buffers ahead of that head. The lead stays within the port-register skew
+# limit of 5% of the period. The top's other registers are balanced after
+# this, so that the mean of all of them meets the slices'.
+set ports_head [$block findInst clkbuf_top_ports]
+if {$ports_head eq "NULL"} {
+  error "no head buffer of the input port registers (clkbuf_top_ports)"
 }
-
-# Take a delay buffer out from ahead of a pin
-proc bypass {iterm buffer} {
-  set input [$iterm getNet]
-  set upper [[$buffer findITerm A] getNet]
-  foreach sink [$input getITerms] {
-    if {[$sink getInst] ne $buffer} {
-      $sink disconnect
-      $sink connect $upper
+set port_pins [clock_sinks [[$ports_head findITerm Y] getNet]]
+for {set count 0} {$count < 20} {incr count} {
+  set ports [mean_pin_arrival $port_pins clk_core ss]
+  set target [expr {[slice_target $slices $slice_latency] - $port_register_lead}]
+  set head_input [$ports_head findITerm A]
+  if {$ports - $target > 10.0} {
+    set buffer [delay_driver $head_input]
+    if {$buffer eq "" || [llength [[$head_input getNet] getITerms]] != 2} {
+      puts [format "no delay buffer of its own ahead of clkbuf_top_ports: port registers %.1f ps, target %.1f ps" $ports $target]
+      break
     }
+    set name [$buffer getName]
+    bypass $head_input $buffer
+    puts [format "took out %s ahead of the port registers: %.1f ps, target %.1f ps" $name $ports $target]
+  } elseif {$target - $ports > 10.0} {
+    delay_pin $block $delay_master $head_input clkbuf_ports_delay_$count
+    puts [format "added clkbuf_ports_delay_%d ahead of the port registers: %.1f ps, target %.1f ps" $count $ports $target]
+  } else {
+    break
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $input
+  estimate_parasitics -placement
 }
+puts [format "input port registers' mean clock arrival %.1f ps at SS (%d pins), slices' registers %.1f ps" \
+  [mean_pin_arrival $port_pins clk_core ss] [llength $port_pins] [slice_target $slices $slice_latency]]
 
-# Put a buffer ahead of a pin, at the pin
-proc delay_pin {block master iterm name} {
-  set box [$iterm getBBox]
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$iterm getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm disconnect
-  $iterm connect $net
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-}
-
+# Every top register to the slices' registers
 set step 25.0
 for {set count 0} {$count < 40} {incr count} {
   set mean [mean_clock_arrival clk_core ss]
@@ -104,3 +105,4 @@ for {set count 0} {$count < 40} {incr count} {
 }
 puts [format "top registers' mean clock arrival %.1f ps at SS, slices' registers %.1f ps" \
   [mean_clock_arrival clk_core ss] [slice_target $slices $slice_latency]]
+puts [format "input port registers' mean clock arrival %.1f ps at SS" [mean_pin_arrival $port_pins clk_core ss]]
