@@ -270,9 +270,9 @@ leaf net, on leaves of one parent and apart.
 
 The top's three chains are stitched again the same way, each clock's flops
 walked from its first chain's scan input. Stitched at placement, 6,698 of
-the top's chain neighbours sat apart in the tree and the tree's repair put
-2,769 delay cells on SI pins; along the tree 192 sit apart and the repair
-put 15 there (run r28).
+the top's 8,103 chain neighbours sat apart in the tree, and the repairs of
+the tree and of the shift mode put 2,079 delay cells on SI pins; along the
+tree 192 sit apart and the repairs put 18 there (run r28).
 
 Placement
 ---------
@@ -415,7 +415,7 @@ moves none of them.
 the clock cells in place, routes the level once and balances each ungated
 register tree against the gated registers beside it. The tree builder
 balances the gates' trees against the ungated registers' tree (its root is
-``clkbuf_regs_0_*``) on placement estimates, and routed, the gated trees came
+``clkbuf_regs_N_*``, one for each head at the top) on placement estimates, and routed, the gated trees came
 out slower: the slice's ungated registers were clocked 59 ps ahead of the
 gated ones at SS, and four of its port registers fell outside the
 port-register skew limit (run r27). On the global routes the stage adds
@@ -511,7 +511,15 @@ puts a delay cell (the smallest HB cell that meets hold) on each endpoint's
 own branch, locks every other cell while it legalizes, removes the wires of
 the nets whose pins changed and routes those nets alone
 (``global_route -start_incremental`` and ``-end_incremental``, then
-``detailed_route``). No clock net is touched.
+``detailed_route``). No clock net is touched. The new cells are legalized a
+site apart from their neighbours: abutted, a delay cell left a neighbouring
+register's D pin without an access point (DRT-1231, run r28).
+
+The same stage drives each net whose slew the swaps leave over the limit
+from a BUFx12f placed at the net's driver. On the top of run r28 two were
+left, at 324.8 and 327.9 ps: a BUFx2 that drives pins of two slices, and a
+slice's scan output, whose 208 um wire to the repair buffer no swap at the
+top can speed.
 
 ``flow/final.tcl`` fills every empty site, decap cells first, connects the
 supplies, and writes ``6_final.odb``, the DEF, the netlist and the extracted

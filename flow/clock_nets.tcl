@@ -58,7 +58,7 @@ estimate_parasitics -global_routing
 # Balance each ungated register tree to the gated registers beside it
 #
 # The tree builder balances the clock gates' trees against the tree of the
-# ungated registers (root clkbuf_regs_0_*) on placement estimates. Routed,
+# ungated registers (root clkbuf_regs_N_*) on placement estimates. Routed,
 # the gated trees came out slower, and the slice's ungated registers were
 # clocked 59 ps ahead of the gated ones at SS, four port registers beyond
 # the port-register skew limit (runs/r27). On the global routes, close the
@@ -79,7 +79,7 @@ set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_[lindex [split $::e
 set balanced {}
 foreach root [$block getInsts] {
   set root_name [$root getName]
-  if {![string match "clkbuf_regs_0_*" $root_name]} {
+  if {![regexp {^clkbuf_regs_[0-9]+_} $root_name]} {
     continue
   }
   set ungated [clock_sinks [[$root findITerm Y] getNet]]

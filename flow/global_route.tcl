@@ -37,7 +37,7 @@ report_to 5_1_grt_routed.txt {
 # Report the ungated register trees against the gated ones beside them
 source flow/clock_tree_edit.tcl
 foreach root [$block getInsts] {
-  if {[string match "clkbuf_regs_0_*" [$root getName]]} {
+  if {[regexp {^clkbuf_regs_[0-9]+_} [$root getName]]} {
     set ungated [clock_sinks [[$root findITerm Y] getNet]]
     set branch [branch_net $root]
     puts [format "%s on its routes: ungated registers %.1f ps, gated %.1f ps below %s at SS" [$root getName] \

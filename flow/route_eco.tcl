@@ -1,4 +1,4 @@
-# Hold delay cells on the routed level
+# Slew buffers and hold delay cells on the routed level
 
 source flow/common.tcl
 
@@ -16,6 +16,32 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+# Find the nets whose slew the Vt swaps left over the limit: a weak driver
+# on a long net, or a slice's output pin, which no swap can speed
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    puts "$name: a port, left as it is"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  dict set slew_nets [[$iterm getNet] getName] $name
+}
+if {![dict size $slew_nets] && [regexp {VIOLATED} $slew_report]} {
+  error "could not read the slew violations of report_check_types"
+}
+puts "[dict size $slew_nets] nets over the slew limit after the Vt swaps"
+
 # Find the hold endpoints that the Vt swaps left. Their paths share cells
 # with setup-critical paths, so the delay goes on the endpoint's own branch.
 set eco_hold_margin 3.0
@@ -27,7 +53,7 @@ set endpoints {}
 foreach end $ends {
   lappend endpoints [get_full_name [get_property [lindex [get_property $end points] end] pin]]
 }
-if {[llength $endpoints] == 0} {
+if {[llength $endpoints] == 0 && [dict size $slew_nets] == 0} {
   save 5_5_eco
   exit
 }
@@ -45,8 +71,32 @@ foreach inst [$block getInsts] {
 # setup kept
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set touched {}
+set added {}
 set count 0
 global_route -start_incremental
+
+# Drive each such net from a BUFx12f at its driver, which the driver alone
+# then drives
+set units [$block getDbUnitsPerMicron]
+set slew_master BUFx12f_ASAP7_75t_[lindex [split $::env(TAP_CELL) _] end]
+dict for {net_name pin_name} $slew_nets {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set box [$driver getBBox]
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+  }
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $units}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]
+  set buffer [insert_buffer -buffer_cell $slew_master -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
+    -location [list $x $y] -buffer_name eco_slew -net_name eco_slew_net]
+  lappend touched $net_name [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+  lappend added [get_full_name $buffer]
+  puts [format "%s: %s at %.1f %.1f um for %s" $net_name $slew_master $x $y $pin_name]
+  incr count
+}
+
 foreach name $endpoints {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin eq ""} {
@@ -61,7 +111,6 @@ foreach name $endpoints {
   set net [$iterm getNet]
   lappend touched [$net getName]
   lassign [[$iterm getInst] getLocation] x y
-  set units [$block getDbUnitsPerMicron]
   set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
     -buffer_name eco_hold -net_name eco_hold_net]
@@ -74,12 +123,16 @@ foreach name $endpoints {
   if {[get_property $pin slack_max] < 0.0} {
     replace_cell $buffer [lindex [get_lib_cells */[lindex $delay_cells 0]] 0]
   }
+  lappend added [get_full_name $buffer]
   puts [format "%s: %s, hold %.1f ps, setup %.1f ps" $name [get_property $buffer ref_name] \
     [get_property $pin slack_min] [get_property $pin slack_max]]
   incr count
 }
 
-# Legalize the new cells, then route the changed nets alone
+# Legalize the new cells a site apart from their neighbours, then route the
+# changed nets alone. Abutted, a delay cell left a neighbouring register's D
+# pin without an access point (DRT-1231, runs/r28).
+set_placement_padding -instances [get_cells $added] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -107,7 +160,7 @@ if {$count} {
   }
 }
 check_wires
-puts "inserted $count hold delay cells"
+puts "inserted $count slew buffers and hold delay cells"
 report_to 5_5_eco.txt {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

@@ -1,0 +1,143 @@
+r28: the top's tree, chains and global route, and the slice's ungated tree
+==========================================================================
+
+Run r27 left the top unrouted: its global route with repair ended at setup
+-4,850.1 ps after 4,206 s, with 3,285 hold cells from the tree's repair and
+1,198 from the global route's, and the slice one item short of sign-off
+(port-register skew, four ungated port registers clocked early). This run
+traced both to the clock trees and the scan chains, changed the flow at
+those causes, and built the top again on the r27 slice's views (clone of
+32666e6) and the slice again from its tree (same commit, run in its own
+clone).
+
+Where the top's hold cells came from
+------------------------------------
+
+The r27 tree database, timed with the balance step and sign-off's way of
+picking the port budgets' reference register, gives these hold endpoints
+under 0 ps at FF (every one of them, by group)::
+
+    414  u_quad_dist.entry1[*]_reg/D        worst -42.9 ps
+    414  u_quad_dist.entry0[*]_reg/D        worst -41.8 ps
+    256  status_beat_data[*]_reg/D          worst -69.7 ps
+    141  u_l2_arb.u_evict_queue.entries[*]_reg/SI
+     86  fill_rsp_data[*]_reg/SI
+     ...
+
+Two causes showed up, and a third that only the cell count revealed:
+
+#. The port budgets count from the register nearest the registers' mean
+   clock arrival, which the constraints pick when they are read. Every
+   stage read them before its wires were estimated or extracted, so the
+   flow's reference (``u_quad_dist.entry0[321]``, 372.5 ps early at FF) was
+   22 ps ahead of the one that sign-off, reading the SPEF first, picks
+   (``fill_rsp_data[88]``, at the mean). Every stage from the tree's repair
+   on now reads the constraints again once the wires are in place.
+#. With 5% derates and no common-path credit between the reference
+   register and a port register, the ports' 0 ps minimum input delay costs
+   10% of the insertion delay, about 75 ps at SS and 41 ps at FF on the
+   top's 750 ps and 414 ps. A port register at the mean therefore needs
+   that much delay on its input, next to the south pins.
+#. The top's scan chains were stitched at placement and never again along
+   the tree, as the slice's are: 6,698 of 8,103 chain neighbours sat under
+   different branches, and the repairs of the tree and the shift mode put
+   1,656 delay cells on SI pins in r27 (the repair's log counts the
+   buffers of its last pass only, "Inserted 38 hold buffers" in one trial
+   whose database held 3,946 hold cells).
+
+The input port registers
+------------------------
+
+``flow/cts.tcl`` now hangs the input port registers of ``clk_core`` and the
+clock gates that drive only such registers on a head of their own
+(``clkbuf_top_ports``, 298 clock pins for 1,114 registers), and the balance
+step sets their mean ``port_register_lead`` ahead of the slices' registers
+before it balances the rest. Before the step the port registers sat 35 ps
+after the top's mean (786.9 against 752.0 ps at SS). Hold cells of the
+tree's repair and shift repair, by the pin that they feed:
+
+=================================  ======  ===========  ==========  ==========
+Tree database (after shift repair)  r27     lead 35,     lead 0,     lead 40,
+                                            chains at    chains on   chains on
+                                            placement    the tree    the tree
+=================================  ======  ===========  ==========  ==========
+Hold cells                         3,539   4,471        2,957       2,700
+On SI pins                         1,656   2,079        18          18
+On an input port's net             692     685          688         686
+Between port buffer and D          580     143          595         143
+On other pins                      611     1,564        1,656       1,853
+Within 20 um of the south edge     1,399   1,444        1,602       1,278
+=================================  ======  ===========  ==========  ==========
+
+The first trial set the port registers 35 ps ahead of the top's own mean,
+before the constraints were read again; the later ones set them ahead of
+the slices' registers. The lead does not remove the cell on each quad and L2 read data input (the
+need, 75 to 115 ps at SS, is beyond the 62.5 ps skew limit), but it removes
+the second one and moves the rest away from the pins, where the port
+registers feed the others.
+
+The top's global route
+----------------------
+
+With the chains on the tree and the lead, the top's global route stage
+(``flow/clock_nets.tcl`` then ``flow/global_route.tcl``, eight threads):
+
+==================================================  ===========  ===========
+Step                                                r27          r28
+==================================================  ===========  ===========
+First route, setup / hold against it (ps)           -62.7 / -11.4  -74.1 / -2.4
+``repair_design``: slew pins, buffers added         1,163, 626   919, 102
+Hold repair at global route                         1,198 cells  skipped
+Stage time                                          4,206 s      310 s
+Setup / hold against the final routes (ps)          -4,850.1 /   +19.7 /
+                                                    +7.7         -10.9
+Slew misses against the final routes                many         none
+Cells over capacity after the last route            \-           16 (1 to 3
+                                                                 tracks)
+==================================================  ===========  ===========
+
+Two trials on the way are kept for their lines. With the hold repair at
+global route left in and ten congestion rounds on the incremental routes,
+the last incremental route detoured the quad ports' nets; legalization of
+the new cells had moved a tree hold cell of ``quad_data[238]`` 22 um from
+its pin::
+
+     1  160.8  141.9 1907.8 3295.1 ^ quad_data[238] (in)
+     1  157.4 3809.2 2379.6 5674.7 ^ hold7933/Y (HB4xp67_ASAP7_75t_R)
+                            -6563.2   slack (VIOLATED)
+
+With the default fifty rounds the same route was still in the maze router
+after 30 minutes (``grt::GlobalRouter::endIncremental`` in every sample) and
+was stopped. The top therefore skips hold repair at global route
+(``grt_hold_repair 0``) and runs ten rounds on its one incremental route;
+the routed stages mend the hold that is left.
+
+The top routed
+--------------
+
+The detailed route on eight threads left 13,057 violations after its first
+pass (7 min 23 s) and ended clean after seven passes (13,057, 1,407, 1,030,
+8, 1, 1, 0) in 28 min 10 s, at a peak of 10.0 GB. The routed stages then
+took five minutes:
+
+==============================================  ==========  ==========
+Stage (flow reports, SS setup, FF hold)         Setup (ps)  Hold (ps)
+==============================================  ==========  ==========
+Tree and its repairs                            -6.6        -5.1
+Global route, before its repair                 -74.1       -2.4
+Global route, after its repair                  +19.7       -10.9
+Detailed route, extracted                       +15.0       -6.4
+Vt swaps (11 hold, 12 slew drivers)             +15.0       +5.6
+Hold delay cells (none needed)                  +15.0       +5.6
+Fill and final extraction                       +15.0       +6.1
+==============================================  ==========  ==========
+
+This top was built on the r27 slice's views, in a clone of 32666e6 in which
+only the ungated tree of the top's registers was balanced at 5_0_clock: the
+stage matched ``clkbuf_regs_0_*``, and the tree builder names the second
+head's ungated root ``clkbuf_regs_1_clk_core``. At the tree, the ungated port
+registers under it (``status_beat_data``) were the earliest of all, 676.5 ps
+at SS against a mean of 744.0 ps, 34 of them beyond the 62.5 ps skew limit
+on placement estimates. The stage now matches ``clkbuf_regs_N_*``; on the
+global routes that gave the ports' ungated tree one BUFx12f (723.5 against
+724.1 ps, plus the 20 ps margin).
