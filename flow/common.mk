@@ -199,7 +199,7 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
 # Clock tree, scan chains along its leaves, and repair
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_1_tree.stamp: $(BUILD_DIR)/3_place.odb $(SDC) $(SETTINGS) flow/cts.tcl flow/common.tcl FORCE
+$(BUILD_DIR)/4_1_tree.stamp: $(BUILD_DIR)/3_place.odb $(SDC) $(SETTINGS) flow/cts.tcl flow/clock_tree_edit.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF)" --var "period=$(CORE_PERIOD)"
 
 $(BUILD_DIR)/4_1_tree.odb: $(BUILD_DIR)/4_1_tree.stamp

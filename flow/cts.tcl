@@ -289,6 +289,20 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$clock_vt -buf_list $clock_buff
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -apply_ndr none -dont_use_dummy_load
 
+# At the top, drive each slice's clock pin from a BUFx12f beside the pin.
+# The tree builder drove both north slices' pins from one buffer in the
+# middle of the spine, over about 100 um of wire each, with 124 and 127 ps
+# of clock slew at TT (runs/r28).
+if {[info exists ::env(SLICE_LATENCY_SS)]} {
+  source flow/clock_tree_edit.tcl
+  set pin_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$clock_vt]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm clk_core] ne "NULL"} {
+      delay_pin $block $pin_master [$inst findITerm clk_core] clkbuf_pin_[$inst getName]
+    }
+  }
+}
+
 # Clock entry buffer
 #
 # Drive the clock net from a buffer right at the clock pin, so that the long
@@ -391,6 +405,34 @@ foreach entry $sram_pins {
     [$original getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Where the settings give clock_sink_reach, put a BUFx4 beside each
+# register whose clock comes from a buffer farther away than that, in um.
+# At the top the tree builder hung a port register placed 127 um from its
+# subtree on a branch buffer, with 107.6 ps of clock slew at TT (runs/r28).
+if {[info exists clock_sink_reach]} {
+  source flow/clock_tree_edit.tcl
+  set reach [expr {$clock_sink_reach * [$block getDbUnitsPerMicron]}]
+  set sink_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
+  set far 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      delay_pin $block $sink_master $iterm clkbuf_reach_$far
+      incr far
+    }
+  }
+  puts "put BUFx4 beside $far registers clocked from farther than $clock_sink_reach um"
+}
+
 # Legalize the clock buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -404,6 +446,13 @@ estimate_parasitics -placement
 # registers (runs/r09). Add BUFx12f at the pin, one at a time, until the
 # arrival is within 12 ps of that mean.
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$clock_vt]
+
+# The settings can ask for a buffer at every SRAM clock pin, whose 25 fF
+# then loads no leaf. At the top a leaf of 20 registers with a tile-status
+# bank's pin on it reached 71 ps of clock slew at TT (runs/r28).
+if {![info exists sram_clock_buffers]} {
+  set sram_clock_buffers 0
+}
 foreach entry $sram_pins {
   lassign $entry iterm original
   set sram [$iterm getInst]
@@ -429,7 +478,7 @@ foreach entry $sram_pins {
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   for {set count 0} {$count < 12} {incr count} {
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    if {$arrival >= $target - 12.0} {
+    if {$arrival >= $target - 12.0 && $count >= $sram_clock_buffers} {
       break
     }
     set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_${count}_[regsub -all {[.]} $name _]]

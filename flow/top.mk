@@ -157,7 +157,7 @@ $(TOP_DIR)/slice_timing.stamp: FORCE
 TOP_SHIFT_SDC ?= constraints/jasper_rop.shift.sdc
 
 cts-top: $(TOP_DIR)/4_cts.odb
-$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb flow/cts.tcl flow/top_port_registers.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/slice_timing.stamp
+$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb flow/cts.tcl flow/top_port_registers.tcl flow/clock_tree_edit.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_DIR)/slice_timing.stamp
 	$(call top_route_run,4_1_tree,$(TOP_OPENROAD) flow/cts.tcl)
 
 # Scan chains stitched again in the order of the tree, as in the slice

@@ -66,6 +66,12 @@ set region_fanout_limit 32
 # Clock tree
 set clock_gate_sinks 40
 
+# A BUFx4 beside each register clocked from a buffer over 40 um away, and a
+# BUFx12f at each tile-status bank's clock pin, for the 60 ps clock slew at
+# TT (runs/r28)
+set clock_sink_reach 40
+set sram_clock_buffers 1
+
 # Input port registers ahead of the slices' mean clock arrival at SS, in ps,
 # within the 62.5 ps port-register skew limit. With the chains stitched
 # along the tree, 40 ps took the tree's hold cells within 20 um of the south

@@ -141,3 +141,90 @@ at SS against a mean of 744.0 ps, 34 of them beyond the 62.5 ps skew limit
 on placement estimates. The stage now matches ``clkbuf_regs_N_*``; on the
 global routes that gave the ports' ungated tree one BUFx12f (723.5 against
 724.1 ps, plus the 20 ps margin).
+
+The top's sign-off
+------------------
+
+The top of this run with the ports' ungated tree balanced (the clone of
+32666e6 with the later ``clkbuf_regs_N_*`` match, routed the same way: setup
++20.4 ps and hold -11.5 ps against its global routes, clean detailed route,
+setup +17.9 ps and hold +7.8 ps in the flow after one slew buffer and one
+hold cell at 5_5_eco) was signed off at afc9041 against the r27 slice
+(``-D slice=``)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    OPEN  clocks       14 of 16 items passed
+        fail slew/func/TT: 107.56 ps (at most 60), quad_accepted_reg/CLK; 21 of 8106 pins over
+
+An earlier trial sign-off of the first routed top had failed electrical on
+the two slews that 5_5_eco now mends (``wire7027/A`` 327.9 ps and
+``place6225/Y`` 324.8 ps at SS).
+
+The 21 clock pins over 60 ps at TT, from the sign-off's timing data:
+
+==================================================  ===========  =====================================
+Pins                                                Slew at TT   Cause
+==================================================  ===========  =====================================
+``u_slice1/clk_core``, ``u_slice0/clk_core``        127, 124 ps  one BUFx12f mid-spine drives both
+                                                                 north slices' pins, about 100 um each
+``quad_accepted_reg/CLK``                           108 ps       a port register placed 127 um from
+                                                                 its subtree, on a branch buffer
+18 registers on one leaf of the evict queue         60 to 71 ps  the leaf also drives a tile-status
+                                                                 bank's 25 fF clock pin
+==================================================  ===========  =====================================
+
+``flow/cts.tcl`` now puts a BUFx12f at each slice's clock pin after the
+tree, a BUFx4 beside each register clocked from a buffer over 40 um away
+(``clock_sink_reach``, 19 registers) and at least one BUFx12f at each
+tile-status bank's clock pin (``sram_clock_buffers``).
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` on that top with the r27 slice's netlist and
+SPEF: func SS setup +13.3 ps and hold -31.0 ps, func FF hold +7.5 ps, shift
+SS hold +4.8 ps and shift FF hold +9.6 ps. The func SS miss runs from the
+slice's evict data register to the top's evict queue::
+
+   643.0  643.0   clock network delay (propagated)
+     0.0  643.0 ^ u_slice2/evict_data[238]_reg/CLK (SDFHx1_ASAP7_75t_R)
+   791.8  791.8   clock network delay (propagated)
+   -12.7  787.1   clock reconvergence pessimism
+          -31.0   slack (VIOLATED)
+
+``evict_data`` is among the r27 slice's ungated port registers, which that
+slice clocks early (the port-register skew above); the top's register is
+clocked 149 ps later.
+
+The slice rebuilt from its tree
+-------------------------------
+
+The slice was built again from its tree with this run's flow (7 threads):
+5_0_clock measured the ungated registers at 523.5 ps and the gated ones at
+554.6 ps at SS and put two BUFx12f (23.2 ps each) ahead of the ungated root;
+the global route stage read them at 564.3 and 542.1 ps. Its global route
+ended at setup +18.9 ps and hold -5.7 ps, with 1,033 hold cells against 5
+in r25 (the ungated registers, now later, capture from gated ones). The
+detailed route took 67 min (32,631 violations after the first pass, clean
+after seven) at 17.1 GB, and the extracted level read setup +7.2 ps and hold
+-35.0 ps, -15.1 ps on two endpoints after the Vt swaps (the mode registers
+``stencil_op[6]`` and ``depth_mode[24]``, behind their ports).
+
+On that routed slice, with the flow's SPEF, the project's port-register
+measurement (the sign-off's mean of all registers, each port register's
+distance from it) gives 40.1 ps at SS and 21.1 ps at FF, against 76.4 and
+65.5 ps in r27's sign-off; the ungated registers' mean is 543.1 ps against
+529.8 ps for the gated ones.
+
+The slice did not reach GDS: 5_5_eco put an HB3 on each of the two
+endpoints, and its detailed route stopped twice, on seven and on eight
+threads, at the same pin far from both cells::
+
+    [ERROR DRT-1231] Pin u_input.g_entry\[3\].data\[280\]_reg/D does not have access point
+
+The error comes in the router's first pass, at 70%. Detailed routes of the
+databases before the cells (5_2_route and 5_4_swap) passed pin access and
+were stopped early in their first pass, so they do not show whether that
+pin routes; the Vt swaps changed eight cells, none near that register. The
+cause is not found, and the slice of record stays r27's.
