@@ -345,6 +345,18 @@ extracted, they picked a register 22 ps early at FF at the top (run r28), so
 every stage from the tree's repair on reads them again once the wires are in
 place, as sign-off does.
 
+At the top three rules serve the 60 ps clock slew at TT. Each slice's clock
+pin is driven from a BUFx12f beside it, put in after the tree; before, one
+buffer in the middle of the spine drove both north slices' pins over about
+100 um each (124 and 127 ps). A register clocked from a buffer over 40 um
+away (``clock_sink_reach``) gets a BUFx4 beside it (107.6 ps on a port
+register placed 127 um from its subtree). Each tile-status bank's clock pin
+gets at least one BUFx12f (``sram_clock_buffers``), so that its 25 fF
+loads no leaf (60 to 71 ps on a leaf of 20 registers). With them every
+clock pin of the r28 top is within 54.5 ps at TT, but the BUFx4 beside
+``l2_wr_last`` put that port register 96.5 ps after the mean at SS, beyond
+the 62.5 ps port-register skew limit (run r28).
+
 In the slice a BUFx12f (``clkbuf_entry_clk_core``, ``clock_entry_buffer``)
 is put at the ``clk_core`` pin once the tree is built, and it drives the
 tree's root buffer. The wire from the pin to the root, about 70 fF, is then

@@ -177,7 +177,27 @@ Pins                                                Slew at TT   Cause
 ``flow/cts.tcl`` now puts a BUFx12f at each slice's clock pin after the
 tree, a BUFx4 beside each register clocked from a buffer over 40 um away
 (``clock_sink_reach``, 19 registers) and at least one BUFx12f at each
-tile-status bank's clock pin (``sram_clock_buffers``).
+tile-status bank's clock pin (``sram_clock_buffers``). The top was built
+again from its tree at 545ce0b (placement of r27, reused), on the same r27
+slice:
+
+==============================================  ==========  ==========
+Stage (flow reports, SS setup, FF hold)         Setup (ps)  Hold (ps)
+==============================================  ==========  ==========
+Global route, after its repair                  +20.4       -11.5
+Detailed route (7 passes, 1,720 s), extracted   -2.2        -7.4
+Vt swaps (103 hold, 12 slew drivers)            +21.1       +5.4
+Hold and slew ECO (nothing left to mend)        +21.1       +5.4
+Fill and final extraction                       +21.1       -1.4
+==============================================  ==========  ==========
+
+The last line's miss is an output port (``l2_wr_data[64]``, whose register
+is clocked early against the reference register); the ECO stage mends only
+endpoints under 0 ps on its own extraction and takes no port. Timed at TT
+with its final SPEF in a short ``sta`` script of the sign-off's kind, every
+clock pin of the rebuilt top is within 54.5 ps (60 ps limit); the same
+script on the first top read the sign-off's 69.5 ps at
+``u_l2_arb.u_evict_queue.state_q[2]``.
 
 Flat timing
 -----------
@@ -195,7 +215,21 @@ slice's evict data register to the top's evict queue::
 
 ``evict_data`` is among the r27 slice's ungated port registers, which that
 slice clocks early (the port-register skew above); the top's register is
-clocked 149 ps later.
+clocked 149 ps later. On the rebuilt top the same path reads -63.2 ps (func
+at FF -6.6 ps, shift at SS -7.6 ps from ``evict_valid``, shift at FF
++4.6 ps, func at SS setup +13.5 ps), since the slices' pin buffers and the
+balance moved the top's registers 32 ps later against that register.
+
+The top's own timing, against the slice's SS view, gives the same path
++25.1 ps: the view's arc from ``clk_core`` to ``evict_data[238]`` is
+673.7 ps after the top's 5% early derate, where the flat netlist gives
+595.3 ps from the slice pin (658.2 ps at the register's clock, 75.0 ps
+clock to output, 36.0 ps in the inverter). The view has one arc for each
+output, near the slow side, and writing it with the derates taken out
+changed no value, so the top's hold repair cannot see these misses. The
+next step is a view, or a hold check at the top, that carries each
+output's early clock; the r28 slice, whose ungated port registers come
+later, takes part of the gap.
 
 The slice rebuilt from its tree
 -------------------------------
@@ -228,3 +262,41 @@ databases before the cells (5_2_route and 5_4_swap) passed pin access and
 were stopped early in their first pass, so they do not show whether that
 pin routes; the Vt swaps changed eight cells, none near that register. The
 cause is not found, and the slice of record stays r27's.
+
+The rebuilt top's sign-off
+--------------------------
+
+The top built again at 545ce0b was signed off at that commit against the
+r27 slice, after the r27 slice's own sign-off ran again at the same commit
+(``SIGNOFF OPEN rop_slice``, 27 passed, open on its port-register skew).
+Setup and hold are met in both modes at every corner (setup +21.1 ps at SS,
++276.3 ps at TT, +371.6 ps at FF; hold +12.2 ps at SS, +11.2 ps at TT,
++5.4 ps at FF), slews and clock slews pass, and clocks fail on one port
+register::
+
+    fail port_skew/func/SS/clk_core: 0.096521 ns (at most 0.0625), l2_wr_last_reg/CLK at 0.8636, mean 0.7671; 1 of 1450 port registers over
+    fail port_skew/func/TT/clk_core: 0.069558 ns (at most 0.0625), l2_wr_last_reg/CLK at 0.6138, mean 0.5442; 1 of 1450 port registers over
+
+``l2_wr_last_reg`` is one of the 19 registers that ``clock_sink_reach`` gave
+a BUFx4 (``clkbuf_reach_0``), and with it the latest clock pin of the top
+(923.3 ps at SS in the project's clock report). The same 19 registers make
+up most of that report's latest pins. The next tree hangs a far register on
+the nearest leaf of its own tree instead of adding a buffer.
+
+The project's clock report of this top (``scripts/clock_report.tcl``, with
+the r27 slice's views): insertion 759.9 to 923.3 ps at SS (mean 822.8 ps)
+against the slices' registers at 750.1 to 781.1 ps, and 416.3 to 504.2 ps at
+FF (mean 447.7 ps) against 446.9 to 462.8 ps. The balance step had met the
+slices on placement estimates at SS (788.0 against 779.1 ps); on the routed
+wires the top's tree is about 58 ps slower at SS and level at FF, which adds
+to the flat timing's hold misses above. The top's scan chains (4,010, 4,010
+and 86 bits) pass ``tests/scan/run.sh`` on this database.
+
+Not run
+-------
+
+``make signoff`` from an empty folder (the top was built stage by stage in
+clones, on the r27 placement), the B0 round of the top, the hand-off views,
+the r28 slice's views and sign-off, and ``scripts/targets.py`` on the r28
+top.
+

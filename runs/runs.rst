@@ -410,6 +410,26 @@ hold is at FF. A dash means the stage was not reached.
      - top 3 cells after the first route
      - slice 0
      - slice 14,646.4 (52.5%)
+   * - r28
+     - afc9041, 545ce0b
+     - jasper_rop
+     - routed on the r27 slice (input port registers on their own head, chains along the tree, no hold repair at global route), detailed route clean, sign-off at 545ce0b: FAIL on one port register's skew (96.5 ps), open on the die goal and the slice's sign-off
+     - +21.1 (flow); sign-off below
+     - 0.0
+     - -1.4 (flow, an output port)
+     - 16 cells, 1 to 3 tracks, after the last incremental route
+     - 0
+     - 5,375.2 (first routed top)
+   * - r28
+     - 32666e6
+     - rop_slice
+     - rebuilt from its tree with the ungated trees balanced on the global routes; routed clean, hold ECO stopped on DRT-1231; r27's databases signed off again at 545ce0b: SIGNOFF OPEN (port-register skew)
+     - +7.2 (extracted)
+     - 0.0
+     - -15.1 (two endpoints, after the Vt swaps)
+     - \-
+     - 0
+     - \-
 
 Records
 -------
@@ -443,3 +463,4 @@ Records
    r25_slice_routed_new_flow
    r26_top_incremental_route
    r27_make_signoff_slice_flow
+   r28_top_tree_and_routing

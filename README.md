@@ -9,11 +9,12 @@ is to reach 833 MHz by a timing ECO on the routed A0 database.
 
 ![jasper_rop after routing, the four slices dark, spine cells coloured by unit](runs/jasper_rop_route.png)
 
-`jasper_rop` after routing (run r15): the four slices (dark), S1 and S3
-mirrored so that every pin edge faces the 72 um spine. In the spine the quad
-distributor (blue) sits at the south pins, the L2 arbiter (red) and the
-tile-status cache (lilac) above it, the register port (green) further north,
-and the two tile-status banks at the north end.
+`jasper_rop` after routing (run r28): the four slices (dark), S1 and S3
+mirrored so that every pin edge faces the 68 um spine. In the spine the quad
+distributor (blue) sits at the south pins, the L2 arbiter (red) above it and
+beside the north slices' evict pins, the tile-status cache (lilac) and the
+register port (green) further north, and the two tile-status banks at the
+north end.
 
 **Status.** Nothing is signed off. The RTL is frozen apart from one change
 made for the spine's routing (the evict data merged pair by pair, run r21).
@@ -21,24 +22,31 @@ The limits hold the die to the outline of RTL freeze, at most 181,500 um2;
 the top routes only with a spine of 68 um (die 648.0 x 290.52 um,
 188,257 um2, run r17), so that goal is open.
 
-The slice now closes with its new clock and repair flow (runs r25 and r27):
+The slice closes with its new clock and repair flow (runs r25 and r27):
 clock gate clones of at most 30 um, a buffer at the `clk_core` pin, clock
 nets above the leaves with double spacing on M5 and M6, the scan chains
 stitched again along the tree, every repair at global route, one detailed
-route, then Vt swaps for setup, hold and slew and two hold delay cells
-routed incrementally. Its sign-off (run r27) reads `SIGNOFF OPEN`: 26 checks
-pass, setup and hold are met at SS, TT and FF in both modes, no slew is over
-the limit and the clock slew at TT is 42.5 ps; the one open item is the
+route, then Vt swaps for setup, hold and slew and delay cells routed
+incrementally. Its sign-off at 545ce0b on the r27 databases reads
+`SIGNOFF OPEN`: 27 checks pass, setup and hold are met at SS, TT and FF in
+both modes and the clock slew at TT is 42.5 ps; the one open item is the
 port-register skew, 76.4 ps at SS against 62.5 ps on 4 of 1,166 port
-registers, which the new tree clocks early. The B0 round on that slice met
-1.20 ns at SS (+5.1 ps) with 280 Vt swaps and no SLVT cell, and its
-sign-off is `SIGNOFF OPEN` on the same skew alone.
+registers, which its tree clocks early. The flow now balances each ungated
+register tree on the global routes (run r28); a slice rebuilt that way read
+40.1 ps at SS by the project's own measurement, but its hold ECO stopped on a
+router error (DRT-1231), so it has no GDS or sign-off yet.
 
-The top of the new flow has not been routed: its global route with repair
-leaves the quad ports' nets detoured at the south end of the spine (setup
--4,850 ps against the global routes), where 693 hold cells on the ports'
-inputs crowd the pins (runs r26 and r27). The top's sign-off figures below
-are therefore still those of run r15, against the r15 slice.
+The top of the new flow is routed (run r28), on the r27 slice. Its input
+port registers hang on a head of their own, 40 ps ahead of the slices'
+registers, its chains are stitched along its tree, its global route skips
+hold repair, and the south pins no longer detour: the detailed route ended
+clean in 29 minutes. Its sign-off at 545ce0b passes slack at every corner and
+mode, slews and LVS; it fails clocks on one port register
+(`l2_wr_last`, 96.5 ps from the mean at SS), which a clock buffer added for
+the 60 ps clock slew made late, and stays open on the die goal and on the
+slice's own sign-off. Flat timing across the hierarchy misses hold by
+63.2 ps at SS, from the slices' early evict registers into the top, which the
+slice's timing view does not show to the top's own repair.
 
 ## Targets
 
@@ -49,18 +57,18 @@ command; flow figures are the flow's own reports.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Slice sign-off verdict | SIGNOFF PASS | OPEN: 26 checks pass; clocks open on the port-register skew | 5959172, r27 |
-| Top sign-off verdict | SIGNOFF PASS | FAIL (r15, old flow): slack, electrical and lvs pass but their pending rows from r12 were still listed; clocks (slew at TT) and levels open. With the new flow no routed top exists (r27: global route detoured at the south pins) | 7c5f51f, r15; b94c31c, r27 |
+| Slice sign-off verdict | SIGNOFF PASS | OPEN: 27 checks pass; clocks open on the port-register skew (r27 databases, signed off again) | 545ce0b, r27 and r28 |
+| Top sign-off verdict | SIGNOFF PASS | not signed off: clocks fail on one port register's skew (`l2_wr_last`, 96.5 ps at SS); slack, electrical, LVS, drop, power and the benches pass; DRC, mutants and the verdict line of this run are in `runs/r28_top_tree_and_routing.rst` | 545ce0b, r28 |
 | Slice setup / hold, routed, sign-off | no negative slack | met in both modes: setup +6.6 ps at SS, +177.3 ps at TT, +270.0 ps at FF; hold +31.4 ps at SS, +18.1 ps at TT, +8.8 ps at FF | 5959172, r27 |
-| Top setup / hold, routed, sign-off | no negative slack | old flow: setup +6.2 ps at SS, hold +4.9 ps at FF and +13.7 ps at SS, both modes. New flow: -4,850.1 ps setup against its global routes, not routed | 7c5f51f, r15; b94c31c, r27 |
-| Flat timing, register to register | no negative slack | not run with the new slice (no routed top). r15: func SS setup +4.8 ps, hold -17.8 ps; func FF hold -114.6 ps (both the slice's own hold, now met); shift FF hold -18.8 ps (top `fill_rsp_valid` register into a slice) | 7c5f51f databases, r15 |
+| Top setup / hold, routed, sign-off | no negative slack | met in both modes: setup +21.1 ps at SS, +276.3 ps at TT, +371.6 ps at FF; hold +12.2 ps at SS, +11.2 ps at TT, +5.4 ps at FF | 545ce0b, r28 |
+| Flat timing, register to register | no negative slack | r28 top on the r27 slice: func SS setup +13.5 ps, hold -63.2 ps (slice evict registers into the top's evict queue, which the slice's view hides from the top); func FF hold -6.6 ps; shift SS hold -7.6 ps; shift FF hold +4.6 ps | 545ce0b, r28 |
 | Slice data slew | 320 ps | passes at SS, TT and FF (one RVT-to-LVT swap took the last three pins under the limit) | 5959172, r27 |
-| Top data slew | 320 ps | passes at every corner | 7c5f51f, r15 |
-| Clock slew at TT | 60 ps | slice 42.5 ps, passes (r15: 168.2 ps on 50 pins); top 79.9 ps (36 of 8,106 pins over, r15, 60 um clusters; the flow now builds 30 um clusters with a clock rule, not yet routed) | 5959172, r27; 7c5f51f, r15 |
-| Port-register skew | 5% of the period (62.5 ps) | slice 76.4 ps at SS, 71.6 ps at TT, 65.5 ps at FF (4 of 1,166 port registers early with the new tree; r15: 38.6 ps); top 50.2 ps (r15) | 5959172, r27; 7c5f51f, r15 |
-| Clock insertion delay and skew (`scripts/clock_report.tcl`) | reported | slice at SS 515.7 to 662.1 ps (mean 602.4 ps with the port driver, spread 146.4 ps; r15 509.0 to 797.7 ps), at FF 284.6 to 399.4 ps; hold skew -218.7 ps at SS, -137.6 ps at FF; top at FF 311.4 to 379.0 ps (r15) | b94c31c, r27; r15 databases |
+| Top data slew | 320 ps | passes at every corner (two nets mended after routing by a buffer at their driver) | 545ce0b, r28 |
+| Clock slew at TT | 60 ps | slice 42.5 ps, passes; top passes (54.5 ps at worst by the project's own script; 107.6 ps on 21 pins before the slice pin, far-register and bank buffers, afc9041) | 545ce0b, r27 and r28 |
+| Port-register skew | 5% of the period (62.5 ps) | slice 76.4 ps at SS, 71.6 ps at TT, 65.5 ps at FF (4 of 1,166 early ungated registers, r27 databases; 40.1 ps on the r28 rebuild by the project's own measurement, not signed off); top 96.5 ps at SS and 69.6 ps at TT on `l2_wr_last` alone, behind a far-register clock buffer (53.0 ps without those buffers, afc9041) | 545ce0b, r27 and r28 |
+| Clock insertion delay and skew (`scripts/clock_report.tcl`) | reported | slice at SS 515.7 to 662.1 ps (mean 602.4 ps with the port driver, spread 146.4 ps), at FF 284.6 to 399.4 ps; top at SS 759.9 to 923.3 ps (mean 822.8 ps, the slices' registers 750.1 to 781.1 ps), at FF 416.3 to 504.2 ps (mean 447.7 ps, slices 446.9 to 462.8 ps) | b94c31c, r27; 545ce0b, r28 |
 | Static IR drop | 3% summed (2.0% top, 1.0% slice) | slice 0.62% VDD, 0.58% VSS with its own grid (r27); top 1.45% VDD and 0.78% VSS (r15); summed 2.07% VDD | 5959172, r27; 7c5f51f, r15 |
-| DRC, LVS | clean | slice pass (r27); top pass (r15) | 5959172, r27; 7c5f51f, r15 |
+| DRC, LVS | clean | slice pass (r27 databases at 545ce0b); top LVS pass (r28), DRC in the run record | 545ce0b, r27 and r28 |
 | Utilization | slice 53%, top logic 55% | slice 52.5% (sign-off); top 34.1% (72 um spine, widened for routing); top 32.4% placed at 68 um | 5959172, r27; 7c5f51f, r15; 421ab12, r17 |
 | Channels | at most 12 um | 5.52 um between slices, 2.09 to 2.16 um at the edges | 7c5f51f, r15 |
 | SLVT share | at most 25% per level | A0: 0% at both levels; B0 slice round of r27: 0% (280 RVT-to-LVT swaps met 1.20 ns); B0 top not rebuilt | b94c31c, r27; 7c5f51f, r15 |
@@ -71,7 +79,7 @@ command; flow figures are the flow's own reports.
 | Bench on RTL and netlists | every run passes | slice 7 of 7 and its gate-level runs pass (r27); top 16 of 16 on the RTL (r27), gate level r15 | 5959172 and b94c31c, r27 |
 | Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | b94c31c and 5959172, r27 |
 | Mutants | as the limits require | slice 90% and 80% of control mutants, top 90% and 90%, both pass | b94c31c and 5959172, r27 |
-| Scan shift through every chain | every chain | routed slice: four chains of 4,793 and 4,794 bits pass (r27); routed top: pass (r15) | b94c31c, r27; 7c5f51f, r15 |
+| Scan shift through every chain | every chain | routed slice: four chains of 4,793 and 4,794 bits pass (r27); routed top: three chains of 4,010, 4,010 and 86 bits pass (r28, chains stitched along the tree) | b94c31c, r27; 545ce0b, r28 |
 | Four-state reset simulation | no control output unknown | pass | b94c31c, r27 |
 | Power on the workload at TT | estimate | slice 33.2 mW (r27), top 149.7 mW (r15) | 5959172, r27; 7c5f51f, r15 |
 | 833 MHz ECO (B0), top | sign-off at 1.20 ns, within 4% of instances | r15 top: setup and hold met at 1.20 ns in sign-off with 99 cells touched (0.31%); the B0 top of the new flow waits for its A0 top | 7c5f51f, r15 |
@@ -143,25 +151,29 @@ checkout rebuilds the top.
 * No level has passed sign-off. `signoff/pending` lists every miss with its
   figure and the run that found it.
 * Slice: the port-register skew, 76.4 ps at SS against 62.5 ps, on 4 of
-  1,166 port registers that the new tree clocks early (run r27). It is set
-  by the tree and is not mended after routing, where no clock net changes.
-* Top: the new flow has no routed top. With the repair at global route the
-  south end of the spine, where the broadcasts turn from the pins into the
-  distributor, holds 693 hold cells on the ports' inputs, and the router
-  detours the quad ports' nets (setup -4,850 ps against the global routes in
-  r27; -264.5 ps with five rounds on the incremental routes and -3,905.6 ps
-  with full routes after each repair, run r26). The hold cells come from the
-  top's tree: it clocks the input port registers behind sixteen delay
-  buffers, up to 153 ps after the input budget's reference register, so
-  that 1,084 of its 2,998 hold endpoints after the tree are quad and
-  L2 read-data inputs (run r27). Next: clock the input port registers at the
-  reference or before it, then judge the spine's routing again. Until then the top's
-  figures are those of the old flow (run r15), and flat timing, the top's
-  clock slew with the 30 um clusters and clock rule, the B0 top and the
-  hand-off views of the new flow are not measured.
-* `make signoff` of run r27 reused the slice's stages through the detailed
-  route from run r25 by their stamps; a build from an empty folder has not
-  run with this flow.
+  1,166 early ungated port registers of the r27 databases. The flow now
+  balances the ungated register trees on the global routes (5_0_clock); the
+  slice rebuilt that way in run r28 read 40.1 ps at SS and 21.1 ps at FF by
+  the project's own measurement, but its hold ECO (two delay cells on mode
+  register inputs) stopped twice on `DRT-1231` at a register's D pin far from
+  both cells, so it has no GDS, views or sign-off. The cause is not found.
+* Top: one port register (`l2_wr_last`) sits 96.5 ps after the mean at SS,
+  behind the BUFx4 that the far-register rule put beside it; the next tree
+  hangs such registers on the nearest leaf of their own tree.
+* Flat timing misses hold at SS by 63.2 ps from the slices' evict registers
+  into the top's evict queue. The slice's timing view gives those outputs
+  673.7 ps from the pin where the flat netlist gives 595.3 ps, so the top's
+  own repair does not see the miss; and against the routed views the top's
+  registers sit about 58 ps after the slices' at SS (mean 822.8 against
+  750.1 to 781.1 ps), though level at FF. Next: balance the top to the slices
+  on the global routes, as 5_0_clock does for the ungated trees, and time
+  the slice-to-top paths flat or with a view that carries each output's
+  early clock; the r28 slice, whose ungated registers come later, takes part
+  of the gap.
+* The B0 top, the hand-off views and flat timing of B0 have not been built
+  with the new flow, and `make signoff` has not run from an empty folder with
+  it: the routed top of r28 was built stage by stage in a clone, reusing the
+  r27 placement.
 * The top does not fit the locked outline. At a 44.712 um spine (181,480 um2)
   the chains along the spine's rows and the evict pairs took the overflow of
   three global-route rounds from 149,108 to 9,124, now mostly horizontal over
