@@ -277,6 +277,18 @@ register::
     fail port_skew/func/SS/clk_core: 0.096521 ns (at most 0.0625), l2_wr_last_reg/CLK at 0.8636, mean 0.7671; 1 of 1450 port registers over
     fail port_skew/func/TT/clk_core: 0.069558 ns (at most 0.0625), l2_wr_last_reg/CLK at 0.6138, mean 0.5442; 1 of 1450 port registers over
 
+The run's verdict::
+
+    SIGNOFF FAIL jasper_rop (not signed off): 27 passed; failed: clocks; open: levels, goals; not applicable: frozen, antenna, rebuilt, record
+
+DRC (0 violations), LVS, static drop (1.31%), power (18.5 mW of the top's
+own cells), the benches, coverage (99.9% of lines and branches) and mutants
+pass. Levels stayed open: the r27 slice's own sign-off had ended with
+``SIGNOFF OPEN`` before the top's levels check, which still reported that no
+run of its own judged the slice's GDS, named with ``-D slice=``; the slices'
+power is therefore not in the top's figure. The die goal stays open as
+before.
+
 ``l2_wr_last_reg`` is one of the 19 registers that ``clock_sink_reach`` gave
 a BUFx4 (``clkbuf_reach_0``), and with it the latest clock pin of the top
 (923.3 ps at SS in the project's clock report). The same 19 registers make

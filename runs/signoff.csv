@@ -2,19 +2,19 @@ name,figure,value
 jasper_rop,bench_depth_rate,4
 jasper_rop,bench_fragment_rate,1
 jasper_rop,bench_quad_rate,1
-jasper_rop,cell_area_um2,5375.19
+jasper_rop,cell_area_um2,5400.75
 jasper_rop,core_area_um2,184221
 jasper_rop,die_area_um2,188257
 jasper_rop,excepted_endpoints,2832
 jasper_rop,exceptions,15
-jasper_rop,hold_slack_ns,0.007163
+jasper_rop,hold_slack_ns,0.005363
 jasper_rop,max_delays_ns,1.25
 jasper_rop,period_ns,1.25
-jasper_rop,power_mw,18.3748
-jasper_rop,setup_slack_ns,0.017909
+jasper_rop,power_mw,18.4653
+jasper_rop,setup_slack_ns,0.021069
 jasper_rop,synth_cells,25415
 jasper_rop,timed_endpoints,40696
-jasper_rop,wire_length_um,633918
+jasper_rop,wire_length_um,635222
 jasper_rop_b0,bench_depth_rate,4
 jasper_rop_b0,bench_fragment_rate,1
 jasper_rop_b0,bench_quad_rate,1

@@ -41,7 +41,7 @@ port registers hang on a head of their own, 40 ps ahead of the slices'
 registers, its chains are stitched along its tree, its global route skips
 hold repair, and the south pins no longer detour: the detailed route ended
 clean in 29 minutes. Its sign-off at 545ce0b passes slack at every corner and
-mode, slews and LVS; it fails clocks on one port register
+mode, slews, DRC and LVS; it fails clocks on one port register
 (`l2_wr_last`, 96.5 ps from the mean at SS), which a clock buffer added for
 the 60 ps clock slew made late, and stays open on the die goal and on the
 slice's own sign-off. Flat timing across the hierarchy misses hold by
@@ -58,7 +58,7 @@ command; flow figures are the flow's own reports.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Slice sign-off verdict | SIGNOFF PASS | OPEN: 27 checks pass; clocks open on the port-register skew (r27 databases, signed off again) | 545ce0b, r27 and r28 |
-| Top sign-off verdict | SIGNOFF PASS | not signed off: clocks fail on one port register's skew (`l2_wr_last`, 96.5 ps at SS); slack, electrical, LVS, drop, power and the benches pass; DRC, mutants and the verdict line of this run are in `runs/r28_top_tree_and_routing.rst` | 545ce0b, r28 |
+| Top sign-off verdict | SIGNOFF PASS | FAIL: 27 checks pass (slack, electrical, DRC, LVS, drop, power, benches, mutants, equivalence); clocks fail on one port register's skew (`l2_wr_last`, 96.5 ps at SS); open on the die goal and on levels (no run of the slice's own found for its GDS) | 545ce0b, r28 |
 | Slice setup / hold, routed, sign-off | no negative slack | met in both modes: setup +6.6 ps at SS, +177.3 ps at TT, +270.0 ps at FF; hold +31.4 ps at SS, +18.1 ps at TT, +8.8 ps at FF | 5959172, r27 |
 | Top setup / hold, routed, sign-off | no negative slack | met in both modes: setup +21.1 ps at SS, +276.3 ps at TT, +371.6 ps at FF; hold +12.2 ps at SS, +11.2 ps at TT, +5.4 ps at FF | 545ce0b, r28 |
 | Flat timing, register to register | no negative slack | r28 top on the r27 slice: func SS setup +13.5 ps, hold -63.2 ps (slice evict registers into the top's evict queue, which the slice's view hides from the top); func FF hold -6.6 ps; shift SS hold -7.6 ps; shift FF hold +4.6 ps | 545ce0b, r28 |
@@ -67,21 +67,21 @@ command; flow figures are the flow's own reports.
 | Clock slew at TT | 60 ps | slice 42.5 ps, passes; top passes (54.5 ps at worst by the project's own script; 107.6 ps on 21 pins before the slice pin, far-register and bank buffers, afc9041) | 545ce0b, r27 and r28 |
 | Port-register skew | 5% of the period (62.5 ps) | slice 76.4 ps at SS, 71.6 ps at TT, 65.5 ps at FF (4 of 1,166 early ungated registers, r27 databases; 40.1 ps on the r28 rebuild by the project's own measurement, not signed off); top 96.5 ps at SS and 69.6 ps at TT on `l2_wr_last` alone, behind a far-register clock buffer (53.0 ps without those buffers, afc9041) | 545ce0b, r27 and r28 |
 | Clock insertion delay and skew (`scripts/clock_report.tcl`) | reported | slice at SS 515.7 to 662.1 ps (mean 602.4 ps with the port driver, spread 146.4 ps), at FF 284.6 to 399.4 ps; top at SS 759.9 to 923.3 ps (mean 822.8 ps, the slices' registers 750.1 to 781.1 ps), at FF 416.3 to 504.2 ps (mean 447.7 ps, slices 446.9 to 462.8 ps) | b94c31c, r27; 545ce0b, r28 |
-| Static IR drop | 3% summed (2.0% top, 1.0% slice) | slice 0.62% VDD, 0.58% VSS with its own grid (r27); top 1.45% VDD and 0.78% VSS (r15); summed 2.07% VDD | 5959172, r27; 7c5f51f, r15 |
-| DRC, LVS | clean | slice pass (r27 databases at 545ce0b); top LVS pass (r28), DRC in the run record | 545ce0b, r27 and r28 |
+| Static IR drop | 3% summed (2.0% top, 1.0% slice) | slice 0.62% VDD, 0.58% VSS with its own grid (r27); top 1.31% (r28); summed 1.93% | 5959172, r27; 545ce0b, r28 |
+| DRC, LVS | clean | slice pass (r27 databases at 545ce0b); top pass (r28) | 545ce0b, r27 and r28 |
 | Utilization | slice 53%, top logic 55% | slice 52.5% (sign-off); top 34.1% (72 um spine, widened for routing); top 32.4% placed at 68 um | 5959172, r27; 7c5f51f, r15; 421ab12, r17 |
 | Channels | at most 12 um | 5.52 um between slices, 2.09 to 2.16 um at the edges | 7c5f51f, r15 |
 | SLVT share | at most 25% per level | A0: 0% at both levels; B0 slice round of r27: 0% (280 RVT-to-LVT swaps met 1.20 ns); B0 top not rebuilt | b94c31c, r27; 7c5f51f, r15 |
 | Die | at most 181,500 um2 (about 624.6 x 290.5 um, 2.15:1), fixed at RTL freeze | misses: routed at 651.996 x 290.520 um (189,418 um2); the flow now builds 648.0 x 290.52 um (188,257 um2, 68 um spine), which routes; at 44.712 um (181,480 um2) three global-route rounds still overflow by 9,124 | 7c5f51f, r15; 421ab12, r17; 9eba732, r21 |
 | Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 84,501 placed cells in sign-off, cell area 14,646.4 um2 | 5959172, r27 |
-| Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 24,662 at synthesis, 36,294 kit cells routed (fill and decap excluded) | 7c5f51f, r15 |
+| Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 25,415 at synthesis, 31,123 placed kit cells routed (fill and decap excluded), cell area 5,400.8 um2 | 545ce0b, r28 |
 | Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`, both levels' benches) | b94c31c and 5959172, r27 |
 | Bench on RTL and netlists | every run passes | slice 7 of 7 and its gate-level runs pass (r27); top 16 of 16 on the RTL (r27), gate level r15 | 5959172 and b94c31c, r27 |
 | Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | b94c31c and 5959172, r27 |
 | Mutants | as the limits require | slice 90% and 80% of control mutants, top 90% and 90%, both pass | b94c31c and 5959172, r27 |
 | Scan shift through every chain | every chain | routed slice: four chains of 4,793 and 4,794 bits pass (r27); routed top: three chains of 4,010, 4,010 and 86 bits pass (r28, chains stitched along the tree) | b94c31c, r27; 545ce0b, r28 |
 | Four-state reset simulation | no control output unknown | pass | b94c31c, r27 |
-| Power on the workload at TT | estimate | slice 33.2 mW (r27), top 149.7 mW (r15) | 5959172, r27; 7c5f51f, r15 |
+| Power on the workload at TT | estimate | slice 33.2 mW (r27); top's own cells 18.5 mW (r28; the slices' power is counted only where levels finds their own run, which it did not here), 149.7 mW with the slices in r15 | 5959172, r27; 545ce0b, r28; 7c5f51f, r15 |
 | 833 MHz ECO (B0), top | sign-off at 1.20 ns, within 4% of instances | r15 top: setup and hold met at 1.20 ns in sign-off with 99 cells touched (0.31%); the B0 top of the new flow waits for its A0 top | 7c5f51f, r15 |
 | 833 MHz ECO (B0), slice | as above | round on the r27 slice: setup at SS from -43.4 to +5.1 ps with 280 RVT-to-LVT swaps (0.33% of cells), no SLVT needed; hold +8.8 ps at FF as A0; sign-off `SIGNOFF OPEN`, 27 checks pass (frozen, equivalence, goals, slack, slews, power, drop 0.65%), open on the port-register skew as A0 | b94c31c, r27 |
 
