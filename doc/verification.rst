@@ -368,7 +368,15 @@ Flat timing
 ``scripts/flat_timing.tcl`` times the whole hierarchy in OpenSTA: the routed
 top's netlist and SPEF, and the routed slice's netlist with its SPEF read
 into each of the four instances (``read_spef -path``), under the top's SDC of
-one mode, with propagated clocks and the SRAMs' 10% derate. ``make signoff``
+one mode, with propagated clocks and the SRAMs' 10% derate. Each net that
+crosses a slice's edge is then read again from ``stitched.spef``, which
+``scripts/stitch_spef.py`` writes from both levels' SPEF: the top's part of
+the net and the slice's port net of every copy on it, joined at the pin, with
+coupling capacitors to ground. Read per level alone, the timer takes the
+top's part of such a net and drops the slice's, so that a slice output
+driving 13.7 fF of its own wire was timed with 4.4 fF (run r29). The script
+checks that the driver of ``u_slice0/evict_data[0]`` sees at least the wire
+that the stitched file gives for its net. ``make signoff``
 runs it for ``func`` and ``shift`` at SS and FF. It judges paths from
 register to register, which include every path between the top and a slice,
 and fails on negative setup slack at SS, negative hold slack at SS or FF, a
@@ -380,7 +388,9 @@ slice register as well.
 
 The check failed on the r09 top, whose 25 unloaded buffers had no
 parasitics, and on the r12 top, whose hold at SS was -75.0 ps between two
-scan neighbours under one clock gate.
+scan neighbours under one clock gate. It fails on a missing stitched file,
+and ``stitch_spef.py`` fails when no top net reaches a slice pin (both seen
+in run r29).
 
 Clock skew and insertion delay
 ------------------------------

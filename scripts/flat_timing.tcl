@@ -2,14 +2,15 @@
 
 # Run in sta with FLAT_CORNER (ss or ff), FLAT_MODE (func or shift),
 # FLAT_LIBS (that corner's Liberty), FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
-# FLAT_SLICE_NETLIST, FLAT_SLICE_SPEF and FLAT_REPORT.
-foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_REPORT} {
+# FLAT_SLICE_NETLIST, FLAT_SLICE_SPEF, FLAT_STITCHED_SPEF (from
+# scripts/stitch_spef.py) and FLAT_REPORT.
+foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_STITCHED_SPEF FLAT_REPORT} {
   if {![info exists ::env($name)]} {
     puts "FLAT TIMING FAIL: $name is not set"
     exit 1
   }
 }
-foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF} {
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_STITCHED_SPEF} {
   if {![file readable $::env($name)]} {
     puts "FLAT TIMING FAIL: $::env($name) is missing"
     exit 1
@@ -39,6 +40,12 @@ foreach slice $slices {
   read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
 }
 
+# Replace each net that crosses into a slice with its whole network. Read
+# per level alone, the timer took the top's part of such a net and dropped
+# the slice's: a slice output's inverter read 36.0 ps for 71.6 ps, and one
+# hold path -63.2 ps for -4.6 ps (runs/r29).
+read_spef $::env(FLAT_STITCHED_SPEF)
+
 # The top's constraints, with the built tree; the slices' SRAMs get the
 # same typical-view derate as the top's
 set ::clock_tree_built 1
@@ -46,6 +53,45 @@ read_sdc constraints/jasper_rop.$mode.sdc
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_propagated_clock [all_clocks]
+
+# Check that the timer took the stitched network: the load of the driver of
+# u_slice0/evict_data[0] must hold the wire of both levels that the stitched
+# file gives for its net
+set crossing_net [get_nets -of_objects [get_pins {u_slice0/evict_data[0]}]]
+set crossing_driver {}
+foreach pin [get_pins -quiet -of_objects [get_nets -quiet {u_slice0/evict_data[0]}]] {
+  if {[get_property $pin direction] eq "output"} {
+    lappend crossing_driver $pin
+  }
+}
+if {[llength $crossing_net] != 1 || [llength $crossing_driver] != 1} {
+  puts "FLAT TIMING FAIL: no single net and driver on u_slice0/evict_data\[0\] to check the stitched parasitics on"
+  exit 1
+}
+set stream [open $::env(FLAT_STITCHED_SPEF)]
+set stitched [read $stream]
+close $stream
+set spef_name [string map {[ \\[ ] \\]} [get_full_name $crossing_net]]
+if {![regexp -line "^\\*D_NET [string map {\\ \\\\ [ \\[ ] \\]} $spef_name] (\\S+)\$" $stitched -> stitched_total]} {
+  puts "FLAT TIMING FAIL: the net $spef_name is not in $::env(FLAT_STITCHED_SPEF)"
+  exit 1
+}
+set stitched_wire [expr {$stitched_total * 1000.0}]
+with_output_to_variable crossing_path {
+  report_checks -unconstrained -path_delay max -through [get_pins {u_slice0/evict_data[0]}] -fields cap -digits 3
+}
+set driver_name [string map {\\ {}} [get_full_name $crossing_driver]]
+set crossing_load ""
+foreach line [split $crossing_path "\n"] {
+  if {[regexp {^\s*([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)} $line -> cap pin] && $pin eq $driver_name} {
+    set crossing_load $cap
+  }
+}
+if {$crossing_load eq "" || $crossing_load < 0.95 * $stitched_wire} {
+  puts "FLAT TIMING FAIL: $driver_name drives '$crossing_load' fF, the stitched net has [format %.3f $stitched_wire] fF of wire"
+  exit 1
+}
+puts [format "flat timing: %s drives %.3f fF, %.3f fF of it wire of both levels" $driver_name $crossing_load $stitched_wire]
 
 # Count the drivers that no SPEF annotates. An input port that reaches no
 # pin (the reserved quad bits) has no wire to annotate and is listed apart.

@@ -56,6 +56,7 @@ flat() (
   FLAT_LIBS="${!libs_name} ${!hold_name} $fast_libs $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib" \
   FLAT_TOP_NETLIST=build/jasper_rop$revision/6_final.v FLAT_TOP_SPEF=build/jasper_rop$revision/6_final.spef \
   FLAT_SLICE_NETLIST=build/rop_slice$revision/6_final.v FLAT_SLICE_SPEF=build/rop_slice$revision/6_final.spef \
+  FLAT_STITCHED_SPEF=build/signoff_all/stitched$revision.spef \
   FLAT_REPORT=build/signoff_all/flat_${mode}_${corner}$revision.txt \
     sta -no_init -no_splash -exit scripts/flat_timing.tcl
 )
@@ -94,6 +95,8 @@ wait
 step signoff_top signoff_level signoff/jasper_rop.toml -j $main_cores &
 step build_b0 make b0 THREADS=$side_cores &
 step scan_top tests/scan/run.sh build/jasper_rop/6_final.odb
+step stitch python3 scripts/stitch_spef.py --top build/jasper_rop/6_final.spef \
+  --slice build/rop_slice/6_final.spef --out build/signoff_all/stitched.spef
 for mode in func shift; do
   for corner in ss ff; do
     step flat_${mode}_${corner} flat $mode $corner
@@ -111,6 +114,8 @@ step targets openroad -python -exit scripts/targets.py
 # slice's from its report, beside flat timing and the hand-off views
 ( step signoff_slice_b0 signoff_level signoff/rop_slice_b0.toml -j $main_cores
   step signoff_top_b0 signoff_level signoff/jasper_rop_b0.toml -j $main_cores ) &
+step stitch_b0 python3 scripts/stitch_spef.py --top build/jasper_rop_b0/6_final.spef \
+  --slice build/rop_slice_b0/6_final.spef --out build/signoff_all/stitched_b0.spef
 for corner in ss ff; do
   step flat_func_${corner}_b0 flat func $corner _b0
 done
@@ -128,4 +133,4 @@ passed=$(grep -l '^pass$' $status_dir/*.status | wc -l)
 failures=$(grep -l '^fail$' $status_dir/*.status | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
 failed=$(grep -l '^fail$' $status_dir/*.status | wc -l)
 echo "signoff: $passed passed, $failed failed${failures:+: $failures}"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 23 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 25 ]
