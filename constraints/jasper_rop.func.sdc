@@ -29,6 +29,16 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
+# The slice's timing view gives each output one arc, the late arrival of its
+# register, which at SS is about 5% after the early one with no derate
+# (695.6 against 654.3 ps from the clock pin on evict_data[232], run r29).
+# Its early arcs therefore take a further 5%, so that hold at the top is
+# timed from the slice's early clock, as it is in flat timing.
+set slice_views [get_lib_cells -quiet */rop_slice]
+if {[llength $slice_views]} {
+  set_timing_derate -early -cell_delay 0.90 $slice_views
+}
+
 # Budgets from the mean clock arrival of each domain
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk_core]

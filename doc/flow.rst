@@ -93,7 +93,11 @@ case analysis lifted, since it leaves nets with a constant value alone.
 Both modes have 36 ps of setup and 8 ps of hold uncertainty, a BUFx4 driver
 at every input and 5 fF on every output, and derates of 5% early and late on
 cells and nets. The SRAMs have only a typical view, so their cells are derated
-by 10%. Port budgets count from the mean clock arrival
+by 10%. At the top the slice's timing view is derated by 10% early as well.
+Its one arc for each output is the late arrival of the output's register,
+about 5% after the early one at SS with no derate at all (run r29), so that
+the top would otherwise time hold from the slice's late clock. Port budgets
+count from the mean clock arrival
 (``at_mean_arrival``); minimum delays are 0.
 
 Top-level budgets in the functional mode:
@@ -349,13 +353,17 @@ At the top three rules serve the 60 ps clock slew at TT. Each slice's clock
 pin is driven from a BUFx12f beside it, put in after the tree; before, one
 buffer in the middle of the spine drove both north slices' pins over about
 100 um each (124 and 127 ps). A register clocked from a buffer over 40 um
-away (``clock_sink_reach``) gets a BUFx4 beside it (107.6 ps on a port
-register placed 127 um from its subtree). Each tile-status bank's clock pin
-gets at least one BUFx12f (``sram_clock_buffers``), so that its 25 fF
-loads no leaf (60 to 71 ps on a leaf of 20 registers). With them every
-clock pin of the r28 top is within 54.5 ps at TT, but the BUFx4 beside
-``l2_wr_last`` put that port register 96.5 ps after the mean at SS, beyond
-the 62.5 ps port-register skew limit (run r28).
+away (``clock_sink_reach``) is moved to the nearest leaf buffer of its own
+branch, or, if it is ungated, of another ungated branch of its clock, and
+gets a BUFx4 beside it only where no such leaf is within 40 um (107.6 ps on
+a port register placed 127 um from its subtree). Each tile-status bank's
+clock pin gets at least one BUFx12f (``sram_clock_buffers``), so that its
+25 fF loads no leaf (60 to 71 ps on a leaf of 20 registers). With a BUFx4
+for every far register, every clock pin of the r28 top was within 54.5 ps at
+TT, but the BUFx4 beside ``l2_wr_last``, 45 um from the nearest leaf of the
+ungated tree at the south edge, put that port register 96.5 ps after the
+mean at SS, beyond the 62.5 ps port-register skew limit (run r28). It now
+hangs on a leaf of the input port registers' tree beside it (run r29).
 
 In the slice a BUFx12f (``clkbuf_entry_clk_core``, ``clock_entry_buffer``)
 is put at the ``clk_core`` pin once the tree is built, and it drives the
@@ -374,21 +382,28 @@ The tree builder balances the top to the view's insertion delay instead
 (480 ps at SS for the r08 slice, whose registers' mean is 361 ps). The step
 takes out delay buffers or adds BUFx12f, at the head when the top registers
 are early and at the four slice pins when they are late, one at a time, until
-the two means meet.
+the top's mean is 25 ps (``top_register_offset``) ahead of the slices'. The
+offset stands for what routing adds to the top's tree at SS: balanced equal
+on placement estimates, the routed top clocked its registers 58 ps after the
+slices' at SS and level with them at FF (run r28), since its delay chains of
+BUFx12f slow more at SS than the slice's wire-heavy tree.
 
 The input port registers of ``clk_core``, those that an input port reaches
 through buffers and at most three cells (``flow/top_port_registers.tcl``),
 and every clock gate whose registers are all such registers, hang on a
 second head (``clkbuf_top_ports``). Before the other registers are balanced,
-the balance step sets their mean clock arrival 40 ps (``port_register_lead``)
+the balance step sets their mean clock arrival 30 ps (``port_register_lead``)
 ahead of the slices' registers at SS. The ports' minimum input delay is 0 ps
 from the register nearest the mean clock arrival, and with 5% derates on
 about 760 ps of insertion delay at SS, a port register at the mean needs
 about 75 ps of hold delay on its input. At the mean, the quad and L2 read
 data registers took 3,285 hold cells after the tree, most of them within
 20 um of the south pins, where the global route then overflowed (run r27).
-With the lead the tree's repair added 38 (run r28). The lead stays inside the
-port-register skew limit of 5% of the period.
+With a lead of 40 ps the tree's repair added 38 (run r28). The lead must stay
+inside the port-register skew limit of 5% of the period, which counts from
+the mean of all port registers, three quarters of them inputs: with 40 ps
+the output port registers at the south edge stood 63 ps after that mean on
+the global routes (run r29).
 
 Repair follows at both corners: setup at SS with 10 ps of margin, hold with
 12 ps of margin, so that flat timing of the top, which reads a block's hold
@@ -524,8 +539,14 @@ own branch, locks every other cell while it legalizes, removes the wires of
 the nets whose pins changed and routes those nets alone
 (``global_route -start_incremental`` and ``-end_incremental``, then
 ``detailed_route``). No clock net is touched. The new cells are legalized a
-site apart from their neighbours: abutted, a delay cell left a neighbouring
-register's D pin without an access point (DRT-1231, run r28).
+site apart from their neighbours. Even so, the router stopped on a register's
+D pin without an access point (DRT-1231) far from the new cells on the r28
+slice, twice at the same pin. The stage then writes the nets of such pins,
+or of any violation that the router leaves, to ``5_5_eco_reroute.txt`` and
+runs again in a new session (at most three), with those nets' wires removed
+as well. A second ``detailed_route`` in the same session started from the
+first one's unfinished routes and kept 14 shorts through 64 iterations
+(run r29).
 
 The same stage drives each net whose slew the swaps leave over the limit
 from a BUFx12f placed at the net's driver. On the top of run r28 two were

@@ -274,9 +274,18 @@ $(BUILD_DIR)/5_4_swap.odb: $(BUILD_DIR)/5_4_swap.stamp
 $(BUILD_DIR)/5_5_eco.stamp: $(BUILD_DIR)/5_4_swap.odb $(SDC) $(SETTINGS) flow/route_eco.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) --var "libs=$(LIBS_SS) $(LIBS_FF) $(HOLD_LIBS_SS) $(HOLD_LIBS_FF)" --var "period=$(CORE_PERIOD)"
 
+# Status 3 asks for a new session, which removes the wires of the nets that
+# the last one could not route
 $(BUILD_DIR)/5_5_eco.odb: $(BUILD_DIR)/5_5_eco.stamp
 	@echo "== hold delay cells of the routed $(LEVEL)"
-	$(OPENROAD_TCL) flow/route_eco.tcl 2>&1 | tee $(LOG_DIR)/5_5_eco.log
+	rm -f $(BUILD_DIR)/5_5_eco_reroute.txt
+	: > $(LOG_DIR)/5_5_eco.log
+	for attempt in 1 2 3; do \
+	  status=0; \
+	  ECO_ATTEMPT=$$attempt $(OPENROAD_TCL) flow/route_eco.tcl 2>&1 | tee -a $(LOG_DIR)/5_5_eco.log || status=$$?; \
+	  [ $$status -eq 3 ] || exit $$status; \
+	done; \
+	exit 1
 
 # Fill, netlist, DEF and parasitics, then the GDS merged from the cells'
 final: $(BUILD_DIR)/6_final.gds

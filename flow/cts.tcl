@@ -405,14 +405,69 @@ foreach entry $sram_pins {
     [$original getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
-# Where the settings give clock_sink_reach, put a BUFx4 beside each
-# register whose clock comes from a buffer farther away than that, in um.
-# At the top the tree builder hung a port register placed 127 um from its
-# subtree on a branch buffer, with 107.6 ps of clock slew at TT (runs/r28).
+# Where the settings give clock_sink_reach, move each register whose clock
+# comes from a buffer farther away than that, in um, to the nearest leaf
+# buffer of its own branch, and put a BUFx4 beside it only where no leaf is
+# within reach. At the top the tree builder hung a port register placed
+# 127 um from its subtree on a branch buffer, with 107.6 ps of clock slew at
+# TT; a BUFx4 beside it then clocked it 96.5 ps after the port registers'
+# mean at SS (runs/r28).
 if {[info exists clock_sink_reach]} {
   source flow/clock_tree_edit.tcl
   set reach [expr {$clock_sink_reach * [$block getDbUnitsPerMicron]}]
   set sink_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
+
+  # The branch of a clock buffer: the net below the nearest clock gate, head
+  # buffer (clkbuf_top_*) or port above it
+  proc clock_branch {inst} {
+    while {1} {
+      set net [[$inst findITerm A] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return [$net getName]
+      }
+      set inst [$driver getInst]
+      if {![string match "BUF*" [[$inst getMaster] getName]] || [string match "clkbuf_top_*" [$inst getName]]} {
+        return [$net getName]
+      }
+    }
+  }
+
+  # The clock port net above a clock buffer, or an empty name where a clock
+  # gate stands on the way
+  proc ungated_root {inst} {
+    while {1} {
+      set net [[$inst findITerm A] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return [$net getName]
+      }
+      set inst [$driver getInst]
+      if {![string match "BUF*" [[$inst getMaster] getName]]} {
+        return ""
+      }
+    }
+  }
+
+  # Leaf buffers that clock registers, by branch
+  set register_leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {[regexp {^(DFF|SDF)} [[[$sink getInst] getMaster] getName]]} {
+        dict lappend register_leaves [clock_branch $inst] $inst
+        break
+      }
+    }
+  }
+
+  set moved 0
   set far 0
   foreach inst [$block getInsts] {
     if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
@@ -425,12 +480,57 @@ if {[info exists clock_sink_reach]} {
     }
     lassign [[$driver getInst] getLocation] driver_x driver_y
     lassign [$inst getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      continue
+    }
+    set best ""
+    set best_distance 0
+    set branch [clock_branch [$driver getInst]]
+    if {[dict exists $register_leaves $branch]} {
+      foreach leaf [dict get $register_leaves $branch] {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+
+    # An ungated register with no leaf of its own branch near it can take a
+    # leaf of another ungated branch. The south edge's output port registers
+    # on the ungated tree were 45 um from its nearest leaf, where the input
+    # port registers' leaves stand beside them.
+    set root [ungated_root [$driver getInst]]
+    if {($best eq "" || $best_distance > $reach) && $root ne ""} {
+      dict for {other leaves} $register_leaves {
+        if {$other eq $branch || [ungated_root [lindex $leaves 0]] ne $root} {
+          continue
+        }
+        foreach leaf $leaves {
+          lassign [$leaf getLocation] leaf_x leaf_y
+          set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best ne "" && $best_distance <= $reach} {
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      puts [format "clocked %s from %s, %.1f um away" [$inst getName] [$best getName] \
+        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+      incr moved
+    } else {
       delay_pin $block $sink_master $iterm clkbuf_reach_$far
+      puts [format "put clkbuf_reach_%d beside %s" $far [$inst getName]]
       incr far
     }
   }
-  puts "put BUFx4 beside $far registers clocked from farther than $clock_sink_reach um"
+  puts "moved $moved registers to a leaf buffer of their branch within $clock_sink_reach um"
+  puts "put BUFx4 beside $far registers with no such leaf"
 }
 
 # Legalize the clock buffers

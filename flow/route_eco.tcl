@@ -2,6 +2,13 @@
 
 source flow/common.tcl
 
+# Nets whose wires a failed attempt asked to remove, for the next session
+set reroute_file $::env(BUILD_DIR)/5_5_eco_reroute.txt
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+if {$attempt == 1} {
+  file delete -force $reroute_file
+}
+
 read_db $::env(BUILD_DIR)/5_4_swap.odb
 read_timing {ss ff}
 read_hold_vt {ss ff}
@@ -137,7 +144,18 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-foreach name $touched {
+if {[file exists $reroute_file]} {
+  set stream [open $reroute_file]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if {[$block findNet $name] eq "NULL"} {
+      error "no net $name of $reroute_file"
+    }
+    puts "removing the wires of $name, as an earlier attempt asked"
+    lappend touched $name
+  }
+  close $stream
+}
+foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -149,14 +167,65 @@ if {[info exists ::clock_min_routing_layer]} {
   set clock_layer $::clock_min_routing_layer
 }
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $clock_layer-$::max_routing_layer
+# Route the changed nets. Where the router stops on a pin without an access
+# point (DRT-1231), or leaves violations, note the nets concerned and stop
+# with status 3, which the make rule answers with a new session (ECO_ATTEMPT
+# counts them) that removes their wires too. The router met such pins on
+# untouched registers far from the new cells, and a second call in the same
+# session started from the first one's unfinished routes and kept its 14
+# shorts through 64 iterations (runs/r29).
+proc reroute_nets {block names} {
+  set stream [open $::reroute_file a]
+  foreach name [lsort -unique $names] {
+    puts $stream $name
+  }
+  close $stream
+  if {$::attempt >= 3} {
+    error "detailed route failed in $::attempt sessions"
+  }
+  puts "to route again in a new session without the wires of [llength $names] more nets"
+  exit 3
+}
 if {$count} {
-  detailed_route -output_drc $::env(REPORT_DIR)/5_5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/5_5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set nets {}
+    foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      set separator [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no instance for the pin $pin_name of DRT-1231"
+      }
+      lappend nets [[[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet] getName]
+    }
+    if {![llength $nets]} {
+      error "detailed route stopped: $message"
+    }
+    reroute_nets $block $nets
+  }
   set report [open $::env(REPORT_DIR)/5_5_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  set drc [read $report]
   close $report
+  set violations [regexp -all -line {^\s*violation type:} $drc]
   puts "router violations left: $violations"
   if {$violations} {
-    error "detailed route left $violations violations, see $::env(REPORT_DIR)/5_5_eco_drc.rpt"
+    set nets {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $drc] {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+            lappend nets $name
+          }
+        }
+      }
+    }
+    if {![llength $nets]} {
+      error "detailed route left $violations violations, see $::env(REPORT_DIR)/5_5_eco_drc.rpt"
+    }
+    reroute_nets $block $nets
   }
 }
 check_wires

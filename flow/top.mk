@@ -191,8 +191,18 @@ $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb flow/route_repair.tcl $(TOP_
 $(TOP_DIR)/5_4_swap.odb: $(TOP_DIR)/5_3_repair.odb flow/route_swap.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 	$(call top_route_run,5_4_swap,$(TOP_OPENROAD) flow/route_swap.tcl)
 
+# Status 3 asks for a new session, which removes the wires of the nets that
+# the last one could not route
 $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_swap.odb flow/route_eco.tcl $(TOP_SCRIPTS) $(TOP_SDC)
-	$(call top_route_run,5_5_eco,$(TOP_OPENROAD) flow/route_eco.tcl)
+	@echo "== 5_5_eco of jasper_rop"
+	rm -f $(TOP_DIR)/5_5_eco_reroute.txt
+	: > $(TOP_DIR)/logs/5_5_eco.log
+	for attempt in 1 2 3; do \
+	  status=0; \
+	  ECO_ATTEMPT=$$attempt $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/route_eco.tcl 2>&1 | tee -a $(TOP_DIR)/logs/5_5_eco.log || status=$$?; \
+	  [ $$status -eq 3 ] || exit $$status; \
+	done; \
+	exit 1
 
 final-top: $(TOP_DIR)/6_final.gds
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_5_eco.odb flow/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)

@@ -75,8 +75,18 @@ set sram_clock_buffers 1
 # Input port registers ahead of the slices' mean clock arrival at SS, in ps,
 # within the 62.5 ps port-register skew limit. With the chains stitched
 # along the tree, 40 ps took the tree's hold cells within 20 um of the south
-# pins from 1,602 to 1,278 (runs/r28).
-set port_register_lead 40
+# pins from 1,602 to 1,278 (runs/r28). The skew limit counts from the mean
+# of all 1,443 port registers, 1,114 of them inputs, so the output port
+# registers at the south edge, late on the top registers' tree, stood 63 ps
+# after that mean on the global routes with 40 ps (runs/r29).
+set port_register_lead 30
+
+# The top's registers' mean clock arrival before the slices' registers at
+# SS, in ps, on placement estimates. Balanced equal there, the routed top
+# clocked its registers 58 ps after the slices' at SS and level with them
+# at FF (runs/r28), and the slices' evict data then missed hold into the
+# top's evict queue by 12.9 ps at SS in flat timing (runs/r29).
+set top_register_offset 25
 set cts_cluster_size 20
 
 # Leaf clusters of 60 um left 36 leaf pins over the 60 ps clock slew at TT

@@ -65,11 +65,12 @@ for {set count 0} {$count < 20} {incr count} {
 puts [format "input port registers' mean clock arrival %.1f ps at SS (%d pins), slices' registers %.1f ps" \
   [mean_pin_arrival $port_pins clk_core ss] [llength $port_pins] [slice_target $slices $slice_latency]]
 
-# Every top register to the slices' registers
+# Every top register to the slices' registers, top_register_offset ahead
+set offset [expr {[info exists top_register_offset] ? $top_register_offset : 0.0}]
 set step 25.0
 for {set count 0} {$count < 40} {incr count} {
   set mean [mean_clock_arrival clk_core ss]
-  set target [slice_target $slices $slice_latency]
+  set target [expr {[slice_target $slices $slice_latency] - $offset}]
   set head_input [$head findITerm A]
   if {$mean - $target > $step / 2.0} {
     set buffer [delay_driver $head_input]
@@ -101,8 +102,8 @@ for {set count 0} {$count < 40} {incr count} {
     break
   }
   estimate_parasitics -placement
-  set step [expr {max(10.0, abs(([mean_clock_arrival clk_core ss] - [slice_target $slices $slice_latency]) - ($mean - $target)))}]
+  set step [expr {max(10.0, abs(([mean_clock_arrival clk_core ss] - [slice_target $slices $slice_latency] + $offset) - ($mean - $target)))}]
 }
-puts [format "top registers' mean clock arrival %.1f ps at SS, slices' registers %.1f ps" \
-  [mean_clock_arrival clk_core ss] [slice_target $slices $slice_latency]]
+puts [format "top registers' mean clock arrival %.1f ps at SS, slices' registers %.1f ps, offset %.1f ps" \
+  [mean_clock_arrival clk_core ss] [slice_target $slices $slice_latency] $offset]
 puts [format "input port registers' mean clock arrival %.1f ps at SS" [mean_pin_arrival $port_pins clk_core ss]]
