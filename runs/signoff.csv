@@ -34,18 +34,18 @@ jasper_rop_b0,wire_length_um,796500
 rop_slice,bench_depth_rate,4
 rop_slice,bench_fragment_rate,1
 rop_slice,bench_quad_rate,1
-rop_slice,cell_area_um2,14646.4
+rop_slice,cell_area_um2,14625.2
 rop_slice,core_area_um2,38872.6
 rop_slice,die_area_um2,40409.9
 rop_slice,excepted_endpoints,0
 rop_slice,exceptions,3
-rop_slice,hold_slack_ns,0.00884
+rop_slice,hold_slack_ns,0.00745
 rop_slice,period_ns,1.25
-rop_slice,power_mw,33.2164
-rop_slice,setup_slack_ns,0.006576
+rop_slice,power_mw,33.2207
+rop_slice,setup_slack_ns,0.007176
 rop_slice,synth_cells,73851
 rop_slice,timed_endpoints,79762
-rop_slice,wire_length_um,836509
+rop_slice,wire_length_um,834306
 rop_slice_b0,bench_depth_rate,4
 rop_slice_b0,bench_fragment_rate,1
 rop_slice_b0,bench_quad_rate,1
