@@ -594,8 +594,12 @@ is merged again, and it stops with an error if it touches more than 4% of a
 level's cells. The B0 slice's timing views are written from its database as
 for A0, and its abstract is A0's.
 
-The round times SS, TT and FF together and runs these steps, each against a
-fresh extraction:
+The round times SS, TT and FF together, reading the constraints again once
+the extracted wires are in, as the routed stages do: with the port budgets'
+reference register picked on placement estimates, the round read -20.0 ps
+of hold on the r29 slice before any swap, and +7.6 ps with the constraints
+read again (run r29). It
+runs these steps, each against a fresh extraction:
 
 #. Setup swaps from RVT to LVT on the failing paths, as in the routed repair,
    until the extracted setup slack reaches +5 ps or no swap helps.

@@ -33,6 +33,12 @@ set_propagated_clock [all_clocks]
 set_parasitics
 estimate_parasitics -placement
 read_routed_parasitics {ss tt ff} $eco_dir/eco_before.spef
+
+# Pick the port budgets' reference register again with the wires in place,
+# as sign-off does. Picked on placement estimates it read -20.0 ps of hold on
+# the A0 slice of run r29, and +7.6 ps picked again.
+read_constraints
+set_propagated_clock [all_clocks]
 report_to eco_before.txt {
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
@@ -113,6 +119,8 @@ save 6_final
 write_def $eco_dir/6_final.def
 write_verilog $eco_dir/6_final.v
 read_routed_parasitics {ss tt ff} $eco_dir/6_final.spef
+read_constraints
+set_propagated_clock [all_clocks]
 report_to 6_final_timing.txt {
   report_worst_slack -max -digits 1
   report_tns -max -digits 1

@@ -430,6 +430,26 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - 0
      - \-
+   * - r29
+     - 110f0da
+     - rop_slice
+     - the r28 slice's hold ECO routed in a second session after DRT-1231, final stage and views; sign-off SIGNOFF PASS, 28 checks (port-register skew 40.1 ps at SS); B0 round at 1.20 ns (238 cells, 0.28%) SIGNOFF PASS, 29 checks
+     - +7.2 (sign-off); B0 +5.0
+     - 0.0
+     - +7.5 at SS, +7.9 at FF (sign-off)
+     - \-
+     - 0
+     - 14,625.2 (52.4%)
+   * - r29
+     - 110f0da
+     - jasper_rop
+     - built again from its tree on the r29 slice (far registers on a near leaf, top 25 ps ahead of the slices, slice view's early arcs derated 10%); detailed route clean; sign-off: slack, clocks, levels pass, drop 2.42% at the slices' supply terminals fails; flat timing passes in both modes at SS and FF
+     - +20.0 (flow); sign-off in the record
+     - 0.0
+     - +2.5 (flow, ECO)
+     - \-
+     - 0
+     - see the record
 
 Records
 -------
@@ -464,3 +484,4 @@ Records
    r26_top_incremental_route
    r27_make_signoff_slice_flow
    r28_top_tree_and_routing
+   r29_flat_parasitics_and_views

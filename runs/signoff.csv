@@ -2,19 +2,19 @@ name,figure,value
 jasper_rop,bench_depth_rate,4
 jasper_rop,bench_fragment_rate,1
 jasper_rop,bench_quad_rate,1
-jasper_rop,cell_area_um2,5400.75
+jasper_rop,cell_area_um2,5319.12
 jasper_rop,core_area_um2,184221
 jasper_rop,die_area_um2,188257
 jasper_rop,excepted_endpoints,2832
 jasper_rop,exceptions,15
-jasper_rop,hold_slack_ns,0.005363
+jasper_rop,hold_slack_ns,0.002375
 jasper_rop,max_delays_ns,1.25
 jasper_rop,period_ns,1.25
-jasper_rop,power_mw,18.4653
-jasper_rop,setup_slack_ns,0.021069
+jasper_rop,power_mw,151.472
+jasper_rop,setup_slack_ns,0.019996
 jasper_rop,synth_cells,25415
 jasper_rop,timed_endpoints,40696
-jasper_rop,wire_length_um,635222
+jasper_rop,wire_length_um,635121
 jasper_rop_b0,bench_depth_rate,4
 jasper_rop_b0,bench_fragment_rate,1
 jasper_rop_b0,bench_quad_rate,1
@@ -49,16 +49,16 @@ rop_slice,wire_length_um,834306
 rop_slice_b0,bench_depth_rate,4
 rop_slice_b0,bench_fragment_rate,1
 rop_slice_b0,bench_quad_rate,1
-rop_slice_b0,cell_area_um2,14646.4
+rop_slice_b0,cell_area_um2,14625.2
 rop_slice_b0,core_area_um2,38872.6
 rop_slice_b0,die_area_um2,40409.9
-rop_slice_b0,eco_touched_pct,0.331357
+rop_slice_b0,eco_touched_pct,0.282436
 rop_slice_b0,excepted_endpoints,0
 rop_slice_b0,exceptions,3
-rop_slice_b0,hold_slack_ns,0.00884
+rop_slice_b0,hold_slack_ns,0.00745
 rop_slice_b0,period_ns,1.2
-rop_slice_b0,power_mw,33.955
-rop_slice_b0,setup_slack_ns,0.005061
+rop_slice_b0,power_mw,33.9587
+rop_slice_b0,setup_slack_ns,0.005044
 rop_slice_b0,synth_cells,73851
 rop_slice_b0,timed_endpoints,79762
-rop_slice_b0,wire_length_um,836509
+rop_slice_b0,wire_length_um,834306

@@ -46,17 +46,10 @@ foreach slice $slices {
 # hold path -63.2 ps for -4.6 ps (runs/r29).
 read_spef $::env(FLAT_STITCHED_SPEF)
 
-# The top's constraints, with the built tree; the slices' SRAMs get the
-# same typical-view derate as the top's
-set ::clock_tree_built 1
-read_sdc constraints/jasper_rop.$mode.sdc
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
-set_propagated_clock [all_clocks]
-
 # Check that the timer took the stitched network: the load of the driver of
 # u_slice0/evict_data[0] must hold the wire of both levels that the stitched
-# file gives for its net
+# file gives for its net. The path is read before the constraints, since in
+# the shift mode the scan enable leaves the capturing D pin untimed.
 set crossing_net [get_nets -of_objects [get_pins {u_slice0/evict_data[0]}]]
 set crossing_driver {}
 foreach pin [get_pins -quiet -of_objects [get_nets -quiet {u_slice0/evict_data[0]}]] {
@@ -92,6 +85,14 @@ if {$crossing_load eq "" || $crossing_load < 0.95 * $stitched_wire} {
   exit 1
 }
 puts [format "flat timing: %s drives %.3f fF, %.3f fF of it wire of both levels" $driver_name $crossing_load $stitched_wire]
+
+# The top's constraints, with the built tree; the slices' SRAMs get the
+# same typical-view derate as the top's
+set ::clock_tree_built 1
+read_sdc constraints/jasper_rop.$mode.sdc
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_propagated_clock [all_clocks]
 
 # Count the drivers that no SPEF annotates. An input port that reaches no
 # pin (the reserved quad bits) has no wire to annotate and is listed apart.

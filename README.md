@@ -9,44 +9,50 @@ is to reach 833 MHz by a timing ECO on the routed A0 database.
 
 ![jasper_rop after routing, the four slices dark, spine cells coloured by unit](runs/jasper_rop_route.png)
 
-`jasper_rop` after routing (run r28): the four slices (dark), S1 and S3
+`jasper_rop` after routing (run r29): the four slices (dark), S1 and S3
 mirrored so that every pin edge faces the 68 um spine. In the spine the quad
 distributor (blue) sits at the south pins, the L2 arbiter (red) above it and
 beside the north slices' evict pins, the tile-status cache (lilac) and the
 register port (green) further north, and the two tile-status banks at the
 north end.
 
-**Status.** Nothing is signed off. The RTL is frozen apart from one change
-made for the spine's routing (the evict data merged pair by pair, run r21).
+**Status.** The slice `rop_slice` is signed off at 1.25 ns and, as
+revision B0, at 1.20 ns (`SIGNOFF PASS`, run r29); the top is not. The RTL
+is frozen apart from one change made for the spine's routing (the evict
+data merged pair by pair, run r21).
 The limits hold the die to the outline of RTL freeze, at most 181,500 um2;
 the top routes only with a spine of 68 um (die 648.0 x 290.52 um,
 188,257 um2, run r17), so that goal is open.
 
-The slice closes with its new clock and repair flow (runs r25 and r27):
-clock gate clones of at most 30 um, a buffer at the `clk_core` pin, clock
-nets above the leaves with double spacing on M5 and M6, the scan chains
-stitched again along the tree, every repair at global route, one detailed
+The slice is signed off: its sign-off at 110f0da on the databases of run
+r29 reads `SIGNOFF PASS` with 28 checks, at 1.25 ns. Its flow builds clock
+gate clones of at most 30 um, a buffer at the `clk_core` pin, clock nets
+above the leaves with double spacing on M5 and M6, the scan chains stitched
+again along the tree, each ungated register tree balanced against the gated
+registers on the global routes, every repair at global route, one detailed
 route, then Vt swaps for setup, hold and slew and delay cells routed
-incrementally. Its sign-off at 545ce0b on the r27 databases reads
-`SIGNOFF OPEN`: 27 checks pass, setup and hold are met at SS, TT and FF in
-both modes and the clock slew at TT is 42.5 ps; the one open item is the
-port-register skew, 76.4 ps at SS against 62.5 ps on 4 of 1,166 port
-registers, which its tree clocks early. The flow now balances each ungated
-register tree on the global routes (run r28); a slice rebuilt that way read
-40.1 ps at SS by the project's own measurement, but its hold ECO stopped on a
-router error (DRT-1231), so it has no GDS or sign-off yet.
+incrementally. Setup is +7.2 ps and hold +7.5 ps at SS (+7.9 ps at FF), the
+port-register skew 40.1 ps at SS against 62.5 ps, the clock slew at TT
+40.8 ps.
 
-The top of the new flow is routed (run r28), on the r27 slice. Its input
-port registers hang on a head of their own, 40 ps ahead of the slices'
-registers, its chains are stitched along its tree, its global route skips
-hold repair, and the south pins no longer detour: the detailed route ended
-clean in 29 minutes. Its sign-off at 545ce0b passes slack at every corner and
-mode, slews, DRC and LVS; it fails clocks on one port register
-(`l2_wr_last`, 96.5 ps from the mean at SS), which a clock buffer added for
-the 60 ps clock slew made late, and stays open on the die goal and on the
-slice's own sign-off. Flat timing across the hierarchy misses hold by
-63.2 ps at SS, from the slices' early evict registers into the top, which the
-slice's timing view does not show to the top's own repair.
+The top was routed again on that slice (run r29), with far registers hung
+on a near leaf of their own tree instead of behind a buffer, its registers
+balanced 25 ps ahead of the slices' on placement estimates, and the slice
+view's early arcs derated by a further 5%, since the view gives each output
+only its late arrival. Its sign-off at 110f0da passes slack at every corner
+and mode, clocks (port-register skew and clock slew at TT), levels, DRC and
+LVS, and fails one item: the static drop reads 2.42% against the top's 2.0%
+at the four slices' supply terminals, for which the solver reports one node
+each on the slice's middle M6 strap; the top's own cells read 1.34% at most.
+The die goal stays open. Flat timing across the hierarchy now passes in both
+modes at SS and FF, once each net that crosses a slice's edge is timed whole
+(run r29; the r28 figure of -63.2 ps was mostly the project's script
+dropping the slice's part of those nets). The B0 top round touched 42 cells
+(0.14%); its sign-off is in the run record.
+
+These are staged runs in clones (run r29): the slice from the r28
+databases through its tree, the top from the r27 placement. `make signoff`
+from an empty folder has not been run with this flow.
 
 ## Targets
 
@@ -57,33 +63,33 @@ command; flow figures are the flow's own reports.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Slice sign-off verdict | SIGNOFF PASS | OPEN: 27 checks pass; clocks open on the port-register skew (r27 databases, signed off again) | 545ce0b, r27 and r28 |
-| Top sign-off verdict | SIGNOFF PASS | FAIL: 27 checks pass (slack, electrical, DRC, LVS, drop, power, benches, mutants, equivalence); clocks fail on one port register's skew (`l2_wr_last`, 96.5 ps at SS); open on the die goal and on levels (no run of the slice's own found for its GDS) | 545ce0b, r28 |
-| Slice setup / hold, routed, sign-off | no negative slack | met in both modes: setup +6.6 ps at SS, +177.3 ps at TT, +270.0 ps at FF; hold +31.4 ps at SS, +18.1 ps at TT, +8.8 ps at FF | 5959172, r27 |
-| Top setup / hold, routed, sign-off | no negative slack | met in both modes: setup +21.1 ps at SS, +276.3 ps at TT, +371.6 ps at FF; hold +12.2 ps at SS, +11.2 ps at TT, +5.4 ps at FF | 545ce0b, r28 |
-| Flat timing, register to register | no negative slack | r28 top on the r27 slice: func SS setup +13.5 ps, hold -63.2 ps (slice evict registers into the top's evict queue, which the slice's view hides from the top); func FF hold -6.6 ps; shift SS hold -7.6 ps; shift FF hold +4.6 ps | 545ce0b, r28 |
-| Slice data slew | 320 ps | passes at SS, TT and FF (one RVT-to-LVT swap took the last three pins under the limit) | 5959172, r27 |
-| Top data slew | 320 ps | passes at every corner (two nets mended after routing by a buffer at their driver) | 545ce0b, r28 |
-| Clock slew at TT | 60 ps | slice 42.5 ps, passes; top passes (54.5 ps at worst by the project's own script; 107.6 ps on 21 pins before the slice pin, far-register and bank buffers, afc9041) | 545ce0b, r27 and r28 |
-| Port-register skew | 5% of the period (62.5 ps) | slice 76.4 ps at SS, 71.6 ps at TT, 65.5 ps at FF (4 of 1,166 early ungated registers, r27 databases; 40.1 ps on the r28 rebuild by the project's own measurement, not signed off); top 96.5 ps at SS and 69.6 ps at TT on `l2_wr_last` alone, behind a far-register clock buffer (53.0 ps without those buffers, afc9041) | 545ce0b, r27 and r28 |
-| Clock insertion delay and skew (`scripts/clock_report.tcl`) | reported | slice at SS 515.7 to 662.1 ps (mean 602.4 ps with the port driver, spread 146.4 ps), at FF 284.6 to 399.4 ps; top at SS 759.9 to 923.3 ps (mean 822.8 ps, the slices' registers 750.1 to 781.1 ps), at FF 416.3 to 504.2 ps (mean 447.7 ps, slices 446.9 to 462.8 ps) | b94c31c, r27; 545ce0b, r28 |
-| Static IR drop | 3% summed (2.0% top, 1.0% slice) | slice 0.62% VDD, 0.58% VSS with its own grid (r27); top 1.31% (r28); summed 1.93% | 5959172, r27; 545ce0b, r28 |
-| DRC, LVS | clean | slice pass (r27 databases at 545ce0b); top pass (r28) | 545ce0b, r27 and r28 |
-| Utilization | slice 53%, top logic 55% | slice 52.5% (sign-off); top 34.1% (72 um spine, widened for routing); top 32.4% placed at 68 um | 5959172, r27; 7c5f51f, r15; 421ab12, r17 |
+| Slice sign-off verdict | SIGNOFF PASS | **PASS**: 28 checks pass (slack, clocks, electrical, DRC, LVS, drop, power, benches, coverage, mutants, equivalence) | 110f0da, r29 |
+| Top sign-off verdict | SIGNOFF PASS | FAIL: 28 checks pass (slack, clocks, levels, electrical, DRC, LVS, power, benches, mutants, equivalence); ir fails at 2.42% (drop at the slices' supply terminals, pending row); die goal open | 110f0da, r29 |
+| Slice setup / hold, routed, sign-off | no negative slack | met in both modes: setup +7.2 ps at SS, +187.0 ps at TT, +280.1 ps at FF; hold +7.5 ps at SS, +12.1 ps at TT, +7.9 ps at FF | 110f0da, r29 |
+| Top setup / hold, routed, sign-off | no negative slack | met in both modes: setup +20.0 ps at SS, +267.7 ps at TT, +372.0 ps at FF; hold +7.8 ps at SS, +7.6 ps at TT, +2.4 ps at FF | 110f0da, r29 |
+| Flat timing, register to register | no negative slack | passes: func SS setup +7.2 ps, hold +11.0 ps; func FF hold +7.4 ps; shift SS hold +32.1 ps; shift FF hold +13.2 ps (crossing nets stitched whole; r28's -63.2 ps was mostly the script dropping the slice's part of them) | 110f0da, r29 |
+| Slice data slew | 320 ps | passes at SS, TT and FF (312.3 ps at worst) | 110f0da, r29 |
+| Top data slew | 320 ps | passes at every corner (317.9 ps at worst) | 110f0da, r29 |
+| Clock slew at TT | 60 ps | slice 40.8 ps, top 54.0 ps, both pass | 110f0da, r29 |
+| Port-register skew | 5% of the period (62.5 ps) | slice 40.1 ps at SS, 26.0 ps at TT, 21.1 ps at FF; top 51.6 ps at SS, 36.4 ps at TT, 28.0 ps at FF (r28: 96.5 ps on `l2_wr_last` behind a far-register buffer) | 110f0da, r29 |
+| Clock insertion delay and skew (`scripts/clock_report.tcl`) | reported | slice at SS 481.6 to 629.4 ps (mean 573.0 ps, spread 147.8 ps), at FF 296.4 to 368.9 ps; top at SS 677.3 to 803.7 ps (mean 743.5 ps, the slices' registers 724.5 to 726.7 ps), at FF 367.5 to 441.9 ps (mean 404.5 ps, slices 426.0 to 432.3 ps) | 110f0da, r29 |
+| Static IR drop | 3% summed (2.0% top, 1.0% slice) | slice 0.57% VDD, 0.51% VSS; top 2.42% VDD, 1.41% VSS with the slices' power counted, at the slices' supply terminals (one node each in the solver's report), 1.34% at its own cells; misses the top's 2.0% | 110f0da, r29 |
+| DRC, LVS | clean | slice and top pass | 110f0da, r29 |
+| Utilization | slice 53%, top logic 55% | slice 52.4% (sign-off); top 34.1% (72 um spine, widened for routing); top 32.4% placed at 68 um | 110f0da, r29; 7c5f51f, r15; 421ab12, r17 |
 | Channels | at most 12 um | 5.52 um between slices, 2.09 to 2.16 um at the edges | 7c5f51f, r15 |
-| SLVT share | at most 25% per level | A0: 0% at both levels; B0 slice round of r27: 0% (280 RVT-to-LVT swaps met 1.20 ns); B0 top not rebuilt | b94c31c, r27; 7c5f51f, r15 |
+| SLVT share | at most 25% per level | A0: 0% at both levels; B0: 0% at both levels (RVT-to-LVT swaps met 1.20 ns) | 110f0da, r29 |
 | Die | at most 181,500 um2 (about 624.6 x 290.5 um, 2.15:1), fixed at RTL freeze | misses: routed at 651.996 x 290.520 um (189,418 um2); the flow now builds 648.0 x 290.52 um (188,257 um2, 68 um spine), which routes; at 44.712 um (181,480 um2) three global-route rounds still overflow by 9,124 | 7c5f51f, r15; 421ab12, r17; 9eba732, r21 |
-| Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 84,501 placed cells in sign-off, cell area 14,646.4 um2 | 5959172, r27 |
-| Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 25,415 at synthesis, 31,123 placed kit cells routed (fill and decap excluded), cell area 5,400.8 um2 | 545ce0b, r28 |
+| Slice cells | about 27,000 (sign-off bar 1.5 x 54,000) | 73,851 at synthesis, 69,018 logic cells and 84,267 placed cells in sign-off, cell area 14,625.2 um2 | 110f0da, r29 |
+| Top cells (own logic) | about 13,000 (sign-off bar 1.5 x 26,000) | 25,415 at synthesis, 23,763 logic cells and 30,296 placed kit cells in sign-off, cell area 5,319.1 um2 | 110f0da, r29 |
 | Throughput | 1 quad/cycle, 1 fragment and 4 depth samples/cycle per slice | 1.0, 1.0, 4.0 (`workload`, both levels' benches) | b94c31c and 5959172, r27 |
-| Bench on RTL and netlists | every run passes | slice 7 of 7 and its gate-level runs pass (r27); top 16 of 16 on the RTL (r27), gate level r15 | 5959172 and b94c31c, r27 |
-| Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | b94c31c and 5959172, r27 |
-| Mutants | as the limits require | slice 90% and 80% of control mutants, top 90% and 90%, both pass | b94c31c and 5959172, r27 |
-| Scan shift through every chain | every chain | routed slice: four chains of 4,793 and 4,794 bits pass (r27); routed top: three chains of 4,010, 4,010 and 86 bits pass (r28, chains stitched along the tree) | b94c31c, r27; 545ce0b, r28 |
+| Bench on RTL and netlists | every run passes | slice 7 of 7 on the RTL and 8 of 8 at gate level; top 16 of 16 on the RTL and 24 of 24 at gate level (sign-off) | 110f0da, r29 |
+| Coverage, lines and branches | 90% at each level | slice 99.8% / 99.7%, top 99.9% / 99.9% | 110f0da, r29 |
+| Mutants | as the limits require | slice 90% and 80% of control mutants, top 90% and 90%, both pass | 110f0da, r29 |
+| Scan shift through every chain | every chain | routed slice: four chains of 4,727 and 4,728 flops pass; routed top: three chains of 4,010, 4,010 and 86 flops pass | 110f0da, r29 |
 | Four-state reset simulation | no control output unknown | pass | b94c31c, r27 |
-| Power on the workload at TT | estimate | slice 33.2 mW (r27); top's own cells 18.5 mW (r28; the slices' power is counted only where levels finds their own run, which it did not here), 149.7 mW with the slices in r15 | 5959172, r27; 545ce0b, r28; 7c5f51f, r15 |
-| 833 MHz ECO (B0), top | sign-off at 1.20 ns, within 4% of instances | r15 top: setup and hold met at 1.20 ns in sign-off with 99 cells touched (0.31%); the B0 top of the new flow waits for its A0 top | 7c5f51f, r15 |
-| 833 MHz ECO (B0), slice | as above | round on the r27 slice: setup at SS from -43.4 to +5.1 ps with 280 RVT-to-LVT swaps (0.33% of cells), no SLVT needed; hold +8.8 ps at FF as A0; sign-off `SIGNOFF OPEN`, 27 checks pass (frozen, equivalence, goals, slack, slews, power, drop 0.65%), open on the port-register skew as A0 | b94c31c, r27 |
+| Power on the workload at TT | estimate | slice 33.2 mW; top 151.5 mW with the four slices | 110f0da, r29 |
+| 833 MHz ECO (B0), top | sign-off at 1.20 ns, within 4% of instances | round on the r29 top: 42 cells (0.14%), setup +5.3 ps and hold +2.2 ps on the round's extraction; sign-off in the run record | 110f0da, r29 |
+| 833 MHz ECO (B0), slice | as above | **PASS**, 29 checks: 238 RVT-to-LVT swaps (0.28% of cells), no SLVT, setup +5.0 ps at SS, hold +7.5 ps at SS | 110f0da, r29 |
 
 ## Layout of the repository
 
