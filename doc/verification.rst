@@ -392,6 +392,23 @@ scan neighbours under one clock gate. It fails on a missing stitched file,
 and ``stitch_spef.py`` fails when no top net reaches a slice pin (both seen
 in run r29).
 
+The top's drop at the slices' supply
+------------------------------------
+
+The sign-off command's drop analysis takes a hardened block's current in at
+the middle of each of its supply pin shapes, so each slice's power enters
+the top at 13 points on its M6 straps, and most of the drop that it reads
+there lies on the slice's own straps (run r29). Until that changes,
+``scripts/slice_supply_drop.tcl`` measures the top's share: it copies the
+routed top, cuts the slice's supply pins in its abstract into pieces 1 um
+long, so that each slice's current is drawn along its straps, gives each
+slice its workload power from its own sign-off report and every other cell
+none, and runs OpenROAD's solver over the top's M9 supply pins, with M8 and
+M9 at M7's sheet resistance (the technology LEF gives them none). It fails
+above the top's 2.0%, on a database without ``rop_slice``, and without a
+slice power (both tried in run r29). ``make signoff`` runs it for both
+revisions. The top's own cells are judged by the sign-off command.
+
 Clock skew and insertion delay
 ------------------------------
 

@@ -237,19 +237,46 @@ Run again in OpenROAD from the command's own script with one part of the
 power at a time: the slices' power alone gives 16.9 mV at each slice's
 supply terminal (within 0.4 mV for the four) and no drop at any top cell;
 the top's own cells alone give 1.34% (9.4 mV at the spine's south edge).
-The solver reports one node per slice terminal, in the middle of the
-slice's middle M6 strap; how it spreads each slice's 33.2 mW over the
-slice's pins was not traced. The slice's supply pins are 13 M6 straps
-across its width, which the top's M7 straps cross every 5.4 um, and spread
-evenly over those crossings the current would be about 70 uA a via stack.
-Whether 16.9 mV is the top's true share of the drop was not measured.
+The solver's own current report (``VDD.current.csv`` of the run with the
+slices' power alone) shows where each slice's current goes in: at the
+middle of each of the slice's 13 M6 supply straps, from where it runs
+along the strap to the nearest of the top's M7 landings::
+
+    M6 495.7200 69.9680   M6 501.9300 69.9680   1.639e-03
+    M6 501.9300 69.9680   M6 506.5200 69.9680   2.066e-03
+    M6 506.5200 69.9680   M7 506.5200 69.9680   1.797e-03
+
+The slice draws its current all along those straps through its own grid,
+not at their middle. The 4.6 um of 0.288 um M6 (0.38 ohm a square) from
+the injection point to the landing is 6.1 ohm, 12.5 mV at 2.07 mA, and it
+is the slice's own strap, whose drop the slice's sign-off already counts
+(0.57%). At the landing the top's part is about 4.4 mV (0.63%), and the
+top's own cells read 1.34% at most. The item is listed in
+``signoff/pending`` as a fault of the command's model of a hardened
+block's current (a ``tool:`` row), and ``scripts/slice_supply_drop.tcl``
+stands in for it: it cuts the slice's supply pins in a copy of the routed
+top into 1 um pieces, so that each slice's current is drawn along its
+straps, gives the slices their sign-off power and every other cell none, and
+runs OpenROAD's solver over the top's M9 supply pins::
+
+    slice supply drop: cut the slice's supply pins into 7436 pieces
+    slice supply drop: VDD: 0.054% of 0.70 V at u_slice3 VDD M1 (501.7600, 69.9770), with 33.2 mW a slice drawn along its straps
+    slice supply drop: VSS: 0.051% of 0.70 V at u_slice1 VSS M1 (501.7600, 215.5130), with 33.2 mW a slice drawn along its straps
+    SLICE SUPPLY DROP PASS
+
+The B0 top with the B0 slice's 34.0 mW gives 0.055% and 0.052%. The script
+failed as it should on the slice's database (no ``rop_slice`` master) and
+on an empty slice power. Its first form swapped the master in the timer's
+own database and crashed in the timer's callback (no Liberty loaded); it
+now edits a copy outside the timer.
 
 Not run or left open
 --------------------
 
-- The top's drop at the slices' supply (2.42%, above); the next step is to
-  measure the top's drop with each slice's current spread over its supply
-  pins, or to land the slices' current on more M7 and M8.
+- The top's drop at the slices' supply: sign-off reads 2.42% (``tool:``
+  row); the project's own check reads 0.054%, and the sign-off's voltage
+  report gives the top's own cells 1.34%. The sum of the two was not
+  measured in one run.
 - The die goal (181,500 um2) and the top's utilization stay as in r21.
 - ``make signoff`` from an empty folder was not run: these are staged runs
   in clones, the slice from r28's databases through its tree and the top

@@ -77,6 +77,18 @@ clock_report() (
     sta -no_init -no_splash -exit scripts/clock_report.tcl
 )
 
+# The top's drop at the slices' supply, each slice's workload power, from its
+# own sign-off, drawn along its supply straps (the top's 2.0% of the drop)
+slice_supply_drop() (
+  local revision=${1:-}
+  local power
+  power=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
+    build/signoff/rop_slice$revision/report.json) || exit 1
+  DROP_ODB=build/jasper_rop$revision/6_final.odb DROP_SLICE_MW=$power DROP_LIMIT_PCT=2.0 \
+  DROP_REPORT=build/signoff_all/slice_supply_drop$revision.txt \
+    openroad -exit -no_init scripts/slice_supply_drop.tcl
+)
+
 # Four-state reset simulation beside the slice build
 step reset_xcheck tests/reset/run.sh &
 step build_slice make final-slice views-slice THREADS=$((cores - 1))
@@ -105,6 +117,7 @@ done
 for corner in ss ff; do
   step clock_top_$corner clock_report jasper_rop $corner
 done
+step slice_supply_drop slice_supply_drop
 wait
 
 # The A0 targets read both levels' sign-off reports
@@ -121,6 +134,7 @@ for corner in ss ff; do
 done
 step handoff make handoff THREADS=2
 wait
+step slice_supply_drop_b0 slice_supply_drop _b0
 step targets_b0 openroad -python -exit scripts/targets.py --slice build/rop_slice_b0/6_final.odb \
   --top build/jasper_rop_b0/6_final.odb --slice-report build/signoff/rop_slice_b0/report.json \
   --top-report build/signoff/jasper_rop_b0/report.json
@@ -133,4 +147,4 @@ passed=$(grep -l '^pass$' $status_dir/*.status | wc -l)
 failures=$(grep -l '^fail$' $status_dir/*.status | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
 failed=$(grep -l '^fail$' $status_dir/*.status | wc -l)
 echo "signoff: $passed passed, $failed failed${failures:+: $failures}"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 25 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 27 ]

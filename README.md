@@ -42,8 +42,12 @@ view's early arcs derated by a further 5%, since the view gives each output
 only its late arrival. Its sign-off at 110f0da passes slack at every corner
 and mode, clocks (port-register skew and clock slew at TT), levels, DRC and
 LVS, and fails one item: the static drop reads 2.42% against the top's 2.0%
-at the four slices' supply terminals, for which the solver reports one node
-each on the slice's middle M6 strap; the top's own cells read 1.34% at most.
+at the four slices' supply terminals. The command takes each slice's current
+in at the middle of each of its 13 M6 supply straps, and most of that drop
+lies on the slice's own straps; the project's own check
+(`scripts/slice_supply_drop.tcl`), with the current drawn along the straps,
+gives the top 0.054% there, and the top's own cells read 1.34% at most. The
+item stands as a `tool:` row in `signoff/pending`.
 The die goal stays open. Flat timing across the hierarchy now passes in both
 modes at SS and FF, once each net that crosses a slice's edge is timed whole
 (run r29; the r28 figure of -63.2 ps was mostly the project's script
@@ -73,7 +77,7 @@ command; flow figures are the flow's own reports.
 | Clock slew at TT | 60 ps | slice 40.8 ps, top 54.0 ps, both pass | 110f0da, r29 |
 | Port-register skew | 5% of the period (62.5 ps) | slice 40.1 ps at SS, 26.0 ps at TT, 21.1 ps at FF; top 51.6 ps at SS, 36.4 ps at TT, 28.0 ps at FF (r28: 96.5 ps on `l2_wr_last` behind a far-register buffer) | 110f0da, r29 |
 | Clock insertion delay and skew (`scripts/clock_report.tcl`) | reported | slice at SS 481.6 to 629.4 ps (mean 573.0 ps, spread 147.8 ps), at FF 296.4 to 368.9 ps; top at SS 677.3 to 803.7 ps (mean 743.5 ps, the slices' registers 724.5 to 726.7 ps), at FF 367.5 to 441.9 ps (mean 404.5 ps, slices 426.0 to 432.3 ps) | 110f0da, r29 |
-| Static IR drop | 3% summed (2.0% top, 1.0% slice) | slice 0.57% VDD, 0.51% VSS; top 2.42% VDD, 1.41% VSS with the slices' power counted, at the slices' supply terminals (one node each in the solver's report), 1.34% at its own cells; misses the top's 2.0% | 110f0da, r29 |
+| Static IR drop | 3% summed (2.0% top, 1.0% slice) | slice 0.57% VDD, 0.51% VSS; top in sign-off 2.42% VDD, 1.41% VSS at the slices' supply terminals, where the command takes each slice's current in at 13 points (`tool:` row); the project's own check gives the top 0.054% there with the current drawn along the slice's straps, and sign-off gives the top's own cells 1.34% | 110f0da, r29 |
 | DRC, LVS | clean | slice and top pass | 110f0da, r29 |
 | Utilization | slice 53%, top logic 55% | slice 52.4% (sign-off); top 34.1% (72 um spine, widened for routing); top 32.4% placed at 68 um | 110f0da, r29; 7c5f51f, r15; 421ab12, r17 |
 | Channels | at most 12 um | 5.52 um between slices, 2.09 to 2.16 um at the edges | 7c5f51f, r15 |
