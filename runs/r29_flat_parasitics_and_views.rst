@@ -270,6 +270,31 @@ on an empty slice power. Its first form swapped the master in the timer's
 own database and crashed in the timer's callback (no Liberty loaded); it
 now edits a copy outside the timer.
 
+Revision B0
+-----------
+
+The B0 rounds ran on these levels at 1.20 ns (``make -f eco/b0.mk`` in the
+top's clone, 3 threads), with ``eco/b0_timing.tcl`` reading the constraints
+again once the wires are in: before that change the slice's round read
+-20.0 ps of hold on the A0 slice before any swap, after it +7.6 ps.
+
+==============================  ==========================  ==========================
+Figure                          rop_slice_b0                jasper_rop_b0
+==============================  ==========================  ==========================
+Verdict                         PASS, 29 checks             OPEN, 29 checks (ir, goals)
+Cells touched                   238 (0.28%), RVT to LVT     42 (0.14%)
+SLVT                            0%                          0%
+Setup, func, SS (ps)            +5.0                        +5.3
+Hold, func, SS / FF (ps)        +7.5 / +7.9                 +7.8 / +2.4
+Port-register skew, SS          40.1 ps (60 ps limit)       51.6 ps (60 ps limit)
+Static drop, VDD                0.59%                       2.47% (``tool:`` row),
+                                                            0.055% by the own check
+Power on the workload (TT)      34.0 mW                     155.0 mW
+==============================  ==========================  ==========================
+
+Flat timing of B0 (stitched, 1.20 ns): func SS setup +5.0 ps, hold
++11.0 ps; func FF hold +7.4 ps.
+
 Not run or left open
 --------------------
 
@@ -281,6 +306,6 @@ Not run or left open
 - ``make signoff`` from an empty folder was not run: these are staged runs
   in clones, the slice from r28's databases through its tree and the top
   from r27's placement.
-- The B0 rounds ran on these levels (slice 238 cells, 0.28%, setup +5.0 ps
-  at 1.20 ns; top 42 cells, 0.14%); their sign-off is recorded in the run
-  table where it ended.
+- ``make handoff`` on these levels stopped at the top's abstract, which reads
+  the top's ``2_floorplan.odb``, a stage that the staged top (built from
+  r27's placement) does not have.

@@ -18,19 +18,20 @@ jasper_rop,wire_length_um,635121
 jasper_rop_b0,bench_depth_rate,4
 jasper_rop_b0,bench_fragment_rate,1
 jasper_rop_b0,bench_quad_rate,1
-jasper_rop_b0,cell_area_um2,5505.09
-jasper_rop_b0,core_area_um2,185365
-jasper_rop_b0,die_area_um2,189418
-jasper_rop_b0,eco_touched_pct,0.305047
+jasper_rop_b0,cell_area_um2,5319.12
+jasper_rop_b0,core_area_um2,184221
+jasper_rop_b0,die_area_um2,188257
+jasper_rop_b0,eco_touched_pct,0.138632
 jasper_rop_b0,excepted_endpoints,2832
 jasper_rop_b0,exceptions,15
-jasper_rop_b0,hold_slack_ns,0.004935
+jasper_rop_b0,hold_slack_ns,0.002375
 jasper_rop_b0,max_delays_ns,2.45
 jasper_rop_b0,period_ns,1.2
-jasper_rop_b0,setup_slack_ns,0.005429
-jasper_rop_b0,synth_cells,24662
+jasper_rop_b0,power_mw,155.043
+jasper_rop_b0,setup_slack_ns,0.005345
+jasper_rop_b0,synth_cells,25415
 jasper_rop_b0,timed_endpoints,40696
-jasper_rop_b0,wire_length_um,796500
+jasper_rop_b0,wire_length_um,635121
 rop_slice,bench_depth_rate,4
 rop_slice,bench_fragment_rate,1
 rop_slice,bench_quad_rate,1

@@ -52,7 +52,8 @@ The die goal stays open. Flat timing across the hierarchy now passes in both
 modes at SS and FF, once each net that crosses a slice's edge is timed whole
 (run r29; the r28 figure of -63.2 ps was mostly the project's script
 dropping the slice's part of those nets). The B0 top round touched 42 cells
-(0.14%); its sign-off is in the run record.
+(0.14%) and its sign-off at 1.20 ns reads `SIGNOFF OPEN` with 29 checks, open
+on the same drop item and the die goal.
 
 These are staged runs in clones (run r29): the slice from the r28
 databases through its tree, the top from the r27 placement. `make signoff`
@@ -92,7 +93,7 @@ command; flow figures are the flow's own reports.
 | Scan shift through every chain | every chain | routed slice: four chains of 4,727 and 4,728 flops pass; routed top: three chains of 4,010, 4,010 and 86 flops pass | 110f0da, r29 |
 | Four-state reset simulation | no control output unknown | pass | b94c31c, r27 |
 | Power on the workload at TT | estimate | slice 33.2 mW; top 151.5 mW with the four slices | 110f0da, r29 |
-| 833 MHz ECO (B0), top | sign-off at 1.20 ns, within 4% of instances | round on the r29 top: 42 cells (0.14%), setup +5.3 ps and hold +2.2 ps on the round's extraction; sign-off in the run record | 110f0da, r29 |
+| 833 MHz ECO (B0), top | sign-off at 1.20 ns, within 4% of instances | OPEN, 29 checks pass (frozen, slack, clocks, levels, DRC, LVS, power): 42 cells (0.14%), no SLVT, setup +5.3 ps at SS, hold +7.8 ps at SS and +2.4 ps at FF; open on the drop (2.47% in sign-off, `tool:` row, 0.055% by the project's own check) and the die goal | 110f0da, r29 |
 | 833 MHz ECO (B0), slice | as above | **PASS**, 29 checks: 238 RVT-to-LVT swaps (0.28% of cells), no SLVT, setup +5.0 ps at SS, hold +7.5 ps at SS | 110f0da, r29 |
 
 ## Layout of the repository
