@@ -48,8 +48,8 @@ The slice's view gives the late arrival at hold
 -----------------------------------------------
 
 The stitched misses at SS all run from a slice's evict data register into
-the top's evict queue (-12.9 to -10.8 ps), where the top's own sign-off,
-through the slice's view, read +19.8 ps on the same path. The view's arc for
+the top's evict queue (-12.9 to -10.8 ps), where the top timed alone
+through the slice's view read +19.8 ps on one of them. The view's arc for
 ``evict_data[232]`` at 1.7 fF is 688 ps at SS (fall), and the slice timed
 alone with no derate gives 654.3 ps early and 695.6 ps late from the clock
 pin::
@@ -186,8 +186,11 @@ asked for. Sign-off of the top at 110f0da:
             fail drop/VDD: 2.4174 % (at most 2), 16.9 mV at u_slice3 (501.93, 69.977)
     SIGNOFF FAIL jasper_rop (not signed off): 28 passed; failed: ir; open: goals; not applicable: frozen, antenna, rebuilt, record
 
-The ir item had no pending row when the run started; the row
-``jasper_rop:ir`` went in after it (below).
+The ir item had no pending row when the run started. With the row
+``jasper_rop:ir`` in place (below), the same databases signed off again at
+110f0da::
+
+    SIGNOFF OPEN jasper_rop (not signed off): 28 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, record
 
 ==============================  ==========================  ==========================
 Figure                          r28 (545ce0b, r27 slice)    r29 (110f0da)

@@ -443,7 +443,7 @@ hold is at FF. A dash means the stage was not reached.
    * - r29
      - 110f0da
      - jasper_rop
-     - built again from its tree on the r29 slice (far registers on a near leaf, top 25 ps ahead of the slices, slice view's early arcs derated 10%); detailed route clean; sign-off: slack, clocks, levels pass, drop 2.42% at the slices' supply terminals fails (tool: row, own check 0.054%); flat timing passes in both modes at SS and FF; B0 round (42 cells, 0.14%) SIGNOFF OPEN on the same drop and the die goal
+     - built again from its tree on the r29 slice (far registers on a near leaf, top 25 ps ahead of the slices, slice view's early arcs derated 10%); detailed route clean; sign-off SIGNOFF OPEN, 28 checks (slack, clocks, levels pass), open on the drop, 2.42% at the slices' supply terminals (tool: row, own check 0.054%), and the die goal; flat timing passes in both modes at SS and FF; B0 round (42 cells, 0.14%) SIGNOFF OPEN on the same drop and the die goal
      - +20.0 (flow); sign-off in the record
      - 0.0
      - +2.5 (flow, ECO)

@@ -41,7 +41,8 @@ balanced 25 ps ahead of the slices' on placement estimates, and the slice
 view's early arcs derated by a further 5%, since the view gives each output
 only its late arrival. Its sign-off at 110f0da passes slack at every corner
 and mode, clocks (port-register skew and clock slew at TT), levels, DRC and
-LVS, and fails one item: the static drop reads 2.42% against the top's 2.0%
+LVS, and reads `SIGNOFF OPEN`, open on the die goal and on the static drop,
+2.42% against the top's 2.0%
 at the four slices' supply terminals. The command takes each slice's current
 in at the middle of each of its 13 M6 supply straps, and most of that drop
 lies on the slice's own straps; the project's own check
@@ -69,7 +70,7 @@ command; flow figures are the flow's own reports.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Slice sign-off verdict | SIGNOFF PASS | **PASS**: 28 checks pass (slack, clocks, electrical, DRC, LVS, drop, power, benches, coverage, mutants, equivalence) | 110f0da, r29 |
-| Top sign-off verdict | SIGNOFF PASS | FAIL: 28 checks pass (slack, clocks, levels, electrical, DRC, LVS, power, benches, mutants, equivalence); ir fails at 2.42% (drop at the slices' supply terminals, pending row); die goal open | 110f0da, r29 |
+| Top sign-off verdict | SIGNOFF PASS | OPEN: 28 checks pass (slack, clocks, levels, electrical, DRC, LVS, power, benches, mutants, equivalence); open on the drop (2.42% at the slices' supply terminals, `tool:` row) and the die goal | 110f0da, r29 |
 | Slice setup / hold, routed, sign-off | no negative slack | met in both modes: setup +7.2 ps at SS, +187.0 ps at TT, +280.1 ps at FF; hold +7.5 ps at SS, +12.1 ps at TT, +7.9 ps at FF | 110f0da, r29 |
 | Top setup / hold, routed, sign-off | no negative slack | met in both modes: setup +20.0 ps at SS, +267.7 ps at TT, +372.0 ps at FF; hold +7.8 ps at SS, +7.6 ps at TT, +2.4 ps at FF | 110f0da, r29 |
 | Flat timing, register to register | no negative slack | passes: func SS setup +7.2 ps, hold +11.0 ps; func FF hold +7.4 ps; shift SS hold +32.1 ps; shift FF hold +13.2 ps (crossing nets stitched whole; r28's -63.2 ps was mostly the script dropping the slice's part of them) | 110f0da, r29 |
