@@ -9,8 +9,10 @@ Hand-off views
 --------------
 
 ``make handoff`` collects every view of both revisions into
-``build/handoff/`` once ``make signoff`` (or the A0 flow and ``make b0``) has
-built them. It writes the top's abstract and timing views itself.
+``build/handoff/`` once ``make signoff`` has built and signed off every level.
+It writes the top's abstract and timing views itself, and ``MANIFEST`` names
+the commit and run that built the views, each level's sign-off verdict and
+the SHA-256 of every file.
 
 ==============================================  ===================================
 View                                            Content
@@ -19,8 +21,11 @@ View                                            Content
 ``rop_slice_a0.odb``, ``rop_slice_b0.odb``      Routed slice of each revision
 ``*_a0.gds``, ``*_b0.gds``                      GDS of each level and revision
 ``*_a0.v``, ``*_b0.v``                          Final netlists
-``*_a0.spef``, ``*_b0.spef``                    Extracted parasitics (one RC set
-                                                serves every corner)
+``*_{a0,b0}_{ss,tt,ff}.spef``                  Parasitics that each level's
+                                                sign-off extracted and timed at
+                                                each corner (the kit's rules
+                                                have one RC set, so the three
+                                                hold the same values)
 ``rop_slice.lef``                               Slice abstract, both revisions
 ``rop_slice_{a0,b0}_{ss,tt,ff}.lib``            Slice timing views
 ``jasper_rop.lef``                              Top abstract, both revisions
@@ -28,6 +33,7 @@ View                                            Content
 ``*.sdc``                                       Constraints by level and mode
 ``pin_order.txt``                               South-edge pin order
 ``eco/``                                        The B0 round and its make rules
+``MANIFEST``                                    Commit, run, verdicts, checksums
 ==============================================  ===================================
 
 Both revisions use the kit's RVT and LVT cells and, on paths that the hold
@@ -45,8 +51,7 @@ outline and leaves open only the pin shapes. The signal pins are 0.4 um long
 on M4 and M6 along the east edge, which faces the spine in S0 and S2 and, by
 the MY mirror, in S1 and S3 too, so a bit's pins in a north or south pair sit
 at one height. M7 and above are free over the slice. The slice's supply pins
-are its horizontal M6 straps, one VDD and VSS pair every 10.8 um (5.4 um in
-the run r15 databases) across the full width, and the top's M7 straps drop onto every one of them. A wire of the
+are its horizontal M6 straps, one VDD and VSS pair every 10.8 um across the full width, and the top's M7 straps drop onto every one of them. A wire of the
 top cannot come down to M6 over a slice, so every signal between the top and
 a slice turns into its pin inside the spine.
 
@@ -59,25 +64,29 @@ and ``flow/top_tree_balance.tcl`` sets the head of the top's register tree so
 that the top's registers meet the slices' registers at their mean arrival,
 which each slice's timing view gives in ``rop_slice_CORNER.latency``.
 ``scripts/clock_report.tcl`` reports both levels' insertion delay and skew
-from the routed databases. For run r15, functional mode:
+from the routed databases. For run r29, functional mode:
 
 ==========  ======  ==========================  ===========================
 Level       Corner  Clock pins, min to max      Mean
 ==========  ======  ==========================  ===========================
-jasper_rop  SS      567.8 to 668.2 ps           625.5 ps (top registers)
-jasper_rop  FF      311.4 to 379.0 ps           344.0 ps (top registers)
-u_slice*    SS      271.6 to 277.1 ps at the    580.5 to 586.0 ps (slice
+jasper_rop  SS      677.3 to 803.7 ps           743.5 ps (top registers)
+jasper_rop  FF      367.5 to 441.9 ps           404.5 ps (top registers)
+u_slice*    SS      204.9 to 207.1 ps at the    724.5 to 726.7 ps (slice
                     slice pins                  registers, from the pin plus
-                                                the view's 308.9 ps)
-u_slice*    FF      159.7 to 164.6 ps at the    323.4 to 328.3 ps (slice
-                    slice pins                  registers, view 163.7 ps)
+                                                the view's 519.6 ps)
+u_slice*    FF      118.8 to 125.1 ps at the    426.0 to 432.3 ps (slice
+                    slice pins                  registers, view 307.2 ps)
+rop_slice   SS      481.6 to 629.4 ps           573.0 ps (with a BUFx4
+                                                driving ``clk_core``)
+rop_slice   FF      296.4 to 368.9 ps           335.8 ps (same driver)
 ==========  ======  ==========================  ===========================
 
-The slice's view counts its insertion from the pin with no driver on it. Run
-r15 left the wire from the top's last buffer to the slice's root buffer
-outside the view (about 95 ps at SS), which is why the flat timing of the
-hierarchy reads the slices' registers later than the views do. Give the top's
-``clk_core`` pin a clock that arrives with the chip's other L2-crossbar
+The slice's ``clk_core`` pin drives one BUFx12f entry buffer, so the load
+that the top sees is that buffer's input alone. The view counts the
+insertion delay from the pin with no driver on it, which is why the slice's
+own report, timed with the constraints' BUFx4 on the pin, reads about 53 ps
+later at SS. Give the top's ``clk_core`` pin a clock that arrives with the
+chip's other L2-crossbar
 flip-flops. ``clk_reg`` is asynchronous to it.
 
 South pin order
@@ -115,16 +124,24 @@ Power
 VDD and VSS enter on the top's M9 straps, which are the block's supply pins.
 M8 and M9 carry power only. The static drop budget of the block is 3% of the
 supply, 2.0% at the top level and 1.0% inside each slice, since the two add at
-a slice's cells. Sign-off of run r15 measured the drop on the workload's power
-at each level:
+a slice's cells. Run r29 measured the drop on the workload's power at each
+level:
 
-==========  ======  ======  ==================================
-Level       VDD     VSS     Budget
-==========  ======  ======  ==================================
-rop_slice   0.82%   0.69%   1.0%
-jasper_rop  1.45%   0.78%   2.0%
-Sum         2.27%   1.46%   3.0%
-==========  ======  ======  ==================================
+==============================  ======  ========  =======
+Level and where                 VDD     VSS       Budget
+==============================  ======  ========  =======
+rop_slice, its cells            0.57%   0.51%     1.0%
+jasper_rop, its own cells       1.34%   not read  2.0%
+jasper_rop, slices' supply      0.054%  0.051%    2.0%
+==============================  ======  ========  =======
+
+The top's sign-off reads 2.42% VDD and 1.41% VSS at the slices' supply
+terminals, because it takes each slice's current in at one node in the
+middle of each of the slice's M6 straps, so that most of that figure lies on
+the slice's own strap, which the slice's 0.57% already holds. The row for the
+slices' supply is ``scripts/slice_supply_drop.tcl``, which draws each slice's
+current along its straps. A slice's cells therefore see about 0.57% + 0.05%
+and the top's own cells 1.34%, each within its level's share of the 3%.
 
 Test
 ----
@@ -133,7 +150,7 @@ Scan uses 19 chains: two ``clk_core`` chains and one ``clk_reg`` chain in the
 top and four chains in each slice (``doc/interface.rst``, Scan). Shift at
 10 ns with ``scan_en`` and ``test_mode`` high. Chains invert, because the scan
 cell has only an inverted output. The chains are stitched by location after
-placement, so their lengths are those of the routed databases (run r15):
+placement, so their lengths are those of the routed databases (run r29):
 
 ==================================  ========  ======
 Chain                               Clock     Flops
@@ -168,6 +185,9 @@ Configuration                     What it signs off
 ================================  ===================================================
 
 Each includes the specification's limits (``signoff/NAME.limits.toml``) and
-the settings that both revisions share (``signoff/NAME.common.toml``). No
-level has passed sign-off yet; ``signoff/pending`` lists every open item with
-its figure, and the README's table gives the verdicts of the last full run.
+the settings that both revisions share (``signoff/NAME.common.toml``). In run
+r29 the slice reads ``SIGNOFF PASS`` in both revisions and the top reads
+``SIGNOFF OPEN``, open on the die goal and on the drop at the slices' supply
+described under Power. ``signoff/pending`` lists every open item with its
+figure, and the README's table gives the verdicts of the last full run, which
+``MANIFEST`` repeats for the views that you receive.

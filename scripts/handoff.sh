@@ -5,11 +5,19 @@ cd "$(dirname "$0")/.."
 out=build/handoff
 threads=${THREADS:-4}
 
-# Check that both revisions are built
+run=${RUN:-unnamed}
+
+# Check that both revisions are built and signed off
 for level in rop_slice jasper_rop rop_slice_b0 jasper_rop_b0; do
   for suffix in odb gds v spef; do
     if [ ! -s build/$level/6_final.$suffix ]; then
       echo "handoff: build/$level/6_final.$suffix is missing, run make signoff or make b0"
+      exit 1
+    fi
+  done
+  for corner in SS TT FF; do
+    if [ ! -s build/signoff/$level/parasitics/$corner.spef ]; then
+      echo "handoff: build/signoff/$level/parasitics/$corner.spef is missing, run the level's sign-off"
       exit 1
     fi
   done
@@ -45,8 +53,11 @@ for revision in a0 b0; do
   suffix=""
   [ "$revision" = b0 ] && suffix=_b0
   for level in rop_slice jasper_rop; do
-    for kind in odb gds v spef; do
+    for kind in odb gds v; do
       cp "build/$level$suffix/6_final.$kind" "$out/${level}_$revision.$kind"
+    done
+    for corner in ss tt ff; do
+      cp "build/signoff/$level$suffix/parasitics/${corner^^}.spef" "$out/${level}_${revision}_$corner.spef"
     done
   done
   for corner in ss tt ff; do
@@ -59,4 +70,16 @@ cp build/rop_slice/views/rop_slice.lef "$out/rop_slice.lef"
 cp constraints/*.sdc flow/pin_order.txt "$out/"
 mkdir -p "$out/eco"
 cp eco/* "$out/eco/"
-echo "handoff: $(ls "$out" | wc -l) files in $out"
+# Trace every file to the commit, the run and each level's verdict
+commit=$(git rev-parse --short HEAD)
+git diff --quiet HEAD || commit="$commit with uncommitted changes"
+{
+  echo "commit $commit"
+  echo "run $run"
+  for level in rop_slice jasper_rop rop_slice_b0 jasper_rop_b0; do
+    python3 -c "import json, sys; report = json.load(open(sys.argv[1])); print(sys.argv[2], report['verdict'], 'signoff', report['version'])" \
+      "build/signoff/$level/report.json" "$level"
+  done
+  (cd "$out" && find . -type f ! -name MANIFEST | sort | xargs sha256sum)
+} > "$out/MANIFEST"
+echo "handoff: $(find "$out" -type f | wc -l) files in $out, traced in $out/MANIFEST"

@@ -124,7 +124,7 @@ wait
 step targets openroad -python -exit scripts/targets.py
 
 # Revision B0: the slice's sign-off and then the top's, whose power takes the
-# slice's from its report, beside flat timing and the hand-off views
+# slice's from its report, beside flat timing
 ( step signoff_slice_b0 signoff_level signoff/rop_slice_b0.toml -j $main_cores
   step signoff_top_b0 signoff_level signoff/jasper_rop_b0.toml -j $main_cores ) &
 step stitch_b0 python3 scripts/stitch_spef.py --top build/jasper_rop_b0/6_final.spef \
@@ -132,8 +132,10 @@ step stitch_b0 python3 scripts/stitch_spef.py --top build/jasper_rop_b0/6_final.
 for corner in ss ff; do
   step flat_func_${corner}_b0 flat func $corner _b0
 done
-step handoff make handoff THREADS=2
 wait
+
+# Hand-off views, with the parasitics that each sign-off extracted
+step handoff make handoff THREADS=$main_cores RUN=${RUN:-unnamed}
 step slice_supply_drop_b0 slice_supply_drop _b0
 step targets_b0 openroad -python -exit scripts/targets.py --slice build/rop_slice_b0/6_final.odb \
   --top build/jasper_rop_b0/6_final.odb --slice-report build/signoff/rop_slice_b0/report.json \
