@@ -160,42 +160,27 @@ checkout rebuilds the top.
 
 ## Open items
 
-* No level has passed sign-off. `signoff/pending` lists every miss with its
-  figure and the run that found it.
-* Slice: the port-register skew, 76.4 ps at SS against 62.5 ps, on 4 of
-  1,166 early ungated port registers of the r27 databases. The flow now
-  balances the ungated register trees on the global routes (5_0_clock); the
-  slice rebuilt that way in run r28 read 40.1 ps at SS and 21.1 ps at FF by
-  the project's own measurement, but its hold ECO (two delay cells on mode
-  register inputs) stopped twice on `DRT-1231` at a register's D pin far from
-  both cells, so it has no GDS, views or sign-off. The cause is not found.
-* Top: one port register (`l2_wr_last`) sits 96.5 ps after the mean at SS,
-  behind the BUFx4 that the far-register rule put beside it; the next tree
-  hangs such registers on the nearest leaf of their own tree.
-* Flat timing misses hold at SS by 63.2 ps from the slices' evict registers
-  into the top's evict queue. The slice's timing view gives those outputs
-  673.7 ps from the pin where the flat netlist gives 595.3 ps, so the top's
-  own repair does not see the miss; and against the routed views the top's
-  registers sit about 58 ps after the slices' at SS (mean 822.8 against
-  750.1 to 781.1 ps), though level at FF. Next: balance the top to the slices
-  on the global routes, as 5_0_clock does for the ungated trees, and time
-  the slice-to-top paths flat or with a view that carries each output's
-  early clock; the r28 slice, whose ungated registers come later, takes part
-  of the gap.
-* The B0 top, the hand-off views and flat timing of B0 have not been built
-  with the new flow, and `make signoff` has not run from an empty folder with
-  it: the routed top of r28 was built stage by stage in a clone, reusing the
-  r27 placement.
-* The top does not fit the locked outline. At a 44.712 um spine (181,480 um2)
-  the chains along the spine's rows and the evict pairs took the overflow of
-  three global-route rounds from 149,108 to 9,124, now mostly horizontal over
-  the tile-status banks and beside the south pins at the quad distributor
-  (run r21). Three attempts are recorded (r17, r21), so the goal stays
-  pending; the spine stays at 68 um, where its logic is at 32.4% against the
-  55% target.
+* The top is not signed off. Its sign-off reads `SIGNOFF OPEN` on two items,
+  both in `signoff/pending`: the die goal, which three recorded attempts
+  missed (runs r17 and r21; the spine routes at 68 um, 188,257 um2 against
+  181,500 um2), and the static drop at the slices' supply terminals, a
+  `tool:` row (the command takes each slice's current in at one node a
+  strap; tried again with `signoff` 1.6d on the r29 top, same 2.42%).
+* `make signoff` has not yet finished from an empty folder with this flow.
+  The r29 figures come from staged runs in clones (the slice from the r28
+  databases through its tree, the top from the r27 placement), and no hand-off
+  was built from them.
+* The top's logic fills 32.4% of the 68 um spine against the 55% target, for
+  the same reason as the die goal (`utilization` in `signoff/pending`).
 * The `expand_margin` bench run, which drives four expanding tiles in
   flight with every color slot in use (run r16), runs in `make bench` but not
   in sign-off's bench, which takes twelve runs.
+* Tile-status bank 1 is clocked about 200 ps after the top's registers
+  beside it at SS, because the SRAM clock buffer stage adds a buffer even
+  where the leaf is already late. Every path through it meets timing in
+  sign-off, and the tree is left as it is.
+* The top's input-port hold at FF is thin: +2.4 ps in sign-off on the r29
+  databases (the flow's own final report read -5.8 ps on `quad_data[420]`).
 * The top's worst setup path in r12 starts at the evict queue's read
   pointer, which selects each of the 256 data bits of a write beat. A trial
   that split the quad distributor's read pointer into eight copies did not
