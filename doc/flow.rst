@@ -626,12 +626,14 @@ them with ``read_fast_vt``, the B0 GDS merges add the SLVT LEF and GDS, a
 timing view reads the SLVT Liberty when its database holds the SLVT LEF (so
 the hand-off's B0 views have it), and the B0 flat timing of ``make signoff``
 adds it. No A0 stage reads SLVT. ``scripts/targets.py`` reports the SLVT share
-of each level in both revisions.
+of each level in both revisions, and for B0 it fails if any macro (SRAM or
+slice) is not at the place and orientation that A0 gave it.
 
 ``signoff/rop_slice_b0.toml`` and ``signoff/jasper_rop_b0.toml`` include the
 same limits and shared settings (``*.common.toml``) as A0. Their functional
 mode sets ``CORE_PERIOD=1200``, their ``[frozen]`` table holds ports, logic,
-clock tree, pins, pin order and outline to the A0 database, and their goals
+clock tree, pins, pin order and outline to the A0 database (the top's also
+the power-only layers M8 and M9 with their vias), and their goals
 bound the period to 1.20 ns and the touched cells to 4% of the placed cells.
 Both run the workload at 1.20 ns for power and drop. ``make signoff`` signs
 off the B0 slice before the B0 top, since the top takes each slice's power

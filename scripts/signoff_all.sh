@@ -139,7 +139,8 @@ step handoff make handoff THREADS=$main_cores RUN=${RUN:-unnamed}
 step slice_supply_drop_b0 slice_supply_drop _b0
 step targets_b0 openroad -python -exit scripts/targets.py --slice build/rop_slice_b0/6_final.odb \
   --top build/jasper_rop_b0/6_final.odb --slice-report build/signoff/rop_slice_b0/report.json \
-  --top-report build/signoff/jasper_rop_b0/report.json
+  --top-report build/signoff/jasper_rop_b0/report.json \
+  --a0-slice build/rop_slice/6_final.odb --a0-top build/jasper_rop/6_final.odb
 
 # Summary of every step and level
 for entry in rop_slice:slice jasper_rop:top rop_slice_b0:slice_b0 jasper_rop_b0:top_b0; do

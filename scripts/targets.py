@@ -100,6 +100,18 @@ def top_figures(path):
     }
 
 
+def macro_places(path):
+    block, dbu = load(path)
+    places = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            x, y = inst.getLocation()
+            places[inst.getName()] = (x / dbu, y / dbu, inst.getOrient())
+    if not places:
+        fail(f"no macro in {path}")
+    return places
+
+
 def drop_pct(path):
     try:
         with open(path) as handle:
@@ -125,6 +137,8 @@ def main():
     parser.add_argument("--top", default="build/jasper_rop/6_final.odb")
     parser.add_argument("--slice-report", default="build/signoff/rop_slice/report.json")
     parser.add_argument("--top-report", default="build/signoff/jasper_rop/report.json")
+    parser.add_argument("--a0-slice", help="A0 slice whose macro places a B0 slice must keep")
+    parser.add_argument("--a0-top", help="A0 top whose macro places a B0 top must keep")
     args = parser.parse_args()
     problems = []
 
@@ -164,6 +178,20 @@ def main():
               f"{100 * SLVT_LIMIT:.0f}%, {verdict}")
         if verdict != "ok":
             problems.append(f"{level} SLVT {100 * share:.1f}%")
+
+    # Macros of a B0 round where A0 placed them
+    for level, path, start in (("rop_slice", args.slice, args.a0_slice), ("jasper_rop", args.top, args.a0_top)):
+        if start is None:
+            continue
+        before = macro_places(start)
+        after = macro_places(path)
+        moved = sorted(name for name in before.keys() | after.keys() if before.get(name) != after.get(name))
+        verdict = "ok" if not moved else "missed"
+        print(f"macros {level}: {len(after)} in {path}, {len(moved)} not where {start} placed them, {verdict}")
+        for name in moved:
+            print(f"  {name}: {before.get(name)} in A0, {after.get(name)} now")
+        if moved:
+            problems.append(f"{level} {len(moved)} macros moved")
 
     # Static drop of each rail, summed over the levels
     slice_drops = drop_pct(args.slice_report)

@@ -14,6 +14,7 @@ gds = "build/jasper_rop_b0/6_final.gds"
 [frozen]
 start = "build/jasper_rop/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "After netlist freeze a round may only resize cells, swap Vt, add or remove buffers and move cells; outline, pins, macros, grid and clock tree stay as in A0."
 
 [[mode]]
