@@ -139,20 +139,8 @@ sign-off. `make model` also needs Debian's `rumur`.
 bench, mutants and coverage on every core of `CI_CORES` (8 by default) but
 two, the slice's placement and the checks on it on two threads, and the
 short checks (the slice's bench and coverage, the reset simulation and the
-top's synthesis) on one. Timed lane by lane from a fresh clone with an empty
-HOME, the slice lane took 877 s (placement 729 s, then the early sign-off in
-148 s beside the other checks on the placed slice) and the short lane 353 s.
-The top's function step took 2,684 s at two jobs there and 1,522 s at four
-in an earlier CI run. From those two, the six jobs that it gets at eight
-cores should take about 19 minutes, which then sets the run's length. A
-whole run at eight cores has not been timed yet.
-
-With the lanes, all ten steps passed from a fresh clone of c4d13f6 with an
-empty HOME and `CI_CORES=6`, beside a detailed route on eight threads, in
-about 25 minutes; the top's function step took 1,466 s of it. From a fresh
-clone of 6923aaf with `CI_CORES=5`, beside sign-off runs on eight to ten cores,
-they passed in about 34 minutes (the top's function step 1,925 s). The last whole
-run before the lanes (5c07341, `CI_CORES=4`) took 42 minutes.
+top's synthesis) on one. The top's function step sets the run's length.
+The continuous integration run on the landing of 05585e2 passed in 1,192 s.
 
 Build outputs go to `build/`. A slice stage runs again only when the content
 of its inputs changes; the top's stages follow file dates, so a fresh
