@@ -11,8 +11,9 @@ Hand-off views
 ``make handoff`` collects every view of both revisions into
 ``build/handoff/`` once ``make signoff`` has built and signed off every level.
 It writes the top's abstract and timing views itself, and ``MANIFEST`` names
-the commit and run that built the views, each level's sign-off verdict and
-the SHA-256 of every file.
+the commit and run that built and signed off the levels, the commit that
+wrote the views, each level's sign-off verdict and the SHA-256 of every
+file.
 
 ==============================================  ===================================
 View                                            Content
@@ -64,21 +65,21 @@ and ``flow/top_tree_balance.tcl`` sets the head of the top's register tree so
 that the top's registers meet the slices' registers at their mean arrival,
 which each slice's timing view gives in ``rop_slice_CORNER.latency``.
 ``scripts/clock_report.tcl`` reports both levels' insertion delay and skew
-from the routed databases. For run r29, functional mode:
+from the routed databases. For run r30, functional mode:
 
 ==========  ======  ==========================  ===========================
 Level       Corner  Clock pins, min to max      Mean
 ==========  ======  ==========================  ===========================
-jasper_rop  SS      677.3 to 803.7 ps           743.5 ps (top registers)
-jasper_rop  FF      367.5 to 441.9 ps           404.5 ps (top registers)
-u_slice*    SS      204.9 to 207.1 ps at the    724.5 to 726.7 ps (slice
+jasper_rop  SS      686.2 to 816.6 ps           741.6 ps (top registers)
+jasper_rop  FF      371.9 to 448.3 ps           403.6 ps (top registers)
+u_slice*    SS      206.0 to 207.3 ps at the    724.9 to 726.2 ps (slice
                     slice pins                  registers, from the pin plus
-                                                the view's 519.6 ps)
-u_slice*    FF      118.8 to 125.1 ps at the    426.0 to 432.3 ps (slice
-                    slice pins                  registers, view 307.2 ps)
-rop_slice   SS      481.6 to 629.4 ps           573.0 ps (with a BUFx4
+                                                the view's 518.9 ps)
+u_slice*    FF      118.4 to 125.2 ps at the    423.4 to 430.2 ps (slice
+                    slice pins                  registers, view 305.0 ps)
+rop_slice   SS      483.1 to 634.0 ps           572.3 ps (with a BUFx4
                                                 driving ``clk_core``)
-rop_slice   FF      296.4 to 368.9 ps           335.8 ps (same driver)
+rop_slice   FF      294.8 to 368.4 ps           333.3 ps (same driver)
 ==========  ======  ==========================  ===========================
 
 The slice's ``clk_core`` pin drives one BUFx12f entry buffer, so the load
@@ -124,24 +125,24 @@ Power
 VDD and VSS enter on the top's M9 straps, which are the block's supply pins.
 M8 and M9 carry power only. The static drop budget of the block is 3% of the
 supply, 2.0% at the top level and 1.0% inside each slice, since the two add at
-a slice's cells. Run r29 measured the drop on the workload's power at each
+a slice's cells. Run r30 measured the drop on the workload's power at each
 level:
 
 ==============================  ======  ========  =======
 Level and where                 VDD     VSS       Budget
 ==============================  ======  ========  =======
-rop_slice, its cells            0.57%   0.51%     1.0%
-jasper_rop, its own cells       1.34%   not read  2.0%
+rop_slice, its cells            0.60%   0.52%     1.0%
+jasper_rop, its own cells       1.22%   0.70%     2.0%
 jasper_rop, slices' supply      0.054%  0.051%    2.0%
 ==============================  ======  ========  =======
 
 The top's sign-off reads 2.42% VDD and 1.41% VSS at the slices' supply
 terminals, because it takes each slice's current in at one node in the
 middle of each of the slice's M6 straps, so that most of that figure lies on
-the slice's own strap, which the slice's 0.57% already holds. The row for the
+the slice's own strap, which the slice's 0.60% already holds. The row for the
 slices' supply is ``scripts/slice_supply_drop.tcl``, which draws each slice's
-current along its straps. A slice's cells therefore see about 0.57% + 0.05%
-and the top's own cells 1.34%, each within its level's share of the 3%.
+current along its straps. A slice's cells therefore see about 0.60% + 0.05%
+and the top's own cells 1.22%, each within its level's share of the 3%.
 
 Test
 ----
@@ -150,7 +151,7 @@ Scan uses 19 chains: two ``clk_core`` chains and one ``clk_reg`` chain in the
 top and four chains in each slice (``doc/interface.rst``, Scan). Shift at
 10 ns with ``scan_en`` and ``test_mode`` high. Chains invert, because the scan
 cell has only an inverted output. The chains are stitched by location after
-placement, so their lengths are those of the routed databases (run r29):
+placement, so their lengths are those of the routed databases (run r30):
 
 ==================================  ========  ======
 Chain                               Clock     Flops

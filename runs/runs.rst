@@ -450,6 +450,26 @@ hold is at FF. A dash means the stage was not reached.
      - \-
      - 0
      - see the record
+   * - r30
+     - 05585e2
+     - rop_slice
+     - ``make signoff`` from an empty folder (fresh placement, 13 threads): routed clean, hold ECO of one delay cell routed clean in one session; sign-off SIGNOFF PASS, 27 checks (port-register skew 59.5 ps at SS); B0 round at 1.20 ns B0SLICE
+     - +14.2 (sign-off); B0 B0SLICESETUP
+     - 0.0
+     - +7.4 at SS, +11.4 at FF (sign-off)
+     - \-
+     - 0
+     - 14,631.3 (52.4%)
+   * - r30
+     - 05585e2
+     - jasper_rop
+     - ``make signoff`` from an empty folder (fresh placement, 10 threads): routed clean, hold ECO of one delay cell; sign-off SIGNOFF OPEN, 27 checks (slack, clocks, levels pass), open on the drop (2.42%, tool: row, own check 0.054%) and the die goal; flat timing passes in both modes at SS and FF; B0 round B0TOP
+     - +8.1 (sign-off); B0 B0TOPSETUP
+     - 0.0
+     - +10.4 at SS, +2.4 at FF (sign-off)
+     - \-
+     - 0
+     - 5,352.3 (spine 35.2%)
 
 Records
 -------
@@ -485,3 +505,4 @@ Records
    r27_make_signoff_slice_flow
    r28_top_tree_and_routing
    r29_flat_parasitics_and_views
+   r30_make_signoff_from_empty

@@ -70,12 +70,17 @@ cp build/rop_slice/views/rop_slice.lef "$out/rop_slice.lef"
 cp constraints/*.sdc flow/pin_order.txt "$out/"
 mkdir -p "$out/eco"
 cp eco/* "$out/eco/"
-# Trace every file to the commit, the run and each level's verdict
+# Trace every file to the commits, the run and each level's verdict
 commit=$(git rev-parse --short HEAD)
 git diff --quiet HEAD || commit="$commit with uncommitted changes"
+build_commit=${BUILD_COMMIT:-$(cat build/signoff_all/commit 2>/dev/null || true)}
+if [ -z "$build_commit" ]; then
+  echo "handoff: no build/signoff_all/commit, give the commit that built the levels as BUILD_COMMIT"
+  exit 1
+fi
 {
-  echo "commit $commit"
-  echo "run $run"
+  echo "levels built and signed off at commit $build_commit, run $run"
+  echo "hand-off views written at commit $commit"
   for level in rop_slice jasper_rop rop_slice_b0 jasper_rop_b0; do
     python3 -c "import json, sys; report = json.load(open(sys.argv[1])); print(sys.argv[2], report['verdict'], 'signoff', report['version'])" \
       "build/signoff/$level/report.json" "$level"

@@ -7,6 +7,11 @@ status_dir=build/signoff_all
 rm -rf "$status_dir"
 mkdir -p "$status_dir"
 
+# Note the commit that the levels are built from
+commit=$(git rev-parse --short HEAD)
+git diff --quiet HEAD || commit="$commit with uncommitted changes"
+echo "$commit" > "$status_dir/commit"
+
 # Split the cores while the top builds beside the slice's checks
 side_cores=4
 main_cores=$((cores > side_cores + 2 ? cores - side_cores : 2))
