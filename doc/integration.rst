@@ -187,7 +187,7 @@ Configuration                     What it signs off
 
 Each includes the specification's limits (``signoff/NAME.limits.toml``) and
 the settings that both revisions share (``signoff/NAME.common.toml``). In run
-r29 the slice reads ``SIGNOFF PASS`` in both revisions and the top reads
+r30 the slice reads ``SIGNOFF PASS`` in both revisions and the top reads
 ``SIGNOFF OPEN``, open on the die goal and on the drop at the slices' supply
 described under Power. ``signoff/pending`` lists every open item with its
 figure, and the README's table gives the verdicts of the last full run, which

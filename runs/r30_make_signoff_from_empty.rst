@@ -18,7 +18,20 @@ Step                           Time (s)    Result
 ``scan_slice``, ``scan_top``   616, 124    every chain shifts
 ``build_b0`` (4 threads)       1,430       both B0 rounds routed clean
 ``signoff_top`` (10 cores)     about 2,700 ``SIGNOFF OPEN`` on ``ir`` and ``goals``
+``signoff_slice_b0``           1,256       ``SIGNOFF PASS``, 28 checks
+``signoff_top_b0``             2,822       ``SIGNOFF OPEN`` on ``ir`` and ``goals``
+``handoff`` (2 threads)        201         46 files
+Whole run                      17,667      25 steps pass, ``targets`` and
+                                           ``targets_b0`` fail
 =============================  ==========  ======================================
+
+The run's closing lines::
+
+    signoff: rop_slice: SIGNOFF PASS rop_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    signoff: jasper_rop: SIGNOFF OPEN jasper_rop (not signed off): 27 passed; open: ir, goals; not applicable: lock, frozen, antenna, rebuilt, record
+    signoff: rop_slice_b0: SIGNOFF PASS rop_slice_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    signoff: jasper_rop_b0: SIGNOFF OPEN jasper_rop_b0 (not signed off): 28 passed; open: ir, goals; not applicable: lock, antenna, rebuilt, record
+    signoff: 25 passed, 2 failed: targets targets_b0
 
 The sign-off's ``lock`` check reads "not applicable" in this run, because
 the clone has no locked limits beside it; ``signoff lock`` in the working
@@ -140,3 +153,63 @@ The targets script sums the two levels' sign-off drops, so the top's
 from the project's own check the sum is 0.60% + 0.05%, and the top's own
 cells read 1.22%. Both misses of the targets script are in
 ``signoff/pending``.
+
+Revision B0
+-----------
+
+Both rounds ran on these A0 databases at 1.20 ns. The slice started at
+setup -28.4 ps at SS. RVT-to-LVT swaps on 242 cells took it to -10.5 ps,
+where no further LVT swap helped, and two LVT-to-SLVT swaps took it to
++5.0 ps, the case that the SLVT step was written for. The top started at
+-41.9 ps and 49 RVT-to-LVT swaps took it to +5.5 ps. Neither round needed a
+hold swap, and both routed incrementally without a violation.
+
+===============================  ==============  ==============
+Figure                           rop_slice_b0    jasper_rop_b0
+===============================  ==============  ==============
+Verdict                          PASS, 28        OPEN, 28 pass
+                                                 (ir, goals)
+Cells touched                    244 (0.29%)     49 (0.16%)
+SLVT cells                       2 of 88,588     0
+Setup, func SS / FF (ps)         +5.0 / +254.4   +5.5 / +318.3
+Hold, SS / TT / FF (ps)          +7.4 / +19.6    +10.4 / +8.7
+                                 / +11.4         / +2.4
+Port-register skew SS (ps,       59.5            51.9
+limit 60.0)
+Drop VDD / VSS                   0.62% / 0.54%   2.47% / 1.44%
+                                                 (own check at the
+                                                 slices' supply 0.055%
+                                                 / 0.052%)
+Power, workload at 1.20 ns (mW)  34.0            155.0
+===============================  ==============  ==============
+
+The slice's port-register skew is the same 59.5 ps as in A0, since the
+round keeps the tree, and the B0 limit is 5% of 1.20 ns, so the margin is
+0.5 ps. Flat timing of B0 passes: func SS setup +5.0 ps, hold +22.2 ps;
+func FF hold +6.6 ps, between registers. ``scripts/targets.py``, run again
+after the run at 7ad0f6e with the A0 databases given, finds the 4 slice
+and 6 top macros where A0 placed them, and the B0 top's frozen check with
+the power-only layers V7, M8, V8 and M9 added (7ad0f6e, ``--only frozen``)
+passes 10 of 10 items. The full B0 sign-offs of this run ran without those
+layers in the frozen table.
+
+Hand-off
+--------
+
+``make signoff`` at 05585e2 ran the hand-off step of that commit, which
+passed. ``make handoff RUN=r30 BUILD_COMMIT=05585e2`` was then run again at
+7ad0f6e on the same databases, so that the SPEF files are the sign-off's
+extraction by corner and ``MANIFEST`` gives the commits, the run, the four
+verdicts and each file's SHA-256 (46 files, 2.6 GB, 180 s).
+
+What stays open
+---------------
+
+* ``jasper_rop`` and ``jasper_rop_b0``: the die goal (three attempts, runs
+  r17 and r21) and the drop item (``tool:`` row).
+* ``scripts/targets.py`` at both revisions: the top's utilization (35.2%,
+  same cause as the die goal) and the summed drop, which takes the
+  command's top figure.
+* The thinnest margins of this run are the slice's port-register skew in
+  B0 (0.5 ps), the top's worst data slew (0.4 ps) and the top's input-port
+  hold at FF (+2.4 ps). Each passes, and none was changed.
