@@ -6,6 +6,11 @@ out=build/handoff
 threads=${THREADS:-4}
 
 run=${RUN:-unnamed}
+build_commit=${BUILD_COMMIT:-$(cat build/signoff_all/commit 2>/dev/null || true)}
+if [ -z "$build_commit" ]; then
+  echo "handoff: no build/signoff_all/commit, give the commit that built the levels as BUILD_COMMIT"
+  exit 1
+fi
 
 # Check that both revisions are built and signed off
 for level in rop_slice jasper_rop rop_slice_b0 jasper_rop_b0; do
@@ -73,11 +78,6 @@ cp eco/* "$out/eco/"
 # Trace every file to the commits, the run and each level's verdict
 commit=$(git rev-parse --short HEAD)
 git diff --quiet HEAD || commit="$commit with uncommitted changes"
-build_commit=${BUILD_COMMIT:-$(cat build/signoff_all/commit 2>/dev/null || true)}
-if [ -z "$build_commit" ]; then
-  echo "handoff: no build/signoff_all/commit, give the commit that built the levels as BUILD_COMMIT"
-  exit 1
-fi
 {
   echo "levels built and signed off at commit $build_commit, run $run"
   echo "hand-off views written at commit $commit"

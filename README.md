@@ -19,10 +19,11 @@ north slices' evict merge (red) beside their pin fields.
 
 **Release 1.0.** Both revisions were built from an empty folder by one
 `make signoff` at 05585e2 (run r30), ECO rounds included, and signed off by
-the `signoff` command at every level. Later commits change only documents,
-the hand-off script and project checks: the hand-off views were written
-again at 7ad0f6e, and the B0 top's frozen check with M8 and M9 added passes
-on the r30 databases.
+the `signoff` command at every level. Later commits change documents, the
+hand-off script, the order and arguments of the last steps of `make
+signoff`, `scripts/targets.py` and the B0 top's frozen table, and no flow
+stage: the hand-off views were written again at 7ad0f6e, and the B0 top's
+frozen check with M8 and M9 added passes on the r30 databases.
 
 | Level | Revision | Period | Verdict | Open items |
 |---|---|---|---|---|
