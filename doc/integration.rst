@@ -22,7 +22,7 @@ View                                            Content
 ``rop_slice_a0.odb``, ``rop_slice_b0.odb``      Routed slice of each revision
 ``*_a0.gds``, ``*_b0.gds``                      GDS of each level and revision
 ``*_a0.v``, ``*_b0.v``                          Final netlists
-``*_{a0,b0}_{ss,tt,ff}.spef``                  Parasitics that each level's
+``*_{a0,b0}_{ss,tt,ff}.spef``                   Parasitics that each level's
                                                 sign-off extracted and timed at
                                                 each corner (the kit's rules
                                                 have one RC set, so the three

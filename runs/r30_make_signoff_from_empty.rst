@@ -17,7 +17,7 @@ Step                           Time (s)    Result
 ``build_top`` (10 threads)     2,808       routed clean; hold ECO (one delay cell)
 ``scan_slice``, ``scan_top``   616, 124    every chain shifts
 ``build_b0`` (4 threads)       1,430       both B0 rounds routed clean
-``signoff_top`` (10 cores)     about 2,700 ``SIGNOFF OPEN`` on ``ir`` and ``goals``
+``signoff_top`` (10 cores)     2,700       ``SIGNOFF OPEN`` on ``ir`` and ``goals``
 ``signoff_slice_b0``           1,256       ``SIGNOFF PASS``, 28 checks
 ``signoff_top_b0``             2,822       ``SIGNOFF OPEN`` on ``ir`` and ``goals``
 ``handoff`` (2 threads)        201         46 files

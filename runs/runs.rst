@@ -454,7 +454,7 @@ hold is at FF. A dash means the stage was not reached.
      - 05585e2
      - rop_slice
      - ``make signoff`` from an empty folder (fresh placement, 13 threads): routed clean, hold ECO of one delay cell routed clean in one session; sign-off SIGNOFF PASS, 27 checks (port-register skew 59.5 ps at SS); B0 round at 1.20 ns (242 RVT-to-LVT and 2 LVT-to-SLVT swaps, 0.29%) SIGNOFF PASS, 28 checks
-     - +14.2 (sign-off); +5.0
+     - +14.2 (sign-off); B0 +5.0
      - 0.0
      - +7.4 at SS, +11.4 at FF (sign-off)
      - \-
@@ -464,7 +464,7 @@ hold is at FF. A dash means the stage was not reached.
      - 05585e2
      - jasper_rop
      - ``make signoff`` from an empty folder (fresh placement, 10 threads): routed clean, hold ECO of one delay cell; sign-off SIGNOFF OPEN, 27 checks (slack, clocks, levels pass), open on the drop (2.42%, tool: row, own check 0.054%) and the die goal; flat timing passes in both modes at SS and FF; B0 round (49 RVT-to-LVT swaps, 0.16%) SIGNOFF OPEN on the same drop and the die goal
-     - +8.1 (sign-off); +5.5
+     - +8.1 (sign-off); B0 +5.5
      - 0.0
      - +10.4 at SS, +2.4 at FF (sign-off)
      - \-
